@@ -1,0 +1,59 @@
+// ============================================================================
+// sram_256x128.sv  128-bit SRAM with registered read data
+// ============================================================================
+
+module sram_256x128 (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              scan_en,
+  input  logic              ce,
+  input  logic              we,
+  input  logic [7:0]        addr,
+  input  logic [127:0]      wdata,
+  output logic [127:0]      rdata
+);
+
+  logic              ce_in;
+  logic              we_in;
+  logic [127:0]      rd_out;
+  logic              access_q;
+  logic              gclk;
+  logic [127:0]      rdata_q;
+
+  // scan shift never writes or reads the array
+  assign ce_in = ce & ~scan_en;
+  assign we_in = we & ~scan_en;
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (ce_in),
+    .we_in   (we_in),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rd_out)
+  );
+
+  // read register gate
+  // access_q runs on the free clock and is reset, so the gate comes out of
+  // reset closed even from an unknown power-up state.
+  always_ff @(posedge clk)
+    if (rst) access_q <= 1'b0;
+    else     access_q <= ce_in;
+
+  clock_gate u_cg (
+    .clk      (clk),
+    .enable   (access_q),
+    .force_on (rst),
+    .scan_en  (scan_en),
+    .gclk     (gclk)
+  );
+
+  // read data register
+  // Loaded in the cycle after every access and held otherwise, so a read
+  // presented in cycle t gives rdata from cycle t+2 until the next access.
+  always_ff @(posedge gclk)
+    rdata_q <= rd_out;
+
+  assign rdata = rdata_q;
+
+endmodule
