@@ -1,0 +1,885 @@
+.. ===========================================================================
+.. spec.rst  Specification of the SRS positioning measurement unit
+.. ===========================================================================
+
+=========================================
+srspm: SRS Positioning Measurement Unit
+=========================================
+
+1 Design
+========
+
+The SRS positioning measurement unit (srspm) takes one uplink sounding
+reference symbol received on four antennas and reports its time of arrival
+and the phase of each antenna against antenna 0. One measurement covers
+4 antennas by 816 comb-4 resource elements at 30 kHz spacing. The unit is a
+flat hard macro on ASAP7 that is closed at 1.41 GHz at the slow corner. A
+register ring on its own 100 MHz clock configures it and reads its status,
+and a 513-bit bus between two neighbouring blocks passes through it with a
+fixed latency. The SoC carries two instances, one per 100 MHz carrier.
+
+The main figures are given in the following table.
+
+=====================  ===================================================
+Item                   Value
+=====================  ===================================================
+Top module             ``srspm``
+Process and corner     ASAP7, SS 0.63 V 100 C (setup), FF (hold)
+clk_core               1.41 GHz, period 709.2 ps
+clk_ring               100 MHz, asynchronous to clk_core
+Placed cells           about 80,000 (estimate until the first synthesis)
+Memories               13 single-port SRAMs
+Lane count             ``LANES``, legal 4 to 8, planned 6
+Measurement interval   47,000 clk_core cycles at most
+=====================  ===================================================
+
+``LANES`` is a parameter of ``srspm``. It is set after the first synthesis
+to the value within 4 to 8 that comes nearest 80,000 placed cells. If the
+count is still far from 80,000, this specification is corrected instead,
+and no logic is added or removed to reach a size.
+
+The ports, the report word and the register map are specified in the
+interface description (srspm Interface). Every result of the unit is
+bit-exact against the Python model in ``model/srspm_model.py``.
+
+2 Data Flow
+===========
+
+A measurement passes through the units of the following table in order.
+The measurement sequencer starts each phase and owns every SRAM access
+right, so no two units address one SRAM in the same cycle.
+
+=====================  ===================  =====================  =====
+Unit                   Module               Instance               Cells
+=====================  ===================  =====================  =====
+Measurement sequencer  ``meas_ctrl``        ``u_ctrl``             500
+Input stream           ``srs_ingest``       ``u_ingest``           1,000
+Sequence generator     ``seq_gen``          ``u_seq``              2,500
+Correlator             ``correlator``       ``u_corr``             1,500
+IFFT                   ``ifft_engine``      ``u_ifft``             12,000
+Power accumulation     ``power_accum``      ``u_pacc``             2,500
+Detector               ``detector``         ``u_det``              2,500
+Zoom control           ``zoom_ctrl``        ``u_zctrl``            4,000
+Zoom lane (x LANES)    ``zoom_lane``        ``g_lane[i].u_lane``   5,500
+CORDIC                 ``cordic``           ``u_cordic``           2,500
+Report                 ``report_out``       ``u_report``           600
+Ring node, registers   ``ring_node``,       ``u_ring_node``,       2,000
+                       ``ring_regs``        ``u_ring_regs``
+Crossings              ``handshake``,       ``u_cfg_xfer``,        300
+                       ``reset_sync``       ``u_res_xfer``,
+                                            ``u_rst_core``,
+                                            ``u_rst_ring``
+Pass-through           ``pass_stage`` x 2   ``u_pt_west``,         1,600
+                                            ``u_pt_east``
+SRAM, gate wrappers    ``sram_256x128``,    ``u_ant_mem0..3``,     2,000
+                       ``sram_256x32``,     ``u_pow_mem``,
+                       ``clock_gate``       ``u_bank_a0..3``,
+                                            ``u_bank_b0..3``
+=====================  ===================  =====================  =====
+
+The cell column is the estimate at ``LANES`` = 6. It adds up to about
+68,500 synthesized cells, and scan, the clock tree, repair and hold buffers
+are expected to add 15 to 20%. The lanes are generated inside ``zoom_ctrl``,
+so their full instance name is ``u_zctrl.g_lane[i].u_lane``.
+
+The elements of a symbol arrive antenna by antenna, one per cycle. The
+correlator multiplies each element by the conjugate of the configured
+sequence and writes it to that antenna's buffer. When an antenna is complete
+the IFFT turns it into a delay profile of 1,024 bins, and power accumulation
+adds each bin's power into the power profile. After the fourth antenna the
+detector finds the earliest bin above its threshold and the peak near it.
+The zoom lanes then evaluate 32 fine delays around that peak directly from
+the antenna buffers, and the best combined power gives the time of arrival.
+A final pass evaluates the four antennas at that delay, and the CORDIC
+returns the phase of antennas 1 to 3 against antenna 0.
+
+3 Arithmetic
+============
+
+Every quantity in this section is an integer. Shifts of signed values are
+arithmetic (``>>>``, rounding towards minus infinity), and the following two
+operations are used throughout. Every output that is not a 40-bit
+accumulator or an exact power is rounded and saturated.
+
+::
+
+    round_half_up(v, k) = (v + 2^(k-1)) >>> k
+    sat16(v)            = min(32767, max(-32768, v))
+
+3.1 Sine and Cosine Table
+-------------------------
+
+One table of 1,024 entries serves the sequence generator, the IFFT twiddles
+and the zoom lanes (module ``sincos_rom``, generated by
+``model/gen_sincos_rom.py``). Each entry is a pair of 12-bit signed values
+with full scale 2,047. The quarter wave is computed in double precision.
+
+::
+
+    C[j] = floor(2047 * cos(2*pi*j/1024) + 0.5)    j = 0..255
+    C[256] = 0
+
+    index i (10 bits), q = i >> 8, j = i & 255
+
+    q   cos_tab[i]    sin_tab[i]
+    0    C[j]          C[256-j]
+    1   -C[256-j]      C[j]
+    2   -C[j]         -C[256-j]
+    3    C[256-j]     -C[j]
+
+3.2 Sequence Generator
+----------------------
+
+The sequence is the NR low-PAPR base sequence for comb 4, a Zadoff-Chu
+sequence of length N_ZC = 811 (the largest prime below 816) extended
+cyclically to 816 elements, with a cyclic shift out of 12. It is set by the
+group u (0 to 29), the base v (0 or 1) and the cyclic shift n_cs (0 to 11)
+of the configuration register ``SEQ_CFG``. The root q is computed in exact
+rational arithmetic.
+
+::
+
+    qbar = 811 * (u + 1) / 31
+    q    = floor(qbar + 1/2) + v * (-1)^floor(2 * qbar)
+
+For element n = 0..815 the phase index is computed as follows. The residue
+r is produced incrementally, and both r and its step d restart when
+m returns to 0.
+
+::
+
+    m        = n mod 811
+    r(0)     = 0,                 d(0)   = q mod 811
+    r(m+1)   = (r(m) + d(m)) mod 811
+    d(m+1)   = (d(m) + q) mod 811
+    zc_phase = (r(m) * 20687 + 128) >> 8                 16 bits, 2 pi = 65536
+    CS[c]    = floor((c * 65536 + 6) / 12)               c = 0..11
+    cs_phase = CS[(n_cs * n) mod 12]
+    phase16  = (cs_phase - zc_phase) mod 65536
+    i(n)     = ((phase16 + 32) >> 6) mod 1024
+    x(n)     = cos_tab[i(n)] + j * sin_tab[i(n)]
+
+The same sequence serves all four antennas, and n restarts at 0 for each
+antenna. The sequence generator starts from the configuration that was
+captured with the symbol's start element (section 4).
+
+3.3 Correlator
+--------------
+
+The correlator computes Y(k) = r(k) conj(x(k)) for each received element r
+(16-bit signed I and Q). The 12-bit sequence has full scale 2,047, so the
+product is shifted right by 11 bits.
+
+::
+
+    Y_I = sat16(round_half_up(r_I * x_I + r_Q * x_Q, 11))
+    Y_Q = sat16(round_half_up(r_Q * x_I - r_I * x_Q, 11))
+
+Element k (0 to 815) of antenna a is written to antenna buffer a
+(``u_ant_mem<a>``) in word k >> 2, bits [32 (k & 3) + 31 : 32 (k & 3)], as
+{Y_Q, Y_I} with Y_I in the lower half. Words 0 to 203 are written and words
+204 to 255 are never read.
+
+3.4 IFFT
+--------
+
+The transform is a 1,024-point radix-2 decimation-in-frequency IFFT, with
+natural order in and bit-reversed order out, working in place between the
+two bank sets. Its input is x[k] = Y_a(k) for k < 816 and zero for 816 to
+1,023. Pass p (0 to 9) has half span h = 2^(9-p), and every position n
+whose bit 9-p is 0 forms a butterfly with n + h.
+
+::
+
+    a = x[n],  b = x[n+h],  e = (n & (h-1)) << p           e < 512
+    c = cos_tab[e],  s = sin_tab[e]                        W = exp(+j 2 pi e/1024)
+
+    x[n]_re   = sat16((a_re + b_re + 1) >>> 1)             same for im
+    d         = a - b                                      17 bits
+    x[n+h]_re = sat16((d_re * c - d_im * s + 2048) >>> 12)
+    x[n+h]_im = sat16((d_re * s + d_im * c + 2048) >>> 12)
+
+Every pass halves the data, so after pass 9 position n holds X[rev10(n)]
+with X[m] close to 2^-10 times the sum over k of x[k] exp(+j 2 pi k m/1024).
+rev10 reverses the 10 bits of its argument.
+
+The pass schedule is given in the following table. Each pass handles two
+butterflies (four points) a cycle, so it takes 256 cycles plus the pipeline
+drain.
+
+=============  =======================  ===================
+Pass           Reads                    Writes
+=============  =======================  ===================
+0              antenna buffer a         set A
+1, 3, 5, 7, 9  set A                    set B
+2, 4, 6, 8     set B                    set A
+=============  =======================  ===================
+
+After pass 9 set B holds the delay profile of the antenna. In pass p, with
+b = 9 - p, one cycle handles the positions {n, n + 2^b, n', n' + 2^b} with
+n' = n XOR 2^t, where t = 0 for b > 0 and t = 1 for b = 0. Pass 0 reads
+antenna words w and w + 128 (elements 4w to 4w+3 and 4w+512 to 4w+515) in two
+consecutive cycles, because the buffer is single-port, and the butterflies
+(4w, 4w+512) and (4w+1, 4w+513) are followed by (4w+2, 4w+514) and
+(4w+3, 4w+515). A word w + 128 of 204 or more is never read, and zeros are
+substituted for its elements.
+
+3.5 Power Accumulation
+----------------------
+
+Power accumulation reads the delay profile from set B in natural bin order,
+four bins an access, and read-modify-writes the power profile
+(``u_pow_mem``). The power of one bin is below 2^31, and the sum saturates
+at 2^32 - 1, so four full-scale antennas saturate and never wrap.
+
+::
+
+    p_a(n) = X_re(n)^2 + X_im(n)^2
+    P(n)   = p_0(n)                                  antenna 0, written without a read
+    P(n)   = min(2^32 - 1, P(n) + p_a(n))            antennas 1 to 3
+
+Antenna 0 writes its powers without reading, so no earlier profile or
+power-up contents enter the sum. Word w of the power profile holds bins 4w
+to 4w+3, with bin 4w+i at bits [32i+31 : 32i].
+
+3.6 Detector
+------------
+
+The detector reads the power profile twice, first the noise window and then
+the whole profile. It is set by the window start (``WIN_START``, 10 bits),
+the window length code (``WIN_LEN``, 3 bits, N = 2^(code+2) = 4 to 512
+bins) and the factor (``FACTOR``, 8 bits unsigned in units of 1/16).
+
+::
+
+    floor = (sum_{j=0}^{N-1} P[(win_start + j) mod 1024]) >> (code + 2)   32 bits
+    thr   = (floor * factor) >> 4                                         36 bits
+    first = smallest n in 0..1023 with P[n] > thr
+    peak  = m in {first, first+1, ..., first+4} (mod 1024) with the largest P[m]
+
+The sum is exact and the comparison is made at full width. Ties for the peak
+go to the earliest bin of the five. If no bin exceeds the threshold, the
+measurement ends with a no-detection report.
+
+3.7 Zoom DFT
+------------
+
+The zoom lanes evaluate 32 fine delays in steps of 1/8 bin around the peak,
+directly from the correlated elements in the antenna buffers. A delay T is
+a 13-bit value in units of 1/8 bin, modulo 8,192, so delays near bin 0 and
+bin 1,023 wrap as the transform does.
+
+::
+
+    T_i     = (8 * peak + i - 16) mod 8192                i = 0..31
+    theta_k = (k * T) mod 8192                             exact phase accumulator
+    t_k     = ((theta_k + 4) >> 3) mod 1024
+    c, s    = cos_tab[t_k], sin_tab[t_k]
+
+    Z_a(T)  = sum_{k=0}^{815} Y_a(k) (c + j s)
+    Z_re   += Y_I * c - Y_Q * s
+    Z_im   += Y_I * s + Y_Q * c
+
+    P_a(T)  = Z_re^2 + Z_im^2                              exact, 80 bits
+    P(T)    = P_0(T) + P_1(T) + P_2(T) + P_3(T)            exact, 82 bits
+
+The products are exact (29 bits for the complex product), and the 40-bit
+signed accumulators hold at most 816 of them, so they cannot overflow.
+Nothing is rounded or saturated before the comparison, because neighbouring
+delays near the peak differ by only about 3% in power.
+
+The 32 delays are evaluated in rounds of ``LANES``. In round r (0 to
+ceil(32/L) - 1) lane l evaluates delay index i = r L + l. A lane whose index
+is above 31 is disabled and excluded from the comparison. Within a round the
+four antennas are taken one after another. The buffer of antenna a is read
+one word (4 elements) every 4 cycles and broadcast to all lanes, so a round
+takes 4 x 816 = 3,264 cycles.
+
+The best index i* is the one with the largest P(T_i), and the lowest index
+wins a tie. The time of arrival is T* = T_{i*}.
+
+A final pass then computes Z_a(T*) for the four antennas at once, lane a
+reading buffer a, which takes 816 cycles for ``LANES`` of 4 or more. The
+final pass starts only when the CORDIC is idle and the report register is
+empty, so a stalled report never loses a result. The antenna buffers are
+released when the final pass has read its last word.
+
+3.8 CORDIC
+----------
+
+The CORDIC returns the phase of X_a conj(X_0) for a = 1 to 3 from the
+final pass values. The four antennas are first normalized by one common
+shift that keeps the largest component within 16 bits plus rounding.
+
+::
+
+    m = max |component| over Z_0..Z_3 (re and im, 8 values)
+    b = bit length of m (0 for m = 0)
+    s = max(0, b - 16)
+    z = Z                          s = 0
+    z = (Z + 2^(s-1)) >>> s        s > 0, each component, 18-bit signed
+
+    x = za_re * z0_re + za_im * z0_im                      35-bit signed
+    y = za_im * z0_re - za_re * z0_im
+
+Each pair is then rotated onto the positive x axis in 16 steps, with a
+37-bit signed datapath and a 16-bit angle (2 pi = 65,536).
+
+::
+
+    ATAN[i] = floor(atan(2^-i) * 65536 / (2*pi) + 0.5)    i = 0..15
+
+    if x < 0:  x, y = -x, -y;  ang = 32768
+    else:      ang = 0
+    for i = 0..15:
+        if y >= 0:  x, y = x + (y >>> i), y - (x >>> i);  ang = ang + ATAN[i]
+        else:       x, y = x - (y >>> i), y + (x >>> i);  ang = ang - ATAN[i]
+    phase_a = ang mod 65536
+
+3.9 Report and Status Set
+-------------------------
+
+Every symbol that starts ends in exactly one report of one 64-bit beat on
+the report stream, unless a core reset aborts it. A report is one of three
+kinds:
+
+- valid: a detection was made, and the report carries T* and the three
+  antenna phases;
+- no detection: no bin exceeded the threshold, and the fine delay and the
+  phases are zero;
+- input error: the symbol was malformed (section 4), and only the error bit
+  is set.
+
+Each report has a status set that is read over the ring: the report's low
+16 bits, the peak bin, the noise floor, the best combined power P(T*) and the
+three phases, together with a 16-bit sequence number. The sequence number
+counts reports of every kind. It is 1 for the first report after a core
+reset and wraps from 65,535 to 0. The bit layout of the report and the
+values of the status set for each kind are given in the interface
+description (srspm: Interface, sections 3.2 and 4.5).
+
+4 Input Framing
+===============
+
+A symbol is 3,264 elements: elements 0 to 815 of antenna 0, then antennas
+1, 2 and 3. The first element carries the start mark, the antenna mark of
+every element equals its antenna, and the last element (3,263) carries
+tlast. No other element carries either mark.
+
+While no symbol is in progress, elements without the start mark are accepted
+and discarded, and they give no report. An element with the start mark
+begins a symbol. The configuration used by the symbol is the committed set
+that the core holds when the start element is accepted, and it is captured
+then, before the start element reaches the correlator.
+
+A symbol is malformed in any of the following cases, and the element at which
+it is found is the offending element:
+
+- an element other than the first carries the start mark;
+- an element's antenna mark differs from the expected antenna;
+- an element before element 3,263 carries tlast;
+- element 3,263 arrives without tlast.
+
+A malformed symbol is aborted. Ingest, the sequence generator, the
+correlator, the IFFT and power accumulation are cleared, and exactly one
+report with the input-error bit is sent for it, after every report of an
+earlier symbol. If the offending element carries the start mark, it is
+accepted and begins the next symbol, which is then held (s_axis_tready low)
+until the aborted work has stopped. Otherwise the offending element is
+discarded, and so is every further element up to the next start mark.
+
+A start element that itself carries an antenna mark other than 0, or tlast,
+is a malformed symbol of its own. It gives one input-error report and begins
+no symbol.
+
+While an input-error report waits for the report register, s_axis_tready is
+low, so at most one such report waits at a time.
+
+5 Measurement Sequencing
+========================
+
+5.1 Phases
+----------
+
+The measurement sequencer runs the phases below. The IFFT of antenna a
+starts when antenna a is completely written and the IFFT is idle. Its pass 1,
+which writes set B, waits until power accumulation has read the previous
+antenna's profile there. Power accumulation of antenna a follows its
+IFFT, and the ingest of antenna a + 1 overlaps the transform of antenna a.
+
+1. Ingest and correlation of antennas 0 to 3, each into its own buffer.
+2. IFFT and power accumulation of each antenna in turn.
+3. Detector, after the power accumulation of antenna 3.
+4. If a bin was found, the zoom rounds, then the wait for an idle CORDIC
+   and an empty report register, then the final pass, which releases the
+   antenna buffers. The CORDIC follows and loads the report.
+5. If no bin was found, the antenna buffers are released and a
+   no-detection report is loaded when the report register is empty.
+
+The next symbol's ingest can start as soon as the antenna buffers are
+released, so the CORDIC and the report of one measurement overlap the ingest
+of the next.
+
+5.2 Schedule
+------------
+
+The phases take the cycles of the following table at ``LANES`` = 6.
+
+========================================================  ============
+Phase                                                     Cycles
+========================================================  ============
+Ingest of antenna 0 (antennas 1 to 3 overlap transforms)  816
+IFFT, 4 antennas x 10 passes x (256 + about 10 of drain)  10,640
+Power accumulation not hidden behind the next transform   about 1,300
+Detector, one scan of the window and one of the profile   about 540
+Zoom rounds and final pass                                20,400
+CORDIC and report                                         about 100
+Total                                                     about 33,800
+========================================================  ============
+
+The zoom phase takes ceil(32/L) x 3,264 + ceil(4/L) x 816 cycles, and the
+other phases do not depend on ``LANES``. Every figure except the zoom phase
+is an estimate until the schedule is measured on the RTL.
+
+The throughput figure ``measurement_cycles`` is the longest interval, in
+clk_core cycles, between the handshakes of consecutive reports in the
+sustained workload, with the symbols offered back to back and
+m_axis_tready held high. The first interval counts from the first accepted
+element, so it also holds the CORDIC and the report, and it is the longest.
+The limit is 47,000 cycles. The estimated first interval for each lane
+count is given in the following table.
+
+=====  ======  ============  ==============  ================
+L      Rounds  Final passes  Zoom (cycles)   Interval (est.)
+=====  ======  ============  ==============  ================
+2      16      2             53,856          67,252
+3      11      2             37,536          50,932
+4      8       1             26,928          40,324
+5      7       1             23,664          37,060
+6      6       1             20,400          33,796
+7      5       1             17,136          30,532
+8      4       1             13,872          27,268
+=====  ======  ============  ==============  ================
+
+Below 4 lanes the limit is missed, which is why 4 is the lowest legal value.
+
+6 Memories
+==========
+
+The 13 SRAMs are single-port kit macros behind wrappers, as listed in the
+following table.
+
+=================  =====  ===================  ============  =================
+Memory             Count  Macro                Size (um)     Instances
+=================  =====  ===================  ============  =================
+Antenna buffer     4      ``fakeram_256x128``  16.72 x 84.0  ``u_ant_mem0..3``
+Transform set A    4      ``fakeram7_256x32``  8.36 x 42.0   ``u_bank_a0..3``
+Transform set B    4      ``fakeram7_256x32``  8.36 x 42.0   ``u_bank_b0..3``
+Power profile      1      ``fakeram_256x128``  16.72 x 84.0  ``u_pow_mem``
+=================  =====  ===================  ============  =================
+
+An access presented with ce high in cycle t (sampled at edge t) gives the
+macro's read data in cycle t + 1. The wrapper registers it beside the macro,
+so its read data is valid from cycle t + 2 and is held until the next
+access. The read latency is therefore two cycles, and no select or long
+wire follows the macro in the same cycle. A write (ce and we high) writes
+the whole word. The macro's read data is defined only in the cycle after an
+access.
+
+Each unit drives its SRAM inputs to zero while idle, and ``srspm`` combines
+them with an OR. At most one unit issues an access to one SRAM in one cycle,
+and ``srspm`` asserts this for every SRAM. scan_en forces ce and we of every
+SRAM low, so scan shift never reads or writes an array.
+
+6.1 Bank Mapping
+----------------
+
+Each transform bank word holds one point as {Q, I} with I in the lower 16
+bits. Point position n (10 bits, n0 its least significant bit) is stored as
+follows, with bank index equal to the instance index of its set.
+
+::
+
+    bank bit 0 = n0 ^ n3 ^ n5 ^ n7 ^ n9
+    bank bit 1 = n1 ^ n2 ^ n4 ^ n6 ^ n8 ^ n3 ^ n5 ^ n7 ^ n9
+    address    = n[9:2]
+
+The mapping places the four points of every cycle of every pass in four
+different banks, for both the read and the write set. It does the same for
+the natural-order read of bins 4w to 4w+3 by power accumulation (positions
+rev10(4w+i)). ``model/check_banks.py`` checks every pass and that read
+exhaustively, and it reports a mapping on the two low bits as failing. The
+RTL asserts one access per bank per cycle.
+
+6.2 Ownership
+-------------
+
+Each SRAM has one owner at a time, granted by the sequencer. An antenna
+buffer is busy from its first write by the correlator until the final pass
+has read its last word (or until the no-detection release). Set A belongs
+to the IFFT. Set B belongs to the IFFT until pass 9 has written it, and then
+to power accumulation until its last read of that antenna's profile, which
+it signals with ``setb_free``. The power profile belongs to power
+accumulation until antenna 3 is summed, and then to the detector.
+
+7 Clocks, Resets and Crossings
+==============================
+
+7.1 Clocks
+----------
+
+clk_core runs at 709.2 ps and clk_ring at 10 ns, with no relation in phase or
+frequency. Each clock reaches its own flops only, apart from the
+synchronizers of section 7.4. In shift mode both clocks run at 100 MHz.
+
+7.2 Reset Synchronizer
+----------------------
+
+Each reset port (rst_core_n, rst_ring_n) is active low and asynchronous at
+the port. It is sampled by a three-stage synchronizer (``reset_sync``) in its
+own domain. Every flop that needs a reset uses the synchronizer's outputs
+synchronously, because the ASAP7 scan flops have no asynchronous reset.
+Datapath flops that need no reset have none. The synchronizer gives two
+active-high outputs:
+
+- ``rst_hs``, the inverse of stage 2, holds the port handshake registers
+  (s_axis_tready, m_axis_tvalid and the ring node's answer enable);
+- ``rst``, the inverse of stage 3, resets all other logic of the domain and
+  forces every clock gate of the domain open.
+
+A handshake register is held while ``rst_hs`` or ``rst`` is high, so it is
+blocked one edge before the logic behind it and released no earlier than
+that logic.
+
+The rising edges of each domain's clock are numbered from the port's
+change. F0 is the first edge at which the port is sampled low, and E0 the
+first edge at which it is sampled high again. The effect at each edge is
+given in the following table.
+
+=============  ===========================================================
+Edge           Effect
+=============  ===========================================================
+F0             Stage 1 goes low.
+F1             Stage 2 goes low, so ``rst_hs`` is high after F1.
+F2             Handshake registers are cleared. Stage 3 goes low, so
+               ``rst`` is high after F2.
+F3 to E2       The domain's logic is held in reset.
+E0             Stage 1 goes high.
+E1             Stage 2 goes high, so ``rst_hs`` is low after E1.
+E2             Last edge in reset. Stage 3 goes high, so ``rst`` is low
+               after E2.
+E3             First edge at which the logic and the handshake registers
+               update freely.
+=============  ===========================================================
+
+A transfer completes at the edge that samples it, so a port can accept a
+transfer at F2 at the latest, and the logic behind it still runs at that
+edge. The port must stay low for at least five consecutive edges (F0 to F4),
+and the clock must run throughout. A port that changes close to a clock
+edge can be sampled at either of two edges, so the testbench changes the
+reset ports away from the rising edges to keep this numbering exact.
+
+7.3 Reset of One Domain Alone
+-----------------------------
+
+A reset of either domain alone leaves the other domain running. The
+pass-through stages and the ring node's forwarding path have no reset and
+run through both. The effect of each reset is given in the following table.
+
+======================  =================================================
+Reset                   Effect
+======================  =================================================
+rst_core_n alone        The measurement in progress is aborted and gives no
+                        report. A report waiting in the report register is
+                        lost. s_axis_tready and m_axis_tvalid are low from
+                        F2. After E3 the core takes no input until the
+                        first configuration set has arrived from the ring.
+                        The sequence number restarts, so the next report
+                        carries 1. The ring keeps its configuration and its
+                        last status set, and keeps answering.
+rst_ring_n alone        The ring registers return to their reset values,
+                        including the configuration and the status sets. A
+                        measurement in progress runs on with the set it
+                        captured, and the core keeps taking input. The
+                        default set is delivered to the core after E3 and
+                        is used from the next start element accepted after
+                        it arrives. A status set that was crossing when
+                        the reset came is delivered again after it.
+======================  =================================================
+
+7.4 Crossings
+-------------
+
+Only the following paths cross between the domains, each through a wrapper
+(``handshake``, ``sync_bit``, ``reset_sync``).
+
+================  ==============  ==============  =========================
+Crossing          Instance        Direction       Contents
+================  ==============  ==============  =========================
+Configuration     ``u_cfg_xfer``  ring to core    committed set of SEQ_CFG,
+                                                  WIN_START, WIN_LEN, FACTOR
+Status            ``u_res_xfer``  core to ring    sequence number and
+                                                  status set of a report
+Core reset        ``u_rst_core``  port to core    rst_core_n
+Ring reset        ``u_rst_ring``  port to ring    rst_ring_n
+================  ==============  ==============  =========================
+
+A word crosses through a four-phase request and acknowledge handshake. The
+source loads its word register only while its request and the synchronized
+acknowledge are both low, and holds it until the acknowledge has come and
+gone. The destination captures the word when the synchronized request is
+high and its own acknowledge is low. After the request falls, the source
+waits a settling time before it loads again (4 clk_ring cycles for the
+configuration, 48 clk_core cycles for the status). A request dropped by a
+source reset can still be resolved high at the destination, and the
+settling time makes sure that such a late capture still sees a stable word.
+
+The ring side offers its committed configuration continuously, so after a
+reset of either domain the core holds the ring's committed set again within
+a bounded time (srspm: Interface, section 6.2). The core offers
+one status set per report, when the report is loaded. If the previous set
+is still crossing, only the newest set waits, so a ring held in reset or
+stopped for longer than a measurement interval skips sets, and the gap
+shows in the sequence number. The report stream never waits for the ring.
+
+Every crossing path, from the source's word and request registers to the
+first destination flop, is constrained by a maximum delay of one clk_core
+period, with the reason given in the constraints.
+
+8 Test and Clock Gating
+=======================
+
+The unit has full scan with 16 chains. Chains 0 to 14 hold the clk_core
+flops and chain 15 the clk_ring flops, so no chain crosses a domain. Chain
+i runs from scan_in[i] to scan_out[i]. In the RTL scan_out is tied low and
+scan_in is unused, and the flow replaces every flop by a scan flop and
+stitches the chains after the first global placement. In shift mode both
+clocks run at 100 MHz, both reset ports are held high and scan_en is high.
+
+Clock gates (``clock_gate``, an ICG cell with its enable ORed with a force
+input) serve every unit with idle time, as given in the following table.
+Each gate's test input is scan_en, so every gate is open during shift.
+
+==========================  ======================================  ========
+Gated flops                 Enable                                  Forced
+==========================  ======================================  ========
+IFFT                        unit busy                               ``rst``
+Power accumulation          unit busy                               ``rst``
+Detector                    unit busy                               ``rst``
+Each zoom lane              lane active in the round or final pass  ``rst``
+CORDIC                      unit busy                               ``rst``
+SRAM wrapper read register  access issued in the previous cycle     ``rst``
+Pass-through data, each     input valid of the stage                never
+==========================  ======================================  ========
+
+The gates of a domain are forced open while its ``rst`` is high, so gated
+flops see the reset even when their unit is idle. A gate whose enable
+comes from a reset flop comes out of reset closed. The pass-through valid
+flops are never gated and have no reset.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline follows from the placed area at 62% utilization, counting cells,
+taps and macros over the core. The derivation is given in the following
+table. The standard-cell area is the estimate of section 9.2, and the
+outline is fixed at RTL freeze from the area measured then.
+
+==================================  ======================================
+Item                                Value
+==================================  ======================================
+Antenna buffers and power profile   5 x 16.72 x 84.0 = 7,022 um²
+Transform banks                     8 x 8.36 x 42.0 = 2,809 um²
+Macros                              9,831 um²
+Standard cells, placed (estimate)   10,900 um²
+Core at 62%                         (9,831 + 10,900) / 0.62 = 33,440 um²
+Core, 2:1, long side east-west      259 x 129 um (33,411 um², 62.0%)
+Macro band (north)                  84 um tall
+South band                          45 um tall
+==================================  ======================================
+
+The macros are 84 um and 42 um tall with all their pins on the west edge on
+M4. They are placed R0 (pins west) or MY (pins east) and are never rotated.
+They stand in a band flush with the north core edge. The south band alone
+would be over 90% full, so about half of the logic is placed in channels in
+the macro band.
+
+9.2 Regions
+-----------
+
+The regions are given from west to east in the following table. Planned
+density is held at 65% at most in every region. In the macro band the
+density is taken over the channels only.
+
+==================  ======  =====  ====================================  ======  =======
+Region              Band    Width  Contents                              Logic   Density
+                            (um)                                         (um²)
+==================  ======  =====  ====================================  ======  =======
+West strip          full    10     Pass-through stage 1 and its 513      340     26%
+                                   drivers
+Transform block     macro   57.4   4 columns of 2 banks as two facing    750     37%
+                                   pairs around 12 um channels, with
+                                   the bank registers and muxes in the
+                                   channels
+Power profile       macro   27.7   Power profile RAM facing an 11 um     430     47%
+                                   channel with power accumulation
+Antenna block       macro   150.9  Buffers 0 and 1 facing a 34 um        4,310   61%
+                                   channel with lanes 0 and 1, a 16 um
+                                   gap with ingest, sequence generator
+                                   and correlator under the s_axis
+                                   pins, buffers 2 and 3 facing a 34 um
+                                   channel with lanes 2 and 3
+South west          south   85     IFFT and detector                     1,650   43%
+South centre        south   111    Lanes 4 and up, zoom control, CORDIC  2,720   54%
+South east          south   43     Report, ring node and registers,      450     23%
+                                   next to their pins
+East strip          full    10     Pass-through stage 2                  250     19%
+==================  ======  =====  ====================================  ======  =======
+
+The macro band widths add up to 256.0 um, which leaves 3 um of the 259 um
+core for halos. The south band regions and the strips add up to the full
+259 um. The logic column adds up to 10,900 um².
+
+9.3 Pins
+--------
+
+The pass-through inputs are placed on the west edge and its outputs on the
+east edge, both in the same order from south to north: valid, then data[0]
+to data[511]. They are spread evenly over the height of the macro band. The
+order is written by the flow and handed to integration. The s_axis pins are
+placed on the north edge, in the 16 um gap between the two pairs of antenna
+buffers. The m_axis, ring, scan, clock and reset pins are placed on the south
+edge, the interface pins next to the east region of the south band.
+
+9.4 Pass-through Route
+----------------------
+
+The pass-through crosses the core between the strips in one cycle. M5 and
+M7 run north-south, so the east-west run uses M6 over the macro band, 513
+of its 1,312 tracks (84 um at a 64 nm pitch), with M4 and M6 over the south
+band as overflow. About 240 um of M6 is 42 fF, which gives a scan flop about
+500 ps of output slew against the 320 ps limit. Each stage 1 bit therefore
+drives the wire through a strong buffer (BUFx12f class) at the inner edge of
+the west strip. The M6 tracks used over the macro band are kept free of
+other nets and of the power grid's via stacks.
+
+10 Timing Budgets
+=================
+
+10.1 Register to Register
+-------------------------
+
+Setup uncertainty is 3% of the period and the analysis applies 5% on-chip
+variation. The register-to-register budget is derived in the following
+table.
+
+==================================  ==========
+Item                                ps
+==================================  ==========
+Period                              709.2
+Setup uncertainty (3%)              21.3
+Available                           687.9
+Path at 5% derate (687.9 / 1.05)    655
+Flop clock to output and setup      about 80
+Logic between flops                 about 575
+==================================  ==========
+
+Hold uncertainty is 8 ps, and hold is checked at the FF corner.
+
+The lane accumulator takes a product every cycle with its sum ready for the
+next, so its 40-bit add with clear stays in one cycle. Under the SLVT cap
+(25% of cells) this loop limits the clock, and it must keep at least 35 ps
+(5% of the period) of slack at placement. Every multiplier is pipelined in
+two stages, and the twiddle and sine tables are registered, so that no
+stage is deeper than the accumulator.
+
+10.2 Ports
+----------
+
+Port budgets are input and output delays against the interface's clock,
+counted from the mean clock arrival at the registers. Every input goes to a
+register through at most that register's enable logic, and every output
+comes from a register. The time left inside the macro is given in the
+following table.
+
+=================  ==========  =================================  =========
+Ports              Budget      Inside the macro                   ps
+=================  ==========  =================================  =========
+s_axis\_           280 ps      709.2 - 280 - 21.3                 408
+m_axis\_           320 ps      709.2 - 320 - 21.3                 368
+pt_in\_, pt_out\_  390 ps      709.2 - 390 - 21.3                 298
+ring\_             4 ns        10,000 - 4,000 - 300               5,700
+scan\_ (shift)     4 ns        10,000 - 4,000 - 300               5,700
+=================  ==========  =================================  =========
+
+The 10 ns clocks carry 300 ps of setup uncertainty. m_axis_tready uses its
+368 ps to reach the hold enable of the report
+register. Port registers must lie within 30 ps of their clock's mean
+arrival, which the clock tree must meet across the die. Every input is
+driven by BUFx4_ASAP7_75t_R, and every output drives 5 fF (10 fF on pt_out,
+whose receivers are distant).
+
+10.3 SRAMs
+----------
+
+The SRAM views are typical only, so every SRAM figure here is an estimate.
+The macro's clock to output is 218 ps, or 240 ps with a 10% derate, into a
+register beside the macro. That path needs about 270 ps and leaves about
+400 ps.
+
+Every SRAM input needs 50 ps of setup and 50 ps of hold at every corner, on
+1,026 input pins (8 x 42 and 5 x 138). With the SRAM clock arriving with its
+registers, hold would cost about five buffers on each pin. The SRAM clock
+pins therefore hang on the register tree and are planned to arrive 50 to
+150 ps early. The read path gives up that time from its spare 400 ps, and
+the input paths keep at least 480 ps for their logic.
+
+11 Power and IR Drop
+====================
+
+The power budget is given in the following table. The SRAM figures are the
+stated full-activity values, and the logic is an estimate at the typical
+corner until the workload's activity is analysed.
+
+=====================  ============================  =========
+Item                   Basis                         mW
+=====================  ============================  =========
+Antenna buffers        4 x 2 mW (256x128)            8
+Power profile          1 x 2 mW (256x128)            2
+Transform banks        8 x 1 mW (256x32)             8
+Logic                  estimate                      40 to 60
+Total                                                58 to 78
+=====================  ============================  =========
+
+At 78 mW and 0.7 V the supply carries about 111 mA, about 2.3 W/mm² over
+the core on average and more in the lane channels. The static drop must be
+at most 3% of the supply on each rail, measured from the macro's power pins
+(21 mV at 0.7 V). The SoC's own grid above those pins has its own share.
+M1 to M7 carry signals, and M8 and M9 carry the power mesh, with the
+block's power pins on M9. The via stacks to the rails are placed at the
+pitch that the drop budget sets, and never on the M6 tracks of the
+pass-through.
+
+12 Detector Limitation
+======================
+
+The detector's threshold is relative to the noise floor alone. With 816
+elements in 1,024 bins a strong path has sidelobes at about -28 dB ten bins
+away, so at a high signal-to-noise ratio the earliest bin above the
+threshold can be a sidelobe ahead of the true peak, and the reported delay
+is then early by up to tens of bins. The model has the same behaviour, so
+bit-exact checks cannot find it. The detector is kept as the statement of
+work defines it, and the range in which the reported delay is within one bin
+of the true delay is measured with the model.
+
+The sweep places one path at a known fractional delay, adds white Gaussian
+noise at a given signal-to-noise ratio per element, and runs the model with
+the default window (start 640, 128 bins) at several factors. A result counts
+when ``abs(T* - 8 tau)`` is at most 8, with tau the true delay in bins. The
+testbench checks the reported delay against the true synthetic delay only
+inside the range stated here.
+
+The sweep has not been run at full size yet, so no range is stated.
