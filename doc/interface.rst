@@ -172,7 +172,7 @@ latency, through registers without reset. A beat on ring_in in the cycle
 before edge t appears on ring_out in the cycle after edge t, changed only
 as follows. A frame is answered when its node ID equals ring_node_id, its
 acknowledge bit is 0, and its header is sampled while the node is out of
-reset (section 6.3).
+reset (section 6.1).
 
 - An answered write sets the acknowledge bit in the forwarded header, and
   the register takes the data beat at the edge that samples it. The data
@@ -306,10 +306,11 @@ cycle after edge En is the one between En and En+1.
 |                        | still waiting is lost. A transfer can  | m_axis_tready is taken from E3 on.             |
 |                        | complete at F2 at the latest.          |                                                |
 +------------------------+----------------------------------------+------------------------------------------------+
-| Ring frames for this   | A header sampled at F1 or earlier is   | The first frame answered is the one whose      |
-| node (ring reset)      | answered. At F2 the outcome is free,   | header is on ring_in in the cycle after E3     |
-|                        | answered or passed unchanged. From F3  | (sampled at E4).                               |
-|                        | to E3 frames pass unchanged.           |                                                |
+| Ring frames for this   | A frame whose header is sampled at F1  | The first frame answered is the one whose      |
+| node (ring reset)      | or earlier is answered completely, its | header is on ring_in in the cycle after E2     |
+|                        | data beat at F2. Frames whose header   | (sampled at E3).                               |
+|                        | is sampled from F2 to E2 pass          |                                                |
+|                        | unchanged.                             |                                                |
 +------------------------+----------------------------------------+------------------------------------------------+
 | Ring frames for other  | Forwarded unchanged.                   | Forwarded unchanged.                           |
 | nodes                  |                                        |                                                |
@@ -396,3 +397,4 @@ testbench must accept either outcome.
 | Pass-through beats during a  | Delivered two cycles later as always.                            |
 | reset of either domain       |                                                                  |
 +------------------------------+------------------------------------------------------------------+
+

@@ -423,23 +423,29 @@ of the next.
 5.2 Schedule
 ------------
 
-The phases take the cycles of the following table at ``LANES`` = 6.
+The phases take the cycles of the following table at ``LANES`` = 6. The
+figures are printed by ``model/schedule.py`` from the planned phase lengths.
 
 ========================================================  ============
 Phase                                                     Cycles
 ========================================================  ============
 Ingest of antenna 0 (antennas 1 to 3 overlap transforms)  816
-IFFT, 4 antennas x 10 passes x (256 + about 10 of drain)  10,640
-Power accumulation not hidden behind the next transform   about 1,300
-Detector, one scan of the window and one of the profile   about 540
+IFFT, 4 antennas x 10 passes x (256 + 10 of drain)        10,640
+Power accumulation not hidden behind the next transform   1,028
+Detector, one scan of the window and one of the profile   399
 Zoom rounds and final pass                                20,400
-CORDIC and report                                         about 100
-Total                                                     about 33,800
+CORDIC and report                                         100
+Total                                                     33,383
 ========================================================  ============
 
-The zoom phase takes ceil(32/L) x 3,264 + ceil(4/L) x 816 cycles, and the
-other phases do not depend on ``LANES``. Every figure except the zoom phase
-is an estimate until the schedule is measured on the RTL.
+Power accumulation of antenna 0 writes 256 words, and that of antennas 1 to
+3 reads and writes them (512 accesses), each with 8 cycles of latency. All
+but the last hide behind the first pass of the next transform, which takes
+266 cycles. The detector reads at most 129 words of window and 256 words of
+profile, with 14 cycles of latency. The zoom phase takes
+ceil(32/L) x 3,264 + ceil(4/L) x 816 cycles, and the other phases do not
+depend on ``LANES``. Every figure except the zoom phase is an estimate
+until the schedule is measured on the RTL.
 
 The throughput figure ``measurement_cycles`` is the longest interval, in
 clk_core cycles, between the handshakes of consecutive reports in the
@@ -449,17 +455,17 @@ element, so it also holds the CORDIC and the report, and it is the longest.
 The limit is 47,000 cycles. The estimated first interval for each lane
 count is given in the following table.
 
-=====  ======  ============  ==============  ================
-L      Rounds  Final passes  Zoom (cycles)   Interval (est.)
-=====  ======  ============  ==============  ================
-2      16      2             53,856          67,252
-3      11      2             37,536          50,932
-4      8       1             26,928          40,324
-5      7       1             23,664          37,060
-6      6       1             20,400          33,796
-7      5       1             17,136          30,532
-8      4       1             13,872          27,268
-=====  ======  ============  ==============  ================
+=====  ======  ============  ==============  ================  =========
+L      Rounds  Final passes  Zoom (cycles)   Interval (est.)   Margin
+=====  ======  ============  ==============  ================  =========
+2      16      2             53,856          66,839            -19,839
+3      11      2             37,536          50,519            -3,519
+4      8       1             26,928          39,911            7,089
+5      7       1             23,664          36,647            10,353
+6      6       1             20,400          33,383            13,617
+7      5       1             17,136          30,119            16,881
+8      4       1             13,872          26,855            20,145
+=====  ======  ============  ==============  ================  =========
 
 Below 4 lanes the limit is missed, which is why 4 is the lowest legal value.
 
