@@ -183,8 +183,9 @@ reset (section 6.1).
 - A frame for an address that is not in the register map is answered as
   well. A write to it is ignored, and a read returns 0.
 
-Every other frame passes unchanged. ring_out_valid is known one cycle after
-ring_in_valid is known, from power-up on.
+Every other frame passes unchanged. ring_out_data follows ring_in_data one
+cycle later also while ring_in_valid is low, and ring_out_valid is known one
+cycle after ring_in_valid is known, from power-up on.
 
 4.3 Register Map
 ----------------
@@ -319,13 +320,18 @@ cycle after edge En is the one between En and En+1.
 +------------------------+----------------------------------------+------------------------------------------------+
 
 A write answered before a ring reset is undone by it, because the reset
-restores every register.
+restores every register. After power-up s_axis_tready and m_axis_tvalid are
+known, and low, from edge F2 of the first core reset. m_axis_tlast is
+constant, and the other control outputs follow their inputs as sections 4.2
+and 5 state.
 
 6.2 Configuration After a Reset
 -------------------------------
 
 After a core reset the core holds no configuration, and s_axis_tready stays
-low until the ring's committed set has arrived. The ring keeps its committed
+low until the ring's committed set has arrived. At power-up, with both
+resets applied, the default set is delivered as soon as both domains are
+out of reset. The ring keeps its committed
 set through a core reset, so no ring access is needed. After a ring reset
 the default set of section 4.3 is delivered to the core, which keeps taking
 input meanwhile with the set it held. CFG_STATUS[0] is set within 16 clk_ring

@@ -881,11 +881,61 @@ bit-exact checks cannot find it. The detector is kept as the statement of
 work defines it, and the range in which the reported delay is within one bin
 of the true delay is measured with the model.
 
-The sweep places one path at a known fractional delay, adds white Gaussian
-noise at a given signal-to-noise ratio per element, and runs the model with
-the default window (start 640, 128 bins) at several factors. A result counts
-when ``abs(T* - 8 tau)`` is at most 8, with tau the true delay in bins. The
-testbench checks the reported delay against the true synthetic delay only
-inside the range stated here.
+The sweep (``model/detector_sweep.py``) draws 40 channels at each
+signal-to-noise ratio from -20 dB to +12 dB per element, in steps of 2 dB.
+Each channel has a random sequence configuration, one path of amplitude
+1,000 at a random fractional delay from -100 to 600 bins (modulo 1,024),
+random antenna phases and white Gaussian noise. The detector runs with the
+default window (start 640, 128 bins) at every factor in the tables. A
+result counts as a hit when T* and 8 tau differ by at most 8 modulo 8,192,
+with tau the true delay in bins. A second sweep of 20 channels adds a path
+6 dB stronger and 6 bins later, and counts a hit against the earlier path.
 
-The sweep has not been run at full size yet, so no range is stated.
+The share of channels with a hit is given in the following table, in
+percent, for one path.
+
+======  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+Factor  -20  -18  -16  -14  -12  -10  -8   -6   -4   -2   0    2    4    6    8    10   12
+======  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+2.00    0    10   2    5    7    0    5    0    5    2    2    0    2    0    2    5    2
+3.00    37   55   47   50   40   60   40   42   35   32   17   2    2    0    2    5    2
+4.00    95   100  95   95   95   95   90   97   85   87   80   30   7    0    2    5    2
+6.00    82   100  100  100  100  100  100  100  100  97   100  77   50   7    2    5    2
+8.00    37   95   100  100  100  100  100  100  100  97   100  100  85   17   7    5    2
+10.00   5    67   100  100  100  100  100  100  100  100  100  100  95   55   15   7    2
+12.00   0    45   90   100  100  100  100  100  100  100  100  100  100  85   35   17   2
+15.94   0    10   65   100  100  100  100  100  100  100  100  100  100  97   70   27   7
+======  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+Below the range the misses are mostly no detections at high factors and
+early reports at low factors, where noise crosses the threshold first.
+Above it nearly every miss is an early report on a sidelobe. The widest
+span in which every channel was a hit is given for each factor in the
+following table.
+
+======  ======================  ===============================
+Factor  One path                Two paths (earlier path)
+======  ======================  ===============================
+2.00    none                    none
+3.00    none                    none
+4.00    -18 dB only             -14 to -12 dB
+6.00    -18 to -4 dB            -14 to -6 dB
+8.00    -16 to -4 dB            -14 to -4 dB
+10.00   -16 to +2 dB            -14 to -2 dB
+12.00   -14 to +4 dB            -14 to -2 dB
+15.94   -14 to +4 dB            -14 to -2 dB
+======  ======================  ===============================
+
+The stated range is therefore a factor of 8.0 (``FACTOR`` = 0x80) with the
+default window and a signal-to-noise ratio from -16 dB to -4 dB per element,
+in which the reported delay is within one bin of the true delay. The
+testbench checks the reported delay against the true synthetic delay only
+inside this range. Note that at the reset value of ``FACTOR`` (4.0) only one
+point of the sweep had every channel within one bin, so the factor is
+written before use.
+
+The round half up of every sum branch of the IFFT adds a small positive
+bias that collects near bin 0. In a model run on noise alone with a standard
+deviation of 20 per component, bins 0 to 2 held powers of 32 to 42 while
+the median of the bins from 3 up was 2. Where the threshold is below that level
+the first bin above it is near bin 0, whatever the true delay.
