@@ -301,17 +301,18 @@ module ifft_engine (
       diff_im_next[k] = 17'(signed'(operand[2*k][31:16])) - 17'(signed'(operand[2*k+1][31:16]));
     end
 
-  always_ff @(posedge gclk)
-    if (operand_valid) begin
-      for (int k = 0; k < 2; k++) begin
-        half[k]        <= {sum_im[k][16:1], sum_re[k][16:1]};
-        diff_re[k]     <= diff_re_next[k];
-        diff_im[k]     <= diff_im_next[k];
-        twiddle_cos[k] <= rom_cos[k];
-        twiddle_sin[k] <= rom_sin[k];
-      end
-      butterfly_count <= operand_count;
+  // The datapath registers from here on load in every cycle, and the valid
+  // flags say which loads matter.
+  always_ff @(posedge gclk) begin
+    for (int k = 0; k < 2; k++) begin
+      half[k]        <= {sum_im[k][16:1], sum_re[k][16:1]};
+      diff_re[k]     <= diff_re_next[k];
+      diff_im[k]     <= diff_im_next[k];
+      twiddle_cos[k] <= rom_cos[k];
+      twiddle_sin[k] <= rom_sin[k];
     end
+    butterfly_count <= operand_count;
+  end
 
   always_ff @(posedge gclk)
     if (rst || flush)
@@ -338,21 +339,20 @@ module ifft_engine (
   logic [7:0]         product_count;
   logic               product_valid;
 
-  always_ff @(posedge gclk)
-    if (butterfly_valid) begin
-      for (int k = 0; k < 2; k++) begin
-        re_cos_high[k] <= diff_re[k] * signed'(twiddle_cos[k][11:6]);
-        im_sin_high[k] <= diff_im[k] * signed'(twiddle_sin[k][11:6]);
-        re_sin_high[k] <= diff_re[k] * signed'(twiddle_sin[k][11:6]);
-        im_cos_high[k] <= diff_im[k] * signed'(twiddle_cos[k][11:6]);
-        re_cos_low[k]  <= diff_re[k] * signed'({1'b0, twiddle_cos[k][5:0]});
-        im_sin_low[k]  <= diff_im[k] * signed'({1'b0, twiddle_sin[k][5:0]});
-        re_sin_low[k]  <= diff_re[k] * signed'({1'b0, twiddle_sin[k][5:0]});
-        im_cos_low[k]  <= diff_im[k] * signed'({1'b0, twiddle_cos[k][5:0]});
-      end
-      half_product  <= half;
-      product_count <= butterfly_count;
+  always_ff @(posedge gclk) begin
+    for (int k = 0; k < 2; k++) begin
+      re_cos_high[k] <= diff_re[k] * signed'(twiddle_cos[k][11:6]);
+      im_sin_high[k] <= diff_im[k] * signed'(twiddle_sin[k][11:6]);
+      re_sin_high[k] <= diff_re[k] * signed'(twiddle_sin[k][11:6]);
+      im_cos_high[k] <= diff_im[k] * signed'(twiddle_cos[k][11:6]);
+      re_cos_low[k]  <= diff_re[k] * signed'({1'b0, twiddle_cos[k][5:0]});
+      im_sin_low[k]  <= diff_im[k] * signed'({1'b0, twiddle_sin[k][5:0]});
+      re_sin_low[k]  <= diff_re[k] * signed'({1'b0, twiddle_sin[k][5:0]});
+      im_cos_low[k]  <= diff_im[k] * signed'({1'b0, twiddle_cos[k][5:0]});
     end
+    half_product  <= half;
+    product_count <= butterfly_count;
+  end
 
   always_ff @(posedge gclk)
     if (rst || flush)
@@ -401,15 +401,14 @@ module ifft_engine (
     .address    (write_address)
   );
 
-  always_ff @(posedge gclk)
-    if (product_valid) begin
-      result[0]      <= half_product[0];
-      result[1]      <= {saturate(rotate_im[0]), saturate(rotate_re[0])};
-      result[2]      <= half_product[1];
-      result[3]      <= {saturate(rotate_im[1]), saturate(rotate_re[1])};
-      result_bank    <= write_bank;
-      result_address <= write_address;
-    end
+  always_ff @(posedge gclk) begin
+    result[0]      <= half_product[0];
+    result[1]      <= {saturate(rotate_im[0]), saturate(rotate_re[0])};
+    result[2]      <= half_product[1];
+    result[3]      <= {saturate(rotate_im[1]), saturate(rotate_re[1])};
+    result_bank    <= write_bank;
+    result_address <= write_address;
+  end
 
   always_ff @(posedge gclk)
     if (rst || flush)

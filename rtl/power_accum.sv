@@ -50,8 +50,8 @@ module power_accum (
   // ==========================================================================
 
   // One profile word is read every second cycle. The power memory has a
-  // single port, so its reads take the even cycles and the writes, seven
-  // cycles behind, the odd ones.
+  // single port, so its reads, two cycles behind those of set B, and its
+  // writes, seven cycles behind, fall on alternate cycles.
   state_t     state;
   state_t     state_next;
   logic [8:0] step;
@@ -160,7 +160,6 @@ module power_accum (
 
   logic [7:0]   select_q;
   logic [31:0]  bin [4];
-  logic [127:0] previous_read;
   logic [127:0] previous;
 
   always_ff @(posedge gclk)
@@ -172,74 +171,80 @@ module power_accum (
       for (int i = 0; i < 4; i++)
         bin[i] <= b_rdata[32*select_q[2*i +: 2] +: 32];
 
-  // The power word is taken in stage 2, because the write in the next
-  // cycle reloads the wrapper's read register. Antenna 0 starts the sum, so
-  // its old power word is neither read nor used.
-  always_ff @(posedge gclk)
-    if (token_valid[2])
-      previous_read <= (antenna == 2'd0) ? '0 : pw_rdata;
-
+  // The power word is read one word behind set B, so that it is taken in
+  // the cycle before the sum needs it. Antenna 0 starts the sum, so its old
+  // power word is neither read nor used.
   always_ff @(posedge gclk)
     if (token_valid[4])
-      previous <= previous_read;
+      previous <= (antenna == 2'd0) ? '0 : pw_rdata;
 
   // ==========================================================================
   // Squares
   // ==========================================================================
 
-  // A 16-bit square is split at bit 8 into high-high, high-low and low-low
-  // 8-bit products, which the next stage adds.
-  logic signed [15:0] re_high_high [4];
-  logic signed [16:0] re_high_low  [4];
-  logic        [15:0] re_low_low   [4];
-  logic signed [15:0] im_high_high [4];
-  logic signed [16:0] im_high_low  [4];
-  logic        [15:0] im_low_low   [4];
+  // A word takes two cycles, so the squares, powers and sums handle bins 0
+  // and 1 in the first cycle and bins 2 and 3 in the second. A 16-bit
+  // square is split at bit 8 into high-high, high-low and low-low 8-bit
+  // products, which the next stage adds.
+  logic               square_half;
+  logic [31:0]        square_bin   [2];
+  logic signed [15:0] re_high_high [2];
+  logic signed [16:0] re_high_low  [2];
+  logic        [15:0] re_low_low   [2];
+  logic signed [15:0] im_high_high [2];
+  logic signed [16:0] im_high_low  [2];
+  logic        [15:0] im_low_low   [2];
+
+  assign square_half   = token_valid[4];
+  assign square_bin[0] = square_half ? bin[2] : bin[0];
+  assign square_bin[1] = square_half ? bin[3] : bin[1];
 
   always_ff @(posedge gclk)
-    if (token_valid[3])
-      for (int i = 0; i < 4; i++) begin
-        re_high_high[i] <= signed'(bin[i][15:8]) * signed'(bin[i][15:8]);
-        re_high_low[i]  <= signed'(bin[i][15:8]) * signed'({1'b0, bin[i][7:0]});
-        re_low_low[i]   <= bin[i][7:0] * bin[i][7:0];
-        im_high_high[i] <= signed'(bin[i][31:24]) * signed'(bin[i][31:24]);
-        im_high_low[i]  <= signed'(bin[i][31:24]) * signed'({1'b0, bin[i][23:16]});
-        im_low_low[i]   <= bin[i][23:16] * bin[i][23:16];
-      end
+    for (int i = 0; i < 2; i++) begin
+      re_high_high[i] <= signed'(square_bin[i][15:8]) * signed'(square_bin[i][15:8]);
+      re_high_low[i]  <= signed'(square_bin[i][15:8]) * signed'({1'b0, square_bin[i][7:0]});
+      re_low_low[i]   <= square_bin[i][7:0] * square_bin[i][7:0];
+      im_high_high[i] <= signed'(square_bin[i][31:24]) * signed'(square_bin[i][31:24]);
+      im_high_low[i]  <= signed'(square_bin[i][31:24]) * signed'({1'b0, square_bin[i][23:16]});
+      im_low_low[i]   <= square_bin[i][23:16] * square_bin[i][23:16];
+    end
 
   // ==========================================================================
   // Bin power
   // ==========================================================================
 
-  logic signed [33:0] power_full [4];
-  logic        [31:0] power      [4];
+  logic signed [33:0] power_full [2];
+  logic        [31:0] power      [2];
 
   always_comb
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 2; i++)
       power_full[i] = ((34'(re_high_high[i]) + 34'(im_high_high[i])) <<< 16)
                     + ((34'(re_high_low[i]) + 34'(im_high_low[i])) <<< 9)
                     + 34'(re_low_low[i]) + 34'(im_low_low[i]);
 
   always_ff @(posedge gclk)
-    if (token_valid[4])
-      for (int i = 0; i < 4; i++)
-        power[i] <= power_full[i][31:0];
+    for (int i = 0; i < 2; i++)
+      power[i] <= power_full[i][31:0];
 
   // ==========================================================================
   // Saturating sum
   // ==========================================================================
 
-  logic [32:0]  sum   [4];
-  logic [127:0] total;
+  logic         sum_half;
+  logic [32:0]  sum       [2];
+  logic [63:0]  saturated;
+  logic [63:0]  total_low;
+
+  assign sum_half = token_valid[6];
 
   always_comb
-    for (int i = 0; i < 4; i++)
-      sum[i] = {1'b0, previous[32*i +: 32]} + {1'b0, power[i]};
+    for (int i = 0; i < 2; i++) begin
+      sum[i] = {1'b0, previous[64*sum_half + 32*i +: 32]} + {1'b0, power[i]};
+      saturated[32*i +: 32] = sum[i][32] ? 32'hffff_ffff : sum[i][31:0];
+    end
 
   always_ff @(posedge gclk)
-    if (token_valid[5])
-      for (int i = 0; i < 4; i++)
-        total[32*i +: 32] <= sum[i][32] ? 32'hffff_ffff : sum[i][31:0];
+    total_low <= saturated;
 
   // ==========================================================================
   // SRAM request registers
@@ -257,7 +262,7 @@ module power_accum (
   logic [127:0] pw_wdata_q;
   logic         setb_free_q;
 
-  assign read_power  = issue && (antenna != 2'd0);
+  assign read_power  = token_valid[1] && (antenna != 2'd0) && !flush;
   assign write_power = token_valid[6] && !flush;
 
   always_ff @(posedge gclk)
@@ -278,8 +283,8 @@ module power_accum (
     end else begin
       pw_ce_q    <= read_power || write_power;
       pw_we_q    <= write_power;
-      pw_addr_q  <= read_power ? issue_word : (write_power ? token_word[6] : '0);
-      pw_wdata_q <= write_power ? total : '0;
+      pw_addr_q  <= read_power ? token_word[1] : (write_power ? token_word[6] : '0);
+      pw_wdata_q <= write_power ? {saturated, total_low} : '0;
     end
 
   // Set B is free once the last profile word is in the bin registers.
