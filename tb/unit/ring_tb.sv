@@ -205,6 +205,8 @@ module ring_tb;
   int unsigned snapshot_seq;
   int unsigned last_seq;
   int          commit_edge;
+  int          status_deadline;
+  int          high_edges = 0;
 
   function automatic logic [30:0] fold(config_t c);
     logic [4:0] u;
@@ -289,6 +291,8 @@ module ring_tb;
           if (!core_has_cfg || core_last_cfg !== committed)
             fail($sformatf("CFG_STATUS high but the core holds %h, committed %h", core_last_cfg, committed));
         end
+        else if (edge_count > status_deadline)
+          fail($sformatf("CFG_STATUS still low %0d edges after the deadline", edge_count - status_deadline));
         return {15'd0, design_value[0]};
       end
       8'h10: begin
@@ -329,6 +333,12 @@ module ring_tb;
       port_history[i] = port_history[i-1];
     port_history[0] = rst_ring_n;
 
+    // CFG_STATUS must be set within 32 edges of a commit and within 16
+    // edges of E3 after a ring reset
+    high_edges = rst_ring_n ? high_edges + 1 : 0;
+    if (high_edges == 4)
+      status_deadline = edge_count + 16;
+
     header = in_valid && !model_data_beat;
     hit    = header && port_history[2] && port_history[3]
           && in_data[15:12] == NODE_ID && !in_data[10];
@@ -343,8 +353,10 @@ module ring_tb;
     if (in_valid && model_data_beat && model_answer) begin
       if (model_write_op) begin
         model_write(model_addr, in_data);
-        if (model_addr == 8'h05)
-          commit_edge = edge_count;
+        if (model_addr == 8'h05) begin
+          commit_edge     = edge_count;
+          status_deadline = edge_count + 32;
+        end
       end else begin
         expect_data    = model_read(model_addr, ring_out_data);
         last_read_data = ring_out_data;
@@ -365,7 +377,7 @@ module ring_tb;
     if (edge_count > 4) begin
       if (ring_out_valid !== expect_valid)
         fail($sformatf("ring_out_valid %b, expected %b", ring_out_valid, expect_valid));
-      else if (expect_valid && ring_out_data !== expect_data)
+      else if (ring_out_data !== expect_data)
         fail($sformatf("ring_out_data %h, expected %h", ring_out_data, expect_data));
     end
   end
@@ -452,6 +464,8 @@ module ring_tb;
     send(NODE_ID, 1'b1, 1'b0, 8'h01, 16'($urandom));
     send(NODE_ID, 1'b1, 1'b0, 8'h02, 16'($urandom));
     send(NODE_ID, 1'b1, 1'b0, 8'h05, 16'($urandom));
+    if ($urandom_range(0, 1) == 0)
+      idle($urandom_range(0, 35));
     polls = 0;
     do begin
       send(NODE_ID, 1'b0, 1'b0, 8'h06, 16'($urandom));
@@ -493,7 +507,8 @@ module ring_tb;
 
   initial begin
     model_reset();
-    commit_edge = -10;
+    commit_edge     = -10;
+    status_deadline = 1 << 30;
     idle(10);
     rst_ring_n = 1'b1;
     idle(4);
