@@ -80,24 +80,28 @@ in section 4 of the specification.
 2.2 Ready
 ---------
 
-s_axis_tready is low in exactly the following cases, and high at all other
-times:
+s_axis_tready is low in the following cases:
 
 - from edge F2 of a core reset until E3;
 - after a core reset, until the first configuration set has arrived from
   the ring (section 6.2);
-- while the antenna buffer that the next element goes to is busy, which is
-  from its first write until the final zoom pass has read it, or until the
-  no-detection release;
-- while no symbol is in progress and antenna buffer 0 is busy, because the
-  next element may be a start element;
+- from the cycle after the last element of a symbol (3,264 elements after
+  its start element) until the antenna buffers are released by the final
+  zoom pass or by the no-detection release;
+- while no symbol is in progress and a start element could not be taken,
+  because the buffers are busy or an input-error report waits for the
+  report register;
 - after a malformed symbol whose offending element carries the start mark,
-  until the aborted work has stopped;
-- while an input-error report waits for the report register.
+  until the aborted work has stopped and that element has begun the next
+  symbol.
 
-Within a well-formed symbol whose buffers are free, the 3,264 elements are
-therefore accepted in 3,264 consecutive cycles when they are offered back
-to back.
+Within a well-formed symbol it is high in every cycle, so the 3,264
+elements enter in 3,264 consecutive cycles when they are offered back to
+back.
+Between symbols it can also be low for a single cycle while the unit's input
+registers drain, for example 3,264 elements after the start of a symbol
+that was aborted early. The testbench must therefore never require
+s_axis_tready to be high outside a symbol.
 
 3 Report Output
 ===============
@@ -265,11 +269,10 @@ Input error    0x8000          0              0           0            0
 
 The pass-through is a delay of exactly two clk_core cycles from
 pt_in_data and pt_in_valid to pt_out_data and pt_out_valid, through two
-register stages without reset. A beat sampled at edge t with pt_in_valid
-high appears on pt_out_data in the cycle after edge t + 1, with
-pt_out_valid high. pt_out_valid always equals pt_in_valid two edges
-earlier. The data registers load only with a valid beat, so pt_out_data
-holds the last valid beat while pt_out_valid is low.
+register stages without reset. A beat on pt_in in cycle c appears on pt_out
+in cycle c + 2, and pt_out_valid in every cycle equals pt_in_valid two
+cycles earlier. The data registers load only with a valid beat, so
+pt_out_data holds the last valid beat while pt_out_valid is low.
 
 The pass-through ignores both resets and keeps this timing through them.
 After power-up pt_out_valid is unknown until pt_in_valid has been known for
