@@ -22,9 +22,9 @@ from random starts and from all ones are run by the sign-off command.
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+
 | ID     | Failing case                         | Severity | Fix, or reason for none              | Covered by                 |
 +========+======================================+==========+======================================+============================+
-| DR-01  | Clock gates and synchronous resets:  | serious  | Every clock gate is forced open      | Gate simulation from       |
-|        | a gated flop sees no reset edge      |          | while its domain reset is asserted   | random starts and all ones |
-|        | while its unit is idle. From an      |          | (specification, section 8).          | (sign-off), the four-state |
+| DR-01  | With synchronous resets behind clock | serious  | Every clock gate is forced open      | Gate simulation from       |
+|        | gates, a gated flop sees no reset    |          | while its domain reset is asserted   | random starts and all ones |
+|        | edge while its unit is idle. From an |          | (specification, section 8).          | (sign-off), the four-state |
 |        | all-ones start the CORDIC result     |          |                                      | simulation after reset,    |
 |        | flop stays 1 and a report goes out   |          |                                      | the scan shift simulation  |
 |        | that no symbol produced, and from X  |          |                                      | followed by a reset        |
@@ -158,11 +158,12 @@ is handled by the specification as it now stands.
 | DR-16  | After a reset of one domain, the     | serious  | The ring offers its committed set    | test=core_reset,           |
 |        | core and the ring held different     |          | continuously, and after a core reset | test=ring_reset            |
 |        | configurations.                      |          | the core takes no input until a set  |                            |
-|        |                                      |          | has arrived.                         |                            |
+|        |                                      |          | has arrived (interface, section      |                            |
+|        |                                      |          | 6.2).                                |                            |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+
-| DR-17  | No rule said how the input finds the | serious  | Framing rules (specification,        | test=malformed,            |
-|        | next symbol after a reset or a       |          | section 4).                          | test=core_reset            |
-|        | truncated symbol.                    |          |                                      |                            |
+| DR-17  | No rule said how the input finds the | serious  | Framing rules for the start mark,    | test=malformed,            |
+|        | next symbol after a reset or a       |          | the antenna marks and tlast          | test=core_reset            |
+|        | truncated symbol.                    |          | (specification, section 4).          |                            |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+
 | DR-18  | The configuration was copied after   | serious  | The set is captured when the start   | test=cfgchange             |
 |        | the first elements had been          |          | element is accepted, before the      |                            |
