@@ -295,8 +295,11 @@ module cordic (
     end
   end
 
+  // Reset, because the status registers can be read before the first result
   always_ff @(posedge gclk) begin
-    if (state == ST_ITERATE && step == 5'd15) begin
+    if (rst) begin
+      phase <= 48'd0;
+    end else if (state == ST_ITERATE && step == 5'd15) begin
       case (antenna)
         2'd1:    phase[15:0]  <= (y >= 0) ? angle + arctangent : angle - arctangent;
         2'd2:    phase[31:16] <= (y >= 0) ? angle + arctangent : angle - arctangent;

@@ -305,8 +305,12 @@ module detector (
   logic [35:0] product_low;
   logic [35:0] threshold;
 
+  // The floor and peak bin are reset because the status registers can be
+  // read before the first measurement.
   always_ff @(posedge gclk) begin
-    if (state == ST_FLOOR) begin
+    if (rst) begin
+      noise_floor <= 32'd0;
+    end else if (state == ST_FLOOR) begin
       noise_floor <= 32'(window_sum >> (4'(window_code) + 4'd2));
     end
   end
@@ -388,7 +392,7 @@ module detector (
   end
 
   always_ff @(posedge gclk) begin
-    if (state == ST_IDLE && start) begin
+    if (rst || (state == ST_IDLE && start)) begin
       peak_bin <= 10'd0;
     end else if (state == ST_PEAK_COMPARE) begin
       if (peak_step == 3'd0 || candidate > peak_value) begin

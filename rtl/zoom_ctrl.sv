@@ -359,6 +359,14 @@ module zoom_ctrl #(
   always_ff @(posedge clk) begin
     if (candidate_valid & (!best_valid | (candidate_power > best_power))) begin
       best_power <= candidate_power;
+    end
+  end
+
+  // Reset, because the status registers can be read before the first result
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      best_delay <= 13'd0;
+    end else if (candidate_valid & (!best_valid | (candidate_power > best_power))) begin
       best_delay <= delay_base + 13'(candidate_index);
     end
   end

@@ -65,6 +65,15 @@ module cordic_tb;
 
   int errors = 0;
 
+  // control outputs are known from the first edge after reset
+  always @(posedge clk) begin
+    if (!rst && $isunknown({busy, done})) begin
+      $display("FAIL control output unknown at %0t", $time);
+      errors++;
+    end
+  end
+
+
   // The inputs change right after start, since the unit samples them there
   task automatic pulse_start(int c);
     @(negedge clk);

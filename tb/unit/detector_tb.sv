@@ -94,6 +94,14 @@ module detector_tb;
     end
   end
 
+  // control outputs are known from the first edge after reset
+  always @(posedge clk) begin
+    if (!rst && $isunknown({busy, done, found, pw_ce})) begin
+      $display("FAIL control output unknown at %0t", $time);
+      errors++;
+    end
+  end
+
   // ==========================================================================
   // Stimulus and checks
   // ==========================================================================

@@ -131,6 +131,14 @@ module zoom_ctrl_tb;
     end
   end
 
+  // control outputs are known from the first edge after reset
+  always @(posedge clk) begin
+    if (!rst && $isunknown({busy, rounds_done, released, done, ant_ce})) begin
+      $display("FAIL control output unknown at %0t", $time);
+      errors++;
+    end
+  end
+
   // ==========================================================================
   // Stimulus and checks
   // ==========================================================================

@@ -84,6 +84,15 @@ module zoom_lane_tb;
   int errors = 0;
   bit checking = 1'b0;
 
+  // control outputs are known from the first edge after reset
+  always @(posedge clk) begin
+    if (!rst && $isunknown({z_ready, power_ready})) begin
+      $display("FAIL control output unknown at %0t", $time);
+      errors++;
+    end
+  end
+
+
   always @(posedge clk) begin
     if (checking && z_ready) begin
       if (z_re !== z_expect[2*z_seen] || z_im !== z_expect[2*z_seen+1]) begin
