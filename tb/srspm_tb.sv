@@ -1,0 +1,1263 @@
+// ============================================================================
+// srspm_tb.sv  Self-checking top-level testbench for srspm
+// ============================================================================
+//
+// Design-review coverage
+//   DR-01  handshake monitor (known, low m_axis_tvalid through every reset),
+//          spurious-report check in every run, all runs from random starts
+//   DR-02  test=passthrough (core reset under traffic), test=ring_reset
+//          (frames for other nodes during the reset), ring forwarding monitor
+//   DR-03  handshake monitor, test=core_reset (stalled report, first access)
+//   DR-04  test=workload, FIGURE measurement_cycles
+//   DR-05  layout only, not covered here
+//   DR-06  layout only, not covered here
+//   DR-07  test=backpressure, report stability assertions
+//   DR-08  test=ring (frames for other node IDs)
+//   DR-09  test=workload and test=backpressure (back-to-back symbols, bit-exact)
+//   DR-10  every run, memory models start unknown and read X when idle
+//   DR-11  test=ring (configuration during a measurement, RES_SEQ snapshot)
+//   DR-12  test=scale
+//   DR-13  test=truth
+
+`timescale 1ns/1ps
+
+module srspm_tb;
+
+  // ==========================================================================
+  // Limits and fixed values
+  // ==========================================================================
+
+  localparam int          BEATS_MAX        = 131072;
+  localparam int          SYMBOLS_MAX      = 64;
+  localparam int          ELEMENTS         = 816;
+  localparam int          SYMBOL_BEATS     = 4 * ELEMENTS;
+  localparam int          STATUS_WORDS     = 13;
+  localparam logic [3:0]  NODE_ID          = 4'd5;
+  localparam int          ERROR_LIMIT      = 20;
+
+  // register map
+  localparam logic [7:0]  REG_ID           = 8'h00;
+  localparam logic [7:0]  REG_SEQ_CFG      = 8'h01;
+  localparam logic [7:0]  REG_WIN_START    = 8'h02;
+  localparam logic [7:0]  REG_WIN_LEN      = 8'h03;
+  localparam logic [7:0]  REG_FACTOR       = 8'h04;
+  localparam logic [7:0]  REG_COMMIT       = 8'h05;
+  localparam logic [7:0]  REG_CFG_STATUS   = 8'h06;
+  localparam logic [7:0]  REG_RES_SEQ      = 8'h10;
+  localparam logic [7:0]  REG_RES_TOA      = 8'h11;
+
+  localparam logic [15:0] ID_VALUE         = 16'h5350;
+  localparam logic [15:0] DEFAULT_CONFIG [4] = '{16'd0, 16'd640, 16'd5, 16'd64};
+
+  // report word fields
+  localparam logic [63:0] ERROR_REPORT     = 64'h0000_0000_0000_8000;
+
+  // Reset release timing, counted in edges after E0, the first rising edge
+  // that samples the reset port high. The logic runs from E3, and a port
+  // handshake register can first be high after E3, so the earliest transfer
+  // on s_axis is at E4 and the earliest ring header answered is sampled at E4.
+  localparam int          CORE_FIRST_TRANSFER_EDGE = 4;
+  localparam int          RING_FIRST_ANSWER_EDGE   = 4;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  logic clk_core   = 1'b0;
+  logic clk_ring   = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_ring_n = 1'b0;
+
+  real  core_period_ns = 0.7092;
+  real  ring_period_ns = 10.0;
+  real  ring_phase_ns  = 3.37;
+
+  // Edges are placed at exact multiples of the half period and rounded to
+  // the time precision, so the mean period is exact.
+  initial begin : core_clock
+    longint unsigned half_periods;
+    half_periods = 0;
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 0.7092;
+    forever begin
+      half_periods++;
+      #(half_periods * core_period_ns / 2.0 - $realtime);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin : ring_clock
+    #(ring_phase_ns);
+    forever begin
+      #(ring_period_ns / 2.0);
+      clk_ring = ~clk_ring;
+    end
+  end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic [31:0]  s_axis_tdata  = '0;
+  logic [2:0]   s_axis_tuser  = '0;
+  logic         s_axis_tlast  = 1'b0;
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tready;
+
+  logic [63:0]  m_axis_tdata;
+  logic         m_axis_tlast;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready = 1'b0;
+
+  logic [511:0] pt_in_data    = '0;
+  logic         pt_in_valid   = 1'b0;
+  logic [511:0] pt_out_data;
+  logic         pt_out_valid;
+
+  logic [15:0]  ring_in_data  = '0;
+  logic         ring_in_valid = 1'b0;
+  logic [15:0]  ring_out_data;
+  logic         ring_out_valid;
+  logic [3:0]   ring_node_id  = NODE_ID;
+
+  logic         scan_en       = 1'b0;
+  logic [15:0]  scan_in       = '0;
+  logic [15:0]  scan_out;
+
+  srspm dut (
+    .clk_core       (clk_core),
+    .clk_ring       (clk_ring),
+    .rst_core_n     (rst_core_n),
+    .rst_ring_n     (rst_ring_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .pt_in_data     (pt_in_data),
+    .pt_in_valid    (pt_in_valid),
+    .pt_out_data    (pt_out_data),
+    .pt_out_valid   (pt_out_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_node_id   (ring_node_id),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Run control and error reporting
+  // ==========================================================================
+
+  string           test_name;
+  string           cases_dir;
+  int unsigned     seed;
+  int              error_count = 0;
+  longint          core_cycle  = 0;
+  longint          ring_cycle  = 0;
+  longint          watchdog_cycles = 400000;
+  bit              finishing   = 1'b0;
+
+  always @(posedge clk_core) core_cycle <= core_cycle + 1;
+  always @(posedge clk_ring) ring_cycle <= ring_cycle + 1;
+
+  task automatic finish_bench();
+    if (finishing)
+      return;
+    finishing = 1'b1;
+    @(negedge clk_core);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  function automatic void bench_error(string message);
+    error_count++;
+    $display("ERROR t=%0t core_cycle=%0d: %s", $time, core_cycle, message);
+    if (error_count == ERROR_LIMIT)
+      $display("error limit reached");
+  endfunction
+
+  always @(posedge clk_core)
+    if (error_count >= ERROR_LIMIT && !finishing)
+      finish_bench();
+
+  always @(posedge clk_core)
+    if (core_cycle == watchdog_cycles && !finishing) begin
+      bench_error($sformatf("watchdog: %0d clk_core cycles", watchdog_cycles));
+      finish_bench();
+    end
+
+  // Xorshift generator, so that runs repeat across simulators for one seed
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned limit);
+    return random32() % limit;
+  endfunction
+
+  // ==========================================================================
+  // Vectors
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [63:0]                   word;
+    logic [STATUS_WORDS-1:0][15:0] status;
+    logic [15:0]                   truth;
+    logic                          has_status;
+    logic                          has_truth;
+  } report_t;
+
+  // stream beat {tlast, tuser[2:0], tdata[31:0]}
+  logic [39:0]   beats       [0:BEATS_MAX-1];
+  int            beats_used  = 0;
+
+  int            symbol_first  [SYMBOLS_MAX];
+  int            symbol_length [SYMBOLS_MAX];
+  report_t       symbol_report [SYMBOLS_MAX];
+  logic [15:0]   symbol_config [SYMBOLS_MAX][4];
+  int            symbols_used  = 0;
+
+  // One spare bit above each field holds the end marker
+  logic [39:0]   file_beats  [0:BEATS_MAX-1];
+  logic [64:0]   file_words  [0:SYMBOLS_MAX-1];
+  logic [16:0]   file_status [0:SYMBOLS_MAX*STATUS_WORDS-1];
+  logic [16:0]   file_short  [0:SYMBOLS_MAX*4-1];
+
+  function automatic bit file_exists(string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0)
+      return 1'b0;
+    $fclose(descriptor);
+    return 1'b1;
+  endfunction
+
+  // $readmemh leaves entries past the file's end untouched, so the arrays
+  // are filled with all ones, which no line of the file can give, and the
+  // lines are counted up to the first such entry.
+  function automatic int read_beats(string path);
+    int count;
+    for (int i = 0; i < BEATS_MAX; i++)
+      file_beats[i] = '1;
+    $readmemh(path, file_beats);
+    count = 0;
+    while (count < BEATS_MAX && file_beats[count] !== '1)
+      count++;
+    return count;
+  endfunction
+
+  function automatic int read_words(string path);
+    int count;
+    for (int i = 0; i < SYMBOLS_MAX; i++)
+      file_words[i] = '1;
+    $readmemh(path, file_words);
+    count = 0;
+    while (count < SYMBOLS_MAX && file_words[count] !== '1)
+      count++;
+    return count;
+  endfunction
+
+  function automatic int read_status(string path);
+    int count;
+    for (int i = 0; i < SYMBOLS_MAX * STATUS_WORDS; i++)
+      file_status[i] = '1;
+    $readmemh(path, file_status);
+    count = 0;
+    while (count < SYMBOLS_MAX * STATUS_WORDS && file_status[count] !== '1)
+      count++;
+    return count;
+  endfunction
+
+  function automatic int read_short(string path);
+    int count;
+    for (int i = 0; i < SYMBOLS_MAX * 4; i++)
+      file_short[i] = '1;
+    $readmemh(path, file_short);
+    count = 0;
+    while (count < SYMBOLS_MAX * 4 && file_short[count] !== '1)
+      count++;
+    return count;
+  endfunction
+
+  // Appends every symbol of a case to the tables and returns the index of
+  // its first symbol. Each symbol of a case gives exactly one report.
+  task automatic load_case(input string name, output int first, output int count);
+    string base;
+    int    lines;
+    int    reports;
+    int    start_beat;
+
+    base  = {cases_dir, "/", name};
+    first = symbols_used;
+    count = 0;
+    if (!file_exists({base, ".stream.hex"}) || !file_exists({base, ".expect.hex"})
+        || !file_exists({base, ".config.hex"})) begin
+      bench_error($sformatf("case %s: vector files missing in %s", name, cases_dir));
+      return;
+    end
+
+    // stream, split at start marks
+    lines = read_beats({base, ".stream.hex"});
+    if (beats_used + lines > BEATS_MAX) begin
+      bench_error($sformatf("case %s: %0d beats do not fit", name, lines));
+      return;
+    end
+    for (int i = 0; i < lines; i++) begin
+      beats[beats_used + i] = file_beats[i];
+      if (file_beats[i][34]) begin
+        symbol_first[symbols_used + count] = beats_used + i;
+        count++;
+      end
+    end
+    for (int s = 0; s < count; s++) begin
+      int next;
+      next = (s + 1 < count) ? symbol_first[first + s + 1] : beats_used + lines;
+      symbol_length[first + s] = next - symbol_first[first + s];
+    end
+    if (count == 0 || file_beats[0][34] !== 1'b1) begin
+      bench_error($sformatf("case %s: stream does not open with a start mark", name));
+      return;
+    end
+    beats_used += lines;
+
+    // expected reports
+    reports = read_words({base, ".expect.hex"});
+    if (reports != count)
+      bench_error($sformatf("case %s: %0d symbols but %0d expected reports", name, count, reports));
+    for (int s = 0; s < count; s++) begin
+      symbol_report[first + s]      = '0;
+      symbol_report[first + s].word = file_words[s][63:0];
+    end
+
+    // status registers, optional
+    if (file_exists({base, ".status.hex"})) begin
+      lines = read_status({base, ".status.hex"});
+      if (lines != count * STATUS_WORDS)
+        bench_error($sformatf("case %s: %0d status lines for %0d reports", name, lines, count));
+      else
+        for (int s = 0; s < count; s++) begin
+          symbol_report[first + s].has_status = 1'b1;
+          for (int w = 0; w < STATUS_WORDS; w++)
+            symbol_report[first + s].status[w] = file_status[s * STATUS_WORDS + w][15:0];
+        end
+    end
+
+    // true delays, optional
+    if (file_exists({base, ".truth.hex"})) begin
+      lines = read_short({base, ".truth.hex"});
+      if (lines != count)
+        bench_error($sformatf("case %s: %0d truth lines for %0d reports", name, lines, count));
+      else
+        for (int s = 0; s < count; s++) begin
+          symbol_report[first + s].has_truth = 1'b1;
+          symbol_report[first + s].truth     = file_short[s][15:0];
+        end
+    end
+
+    // configuration, one set for the case or one per symbol
+    lines = read_short({base, ".config.hex"});
+    if (lines != 4 && lines != 4 * count)
+      bench_error($sformatf("case %s: %0d configuration lines", name, lines));
+    for (int s = 0; s < count; s++)
+      for (int r = 0; r < 4; r++)
+        symbol_config[first + s][r] = (lines == 4 * count) ? file_short[4 * s + r][15:0] : file_short[r][15:0];
+
+    symbols_used += count;
+    $display("case %s: %0d symbols, %0d beats", name, count, beats_used - symbol_first[first]);
+  endtask
+
+  // ==========================================================================
+  // Reset shadows
+  // ==========================================================================
+
+  // Three-stage model of each domain's reset synchronizer, sampled like the
+  // design's own. core_run is low before an edge at which the core logic is
+  // held in reset at that edge.
+  logic [2:0] core_sync = '0;
+  logic [2:0] ring_sync = '0;
+  wire        core_run  = core_sync[2];
+  wire        ring_run  = ring_sync[2];
+  bit         core_reset_seen = 1'b0;
+  longint     core_release_edge = -1;
+  longint     ring_release_edge = -1;
+
+  always @(posedge clk_core) begin
+    core_sync <= {core_sync[1:0], rst_core_n};
+    if (!core_run)
+      core_reset_seen <= 1'b1;
+    if (!rst_core_n)
+      core_release_edge <= -1;
+    else if (!core_sync[0])
+      core_release_edge <= core_cycle;
+  end
+
+  always @(posedge clk_ring) begin
+    ring_sync <= {ring_sync[1:0], rst_ring_n};
+    if (!rst_ring_n)
+      ring_release_edge <= -1;
+    else if (!ring_sync[0])
+      ring_release_edge <= ring_cycle;
+  end
+
+  // ==========================================================================
+  // Input stream player
+  // ==========================================================================
+
+  logic [39:0] play_queue [$];
+  int          play_gap_percent = 0;
+  bit          play_flush       = 1'b0;
+  longint      accepted_beats   = 0;
+  longint      accepted_starts  = 0;
+  longint      first_accept_cycle = -1;
+  longint      last_start_cycle   = -1;
+  longint      first_release_accept = -1;
+  logic [39:0] first_release_beat;
+
+  always @(posedge clk_core) begin
+    if (s_axis_tvalid && s_axis_tready) begin
+      accepted_beats <= accepted_beats + 1;
+      if (first_release_accept < 0 && core_release_edge >= 0) begin
+        first_release_accept <= core_cycle - core_release_edge;
+        first_release_beat   <= {4'b0, s_axis_tlast, s_axis_tuser, s_axis_tdata};
+      end
+      if (first_accept_cycle < 0)
+        first_accept_cycle <= core_cycle;
+      if (s_axis_tuser[2]) begin
+        accepted_starts  <= accepted_starts + 1;
+        last_start_cycle <= core_cycle;
+      end
+    end
+
+    if (!rst_core_n)
+      first_release_accept <= -1;
+
+    if (play_flush) begin
+      play_queue.delete();
+      s_axis_tvalid <= 1'b0;
+      play_flush    <= 1'b0;
+    end
+    else if (!s_axis_tvalid || s_axis_tready) begin
+      if (play_queue.size() > 0
+          && (play_gap_percent == 0 || random_below(100) >= play_gap_percent)) begin
+        logic [39:0] beat;
+        beat = play_queue.pop_front();
+        s_axis_tvalid <= 1'b1;
+        s_axis_tlast  <= beat[35];
+        s_axis_tuser  <= beat[34:32];
+        s_axis_tdata  <= beat[31:0];
+      end
+      else
+        s_axis_tvalid <= 1'b0;
+    end
+  end
+
+  function automatic void play_symbol(int symbol);
+    for (int i = 0; i < symbol_length[symbol]; i++)
+      play_queue.push_back(beats[symbol_first[symbol] + i]);
+  endfunction
+
+  function automatic void play_beat(logic [39:0] beat);
+    play_queue.push_back(beat);
+  endfunction
+
+  task automatic wait_stream_drained();
+    while (play_queue.size() > 0 || s_axis_tvalid)
+      @(negedge clk_core);
+  endtask
+
+  task automatic wait_starts(longint count);
+    while (accepted_starts < count)
+      @(negedge clk_core);
+  endtask
+
+  // ==========================================================================
+  // Report monitor
+  // ==========================================================================
+
+  report_t     expect_queue [$];
+  report_t     seen_queue   [$];
+  longint      reports_seen     = 0;
+  longint      last_report_cycle = -1;
+  longint      longest_interval = 0;
+  bit          measure_intervals = 1'b0;
+  bit          check_truth       = 1'b0;
+  int          tready_percent    = 100;
+
+  always @(posedge clk_core) begin
+    if (tready_percent >= 100)
+      m_axis_tready <= 1'b1;
+    else if (tready_percent <= 0)
+      m_axis_tready <= 1'b0;
+    else
+      m_axis_tready <= (random_below(100) < tready_percent);
+  end
+
+  always @(posedge clk_core) begin
+    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+      report_t expected;
+      if (m_axis_tlast !== 1'b1)
+        bench_error("report beat without m_axis_tlast");
+      if (expect_queue.size() == 0)
+        bench_error($sformatf("report %h with none expected", m_axis_tdata));
+      else begin
+        expected = expect_queue.pop_front();
+        if (m_axis_tdata !== expected.word)
+          bench_error($sformatf("report %0d: got %h, expected %h", reports_seen + 1,
+                                m_axis_tdata, expected.word));
+        if (check_truth && expected.has_truth && expected.truth != 0)
+          check_delay(m_axis_tdata, expected.truth);
+        seen_queue.push_back(expected);
+      end
+      reports_seen <= reports_seen + 1;
+
+      if (measure_intervals) begin
+        longint start;
+        start = (last_report_cycle >= 0) ? last_report_cycle : first_accept_cycle;
+        if (core_cycle - start > longest_interval)
+          longest_interval <= core_cycle - start;
+        $display("report %0d at cycle %0d, interval %0d", reports_seen + 1, core_cycle,
+                 core_cycle - start);
+      end
+      last_report_cycle <= core_cycle;
+    end
+  end
+
+  // A reported delay within one bin (8 fine steps) of the true one, modulo
+  // the 13-bit delay range.
+  function automatic void check_delay(logic [63:0] word, logic [15:0] truth);
+    logic [12:0] difference;
+    if (!word[13]) begin
+      bench_error($sformatf("report %h has no detection, true delay %0d", word, truth[12:0]));
+      return;
+    end
+    difference = word[12:0] - truth[12:0];
+    if (difference > 13'd8 && difference < 13'd8184)
+      bench_error($sformatf("reported delay %0d, true delay %0d", word[12:0], truth[12:0]));
+    else
+      $display("delay %0d against true %0d", word[12:0], truth[12:0]);
+  endfunction
+
+  function automatic void expect_symbol(int symbol);
+    expect_queue.push_back(symbol_report[symbol]);
+  endfunction
+
+  function automatic void expect_error();
+    report_t error_report;
+    error_report      = '0;
+    error_report.word = ERROR_REPORT;
+    expect_queue.push_back(error_report);
+  endfunction
+
+  task automatic wait_reports(longint count);
+    while (reports_seen < count)
+      @(negedge clk_core);
+  endtask
+
+  // ==========================================================================
+  // Stream and report checks
+  // ==========================================================================
+
+  // AXI4-Stream rules on the report port, suspended while a core reset
+  // clears the port
+  logic [2:0] core_low_history = '1;
+  always @(posedge clk_core)
+    core_low_history <= {core_low_history[1:0], rst_core_n};
+  wire core_reset_window = !rst_core_n || !(&core_low_history) || !core_run;
+
+  a_report_held: assert property (
+    @(posedge clk_core) disable iff (core_reset_window)
+    m_axis_tvalid && !m_axis_tready |=> m_axis_tvalid && $stable(m_axis_tdata) && $stable(m_axis_tlast)
+  ) else bench_error("report changed or dropped while m_axis_tready was low");
+
+  // No input transfer completes at an edge at which the core logic is in
+  // reset, and no report is offered from a domain in reset.
+  a_no_input_in_reset: assert property (
+    @(posedge clk_core) !core_run |-> !(s_axis_tvalid && s_axis_tready)
+  ) else bench_error("s_axis transfer while the core logic is in reset");
+
+  a_no_report_in_reset: assert property (
+    @(posedge clk_core) !core_run |-> !m_axis_tvalid
+  ) else bench_error("m_axis_tvalid while the core logic is in reset");
+
+  // handshake outputs known once the first reset has acted
+  always @(posedge clk_core)
+    if (core_reset_seen) begin
+      if ($isunknown(m_axis_tvalid))
+        bench_error("m_axis_tvalid unknown after reset");
+      if ($isunknown(s_axis_tready))
+        bench_error("s_axis_tready unknown after reset");
+    end
+
+  // earliest input transfer after a core reset
+  always @(posedge clk_core)
+    if (s_axis_tvalid && s_axis_tready && core_release_edge >= 0
+        && core_cycle - core_release_edge < CORE_FIRST_TRANSFER_EDGE)
+      bench_error($sformatf("s_axis transfer %0d edges after reset release",
+                            core_cycle - core_release_edge));
+
+  // ==========================================================================
+  // Pass-through monitor
+  // ==========================================================================
+
+  logic [1:0]   pt_valid_history = '0;
+  logic [511:0] pt_data_history [2];
+  logic [1:0]   pt_known_history = '0;
+  logic [511:0] pt_out_previous;
+  logic         pt_out_previous_known = 1'b0;
+  longint       pt_checked_beats = 0;
+
+  always @(posedge clk_core) begin
+    pt_valid_history   <= {pt_valid_history[0], pt_in_valid};
+    pt_data_history[1] <= pt_data_history[0];
+    pt_data_history[0] <= pt_in_data;
+    pt_known_history   <= {pt_known_history[0], !$isunknown(pt_in_valid)};
+    pt_out_previous    <= pt_out_data;
+
+    if (pt_known_history[1]) begin
+      if (pt_out_valid !== pt_valid_history[1])
+        bench_error($sformatf("pt_out_valid %b, pt_in_valid two cycles earlier %b",
+                              pt_out_valid, pt_valid_history[1]));
+      else if (pt_valid_history[1]) begin
+        pt_checked_beats <= pt_checked_beats + 1;
+        if (pt_out_data !== pt_data_history[1])
+          bench_error("pt_out_data differs from pt_in_data two cycles earlier");
+      end
+      else if (pt_out_previous_known && pt_out_data !== pt_out_previous)
+        bench_error("pt_out_data changed while pt_out_valid was low");
+    end
+    pt_out_previous_known <= pt_known_history[1];
+  end
+
+  bit pt_random = 1'b0;
+
+  always @(posedge clk_core)
+    if (pt_random) begin
+      pt_in_valid <= random_below(100) < 60;
+      for (int w = 0; w < 16; w++)
+        pt_in_data[32 * w +: 32] <= random32();
+    end
+
+  // ==========================================================================
+  // Register ring
+  // ==========================================================================
+
+  // Forwarding monitor. Every beat comes out one clk_ring cycle after it
+  // went in, and a frame that this node may not answer comes out unchanged.
+  logic        ring_in_valid_q = 1'b0;
+  logic [15:0] ring_in_data_q;
+  logic        ring_in_known_q = 1'b0;
+  logic        ring_header_q   = 1'b0;
+  logic        ring_frame_ours = 1'b0;
+  longint      ring_forwarded  = 0;
+
+  always @(posedge clk_ring) begin
+    logic is_header;
+    is_header       = ring_in_valid && !ring_in_valid_q;
+    ring_in_valid_q <= ring_in_valid;
+    ring_in_data_q  <= ring_in_data;
+    ring_in_known_q <= !$isunknown(ring_in_valid);
+    ring_header_q   <= is_header;
+    if (is_header)
+      ring_frame_ours <= ring_in_data[15:12] == NODE_ID && !ring_in_data[10];
+
+    if (ring_in_known_q) begin
+      if (ring_out_valid !== ring_in_valid_q)
+        bench_error("ring_out_valid is not ring_in_valid one cycle later");
+      else if (ring_in_valid_q) begin
+        ring_forwarded <= ring_forwarded + 1;
+        if (ring_header_q) begin
+          if (ring_in_data_q[15:12] != NODE_ID || ring_in_data_q[10]) begin
+            if (ring_out_data !== ring_in_data_q)
+              bench_error($sformatf("ring header %h for another node came out as %h",
+                                    ring_in_data_q, ring_out_data));
+          end
+          else if ((ring_out_data | 16'h0400) !== (ring_in_data_q | 16'h0400))
+            bench_error($sformatf("ring header %h came out as %h", ring_in_data_q, ring_out_data));
+        end
+        else if (!ring_frame_ours && ring_out_data !== ring_in_data_q)
+          bench_error($sformatf("ring data %h for another node came out as %h",
+                                ring_in_data_q, ring_out_data));
+      end
+    end
+  end
+
+  bit ring_busy = 1'b0;
+
+  // One frame, header then data, with the beats seen on ring_out. Tasks
+  // drive and read only at falling edges, because simulators differ in
+  // when a process resumed at a rising edge runs against the design's own
+  // updates at that edge.
+  task automatic ring_frame(input logic [15:0] header, input logic [15:0] data,
+                            output logic [15:0] header_out, output logic [15:0] data_out);
+    while (ring_busy)
+      @(negedge clk_ring);
+    ring_busy = 1'b1;
+
+    @(negedge clk_ring);
+    ring_in_valid = 1'b1;
+    ring_in_data  = header;
+    @(negedge clk_ring);
+    header_out    = ring_out_valid ? ring_out_data : 16'hxxxx;
+    ring_in_data  = data;
+    @(negedge clk_ring);
+    data_out      = ring_out_valid ? ring_out_data : 16'hxxxx;
+    ring_in_valid = 1'b0;
+    ring_in_data  = 16'(random32());
+
+    ring_busy = 1'b0;
+  endtask
+
+  function automatic logic [15:0] ring_header(logic [3:0] node, logic write, logic ack,
+                                              logic [7:0] address);
+    return {node, write, ack, 2'b00, address};
+  endfunction
+
+  task automatic ring_write(input logic [7:0] address, input logic [15:0] value);
+    logic [15:0] header;
+    logic [15:0] header_out;
+    logic [15:0] data_out;
+    header = ring_header(NODE_ID, 1'b1, 1'b0, address);
+    ring_frame(header, value, header_out, data_out);
+    if (header_out !== (header | 16'h0400) || data_out !== value)
+      bench_error($sformatf("ring write %h to %h: frame came back as %h %h",
+                            value, address, header_out, data_out));
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [15:0] value);
+    logic [15:0] header;
+    logic [15:0] header_out;
+    header = ring_header(NODE_ID, 1'b0, 1'b0, address);
+    ring_frame(header, 16'(random32()), header_out, value);
+    if (header_out !== (header | 16'h0400))
+      bench_error($sformatf("ring read of %h: header came back as %h", address, header_out));
+  endtask
+
+  task automatic ring_expect(input logic [7:0] address, input logic [15:0] expected,
+                             input string what);
+    logic [15:0] value;
+    ring_read(address, value);
+    if (value !== expected)
+      bench_error($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  // A frame for another node, or one already answered, passes unchanged
+  task automatic ring_foreign(input logic [7:0] address, input logic write, input bit answered);
+    logic [3:0]  node;
+    logic [15:0] header;
+    logic [15:0] data;
+    logic [15:0] header_out;
+    logic [15:0] data_out;
+    node = answered ? NODE_ID : 4'(NODE_ID + 1 + random_below(15));
+    header = ring_header(node, write, answered, address);
+    data   = 16'(random32());
+    ring_frame(header, data, header_out, data_out);
+    if (header_out !== header || data_out !== data)
+      bench_error($sformatf("frame %h %h not for this node came back as %h %h",
+                            header, data, header_out, data_out));
+  endtask
+
+  // Writes the four configuration registers and commits them
+  task automatic ring_configure(input logic [15:0] values [4]);
+    logic [15:0] status;
+    ring_write(REG_SEQ_CFG,   values[0]);
+    ring_write(REG_WIN_START, values[1]);
+    ring_write(REG_WIN_LEN,   values[2]);
+    ring_write(REG_FACTOR,    values[3]);
+    ring_write(REG_COMMIT,    16'(random32()));
+    for (int poll = 0; poll < 50; poll++) begin
+      ring_read(REG_CFG_STATUS, status);
+      if (status[0] === 1'b1)
+        return;
+    end
+    bench_error("CFG_STATUS never showed the committed set delivered");
+  endtask
+
+  task automatic configure_symbol(input int symbol);
+    logic [15:0] values [4];
+    for (int r = 0; r < 4; r++)
+      values[r] = symbol_config[symbol][r];
+    ring_configure(values);
+  endtask
+
+  // Polls RES_SEQ until it shows the given measurement, which also takes
+  // the snapshot that registers 0x11 to 0x1D then return.
+  task automatic ring_snapshot(input logic [15:0] sequence_number);
+    logic [15:0] value;
+    for (int poll = 0; poll < 100; poll++) begin
+      ring_read(REG_RES_SEQ, value);
+      if (value === sequence_number)
+        return;
+    end
+    bench_error($sformatf("RES_SEQ reads %h, expected %h", value, sequence_number));
+  endtask
+
+  task automatic ring_check_status(input report_t expected, input string what);
+    if (!expected.has_status)
+      return;
+    for (int w = 0; w < STATUS_WORDS; w++)
+      ring_expect(REG_RES_TOA + 8'(w), expected.status[w], what);
+  endtask
+
+  // ==========================================================================
+  // Reset sequences
+  // ==========================================================================
+
+  task automatic reset_both();
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    repeat (8) @(posedge clk_ring);
+    @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    repeat (3) @(posedge clk_ring);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (RING_FIRST_ANSWER_EDGE) @(posedge clk_ring);
+  endtask
+
+  // Holds the core reset for the given number of clk_core cycles. The port
+  // changes on a falling edge, so the design and its shadow sample alike.
+  task automatic pulse_core_reset(input int cycles);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (cycles) @(negedge clk_core);
+    rst_core_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Common flow: configure, offer the symbols back to back, compare every
+  // report and, where the case has them, the status registers.
+  task automatic run_case(input string name, input bit with_status);
+    int first;
+    int count;
+    load_case(name, first, count);
+    if (count == 0)
+      return;
+    configure_symbol(first);
+    for (int s = 0; s < count; s++) begin
+      expect_symbol(first + s);
+      play_symbol(first + s);
+    end
+
+    // The next symbol's set is written once this symbol's start is taken,
+    // which is long before the next start can be accepted.
+    fork
+      for (int s = 1; s < count; s++)
+        if (!same_config(first + s, first + s - 1)) begin
+          wait_starts(s);
+          configure_symbol(first + s);
+        end
+      for (int s = 0; s < count; s++) begin
+        wait_reports(s + 1);
+        if (with_status) begin
+          ring_snapshot(16'(s + 1));
+          ring_check_status(symbol_report[first + s], $sformatf("case %s report %0d", name, s + 1));
+        end
+      end
+    join
+  endtask
+
+  function automatic bit same_config(int symbol, int other);
+    for (int r = 0; r < 4; r++)
+      if (symbol_config[symbol][r] !== symbol_config[other][r])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit default_config(int symbol);
+    for (int r = 0; r < 4; r++)
+      if (symbol_config[symbol][r] !== DEFAULT_CONFIG[r])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic test_workload();
+    measure_intervals = 1'b1;
+    run_case(test_case("workload"), 1'b0);
+    if (reports_seen < 2)
+      bench_error("workload gave fewer than two reports");
+    $display("FIGURE measurement_cycles %0d", longest_interval);
+  endtask
+
+  task automatic test_ring();
+    int          first;
+    int          count;
+    logic [15:0] values [4];
+
+    // identity and defaults
+    ring_expect(REG_ID, ID_VALUE, "ID");
+    for (int r = 0; r < 4; r++)
+      ring_expect(REG_SEQ_CFG + 8'(r), DEFAULT_CONFIG[r], "default");
+
+    // frames for other nodes and answered frames change nothing
+    for (int i = 0; i < 6; i++) begin
+      ring_foreign(REG_SEQ_CFG + 8'(random_below(4)), 1'b1, 1'b0);
+      ring_foreign(REG_SEQ_CFG + 8'(random_below(4)), 1'b1, 1'b1);
+      ring_foreign(REG_ID, 1'b0, 1'b0);
+    end
+    ring_foreign(REG_COMMIT, 1'b1, 1'b0);
+    for (int r = 0; r < 4; r++)
+      ring_expect(REG_SEQ_CFG + 8'(r), DEFAULT_CONFIG[r], "after frames for other nodes");
+
+    // read-back, read-only and unknown addresses
+    values = '{16'h0b3d, 16'd17, 16'd2, 16'd200};
+    for (int r = 0; r < 4; r++)
+      ring_write(REG_SEQ_CFG + 8'(r), values[r]);
+    for (int r = 0; r < 4; r++)
+      ring_expect(REG_SEQ_CFG + 8'(r), values[r], "read-back");
+    ring_write(REG_ID, 16'hffff);
+    ring_expect(REG_ID, ID_VALUE, "ID after a write");
+    ring_write(8'h3f, 16'hffff);
+    ring_expect(8'h3f, 16'h0000, "unknown address");
+    ring_expect(8'hff, 16'h0000, "unknown address");
+
+    // Symbol 1 starts under the first set. The second set is written and
+    // committed while symbol 1 is measured and must apply to symbol 2 only.
+    load_case(test_case("cfgchange"), first, count);
+    if (count < 2) begin
+      bench_error("ring run needs a case of two symbols with different configurations");
+      return;
+    end
+    configure_symbol(first);
+    expect_symbol(first);
+    expect_symbol(first + 1);
+    play_symbol(first);
+    play_symbol(first + 1);
+    wait_starts(1);
+    repeat (200) @(posedge clk_core);
+    configure_symbol(first + 1);
+
+    // A result landing between RES_SEQ and the other reads must not mix.
+    wait_reports(1);
+    ring_snapshot(16'd1);
+    wait_reports(2);
+    repeat (40) @(posedge clk_ring);
+    ring_check_status(symbol_report[first], "snapshot of report 1 after report 2 landed");
+    ring_snapshot(16'd2);
+    ring_check_status(symbol_report[first + 1], "report 2");
+  endtask
+
+  task automatic test_core_reset();
+    int first;
+    int count;
+
+    load_case(test_case("core_reset"), first, count);
+    if (count < 2) begin
+      bench_error("core reset run needs a case of two symbols");
+      return;
+    end
+    if (default_config(first))
+      bench_error("core reset case uses the default configuration, so a lost set would not show");
+    configure_symbol(first);
+    pt_random = 1'b1;
+
+    // report 1 stalled while symbol 2 streams in
+    tready_percent = 0;
+    expect_symbol(first);
+    play_symbol(first);
+    play_symbol(first + 1);
+    while (m_axis_tvalid !== 1'b1)
+      @(negedge clk_core);
+    if (m_axis_tdata !== symbol_report[first].word)
+      bench_error($sformatf("stalled report %h, expected %h", m_axis_tdata, symbol_report[first].word));
+    while (accepted_beats < symbol_length[first] + 1000)
+      @(negedge clk_core);
+
+    // Core reset alone, with ring traffic through it. The stalled report and
+    // the aborted symbol must never show. Symbol 2 is offered again from its
+    // first beat while the reset is still held, continuously, so the first
+    // transfer lands in the first cycle that s_axis_tready is high.
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    fork
+      begin
+        repeat (4) @(posedge clk_core);
+        expect_queue.delete();
+        play_flush = 1'b1;
+        @(posedge clk_core);
+        expect_symbol(first + 1);
+        play_symbol(first + 1);
+        repeat (200) @(posedge clk_core);
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+      end
+      begin
+        ring_foreign(REG_SEQ_CFG, 1'b1, 1'b0);
+        ring_expect(REG_ID, ID_VALUE, "during core reset");
+        ring_expect(REG_SEQ_CFG, symbol_config[first][0], "during core reset");
+      end
+    join
+    tready_percent = 100;
+
+    wait_starts(3);
+    $display("first transfer %0d clk_core edges after the core reset release", first_release_accept);
+    if (first_release_beat !== beats[symbol_first[first + 1]])
+      bench_error($sformatf("first beat taken after the core reset is %h, not the first one offered",
+                            first_release_beat));
+    wait_reports(1);
+    ring_snapshot(16'd1);
+    ring_check_status(symbol_report[first + 1], "first report after core reset");
+    ring_expect(REG_SEQ_CFG, symbol_config[first][0], "after core reset");
+    pt_random = 1'b0;
+  endtask
+
+  task automatic test_ring_reset();
+    int          first;
+    int          count;
+    logic [15:0] value;
+    logic [15:0] header;
+    logic [15:0] header_out;
+    logic [15:0] data_out;
+
+    load_case(test_case("ring_reset"), first, count);
+    if (count < 1)
+      return;
+    configure_symbol(first);
+    expect_symbol(first);
+    play_symbol(first);
+    wait_stream_drained();
+
+    // ring reset alone while the symbol is measured
+    @(negedge clk_ring);
+    rst_ring_n = 1'b0;
+    repeat (2) @(posedge clk_ring);
+    for (int i = 0; i < 3; i++) begin
+      ring_foreign(REG_SEQ_CFG, 1'b1, 1'b0);
+      ring_foreign(REG_ID, 1'b0, 1'b0);
+    end
+    header = ring_header(NODE_ID, 1'b0, 1'b0, REG_ID);
+    ring_frame(header, 16'h1234, header_out, data_out);
+    if (header_out !== header || data_out !== 16'h1234)
+      bench_error($sformatf("frame for this node during ring reset came back as %h %h",
+                            header_out, data_out));
+    @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+
+    // Frame for this node in the first cycle that may be answered. At the
+    // falling edge after E(n-1) the header goes on the wire for E(n).
+    @(negedge clk_ring);
+    while (ring_release_edge < 0 || ring_cycle < ring_release_edge + RING_FIRST_ANSWER_EDGE)
+      @(negedge clk_ring);
+    ring_busy     = 1'b1;
+    ring_in_valid = 1'b1;
+    ring_in_data  = header;
+    @(negedge clk_ring);
+    header_out    = ring_out_data;
+    ring_in_data  = 16'h1234;
+    @(negedge clk_ring);
+    data_out      = ring_out_data;
+    ring_in_valid = 1'b0;
+    ring_busy     = 1'b0;
+    if (header_out !== (header | 16'h0400) || data_out !== ID_VALUE)
+      bench_error($sformatf("first frame after ring reset came back as %h %h", header_out, data_out));
+
+    for (int r = 0; r < 4; r++)
+      ring_expect(REG_SEQ_CFG + 8'(r), DEFAULT_CONFIG[r], "after ring reset");
+
+    // the measurement in progress ends as configured before the reset
+    wait_reports(1);
+    ring_snapshot(16'd1);
+    ring_check_status(symbol_report[first], "report after ring reset");
+
+    // the next symbol runs with the defaults that the reset restored
+    if (count > 1) begin
+      if (!default_config(first + 1))
+        bench_error("second symbol of the ring reset case is not for the default configuration");
+      expect_symbol(first + 1);
+      play_symbol(first + 1);
+      wait_reports(2);
+    end
+  endtask
+
+  task automatic test_backpressure();
+    int     first;
+    int     count;
+    longint interval;
+
+    load_case(test_case("backpressure"), first, count);
+    if (count < 3) begin
+      bench_error("backpressure run needs a case of three symbols");
+      return;
+    end
+    configure_symbol(first);
+    tready_percent = 40;
+    for (int s = 0; s < count; s++) begin
+      expect_symbol(first + s);
+      play_symbol(first + s);
+    end
+    wait_reports(1);
+
+    // hold m_axis_tready low for three measurement intervals
+    interval = last_report_cycle - first_accept_cycle;
+    tready_percent = 0;
+    repeat (3 * interval) @(posedge clk_core);
+    @(negedge clk_core);
+    if (m_axis_tvalid !== 1'b1)
+      bench_error("no report waiting at the end of the stall");
+    if (accepted_starts != count)
+      $display("%0d of %0d symbols accepted during the stall", accepted_starts, count);
+    tready_percent = 40;
+    wait_reports(count);
+  endtask
+
+  // Malformed symbols are cut from a good one. Each gives one input-error
+  // report, and the good symbol after them is measured as usual.
+  task automatic test_malformed();
+    int          first;
+    int          count;
+    int          base;
+    logic [39:0] beat;
+
+    load_case(test_case("malformed"), first, count);
+    if (count < 1)
+      return;
+    base = symbol_first[first];
+    configure_symbol(first);
+
+    // elements before any start mark are dropped without a report
+    for (int i = 1; i < 6; i++)
+      play_beat(beats[base + i]);
+
+    // a good symbol, so that the error reports queue behind its report
+    expect_symbol(first);
+    play_symbol(first);
+
+    // wrong antenna mark in antenna 1, then elements up to the next start
+    expect_error();
+    for (int i = 0; i < 830; i++) begin
+      beat = beats[base + i];
+      if (i == 821)
+        beat[33:32] = 2'd2;
+      play_beat(beat);
+    end
+
+    // tlast on element 2000
+    expect_error();
+    for (int i = 0; i <= 2000; i++) begin
+      beat = beats[base + i];
+      if (i == 2000)
+        beat[35] = 1'b1;
+      play_beat(beat);
+    end
+    for (int i = 2001; i < 2011; i++)
+      play_beat(beats[base + i]);
+
+    // element 3263 without tlast
+    expect_error();
+    for (int i = 0; i < SYMBOL_BEATS; i++) begin
+      beat = beats[base + i];
+      if (i == SYMBOL_BEATS - 1)
+        beat[35] = 1'b0;
+      play_beat(beat);
+    end
+
+    // start mark on element 3000, which begins the final good symbol
+    expect_error();
+    for (int i = 0; i < 3000; i++)
+      play_beat(beats[base + i]);
+    expect_symbol(first);
+    play_symbol(first);
+
+    wait_reports(6);
+  endtask
+
+  task automatic test_single(input string name, input bit truth);
+    check_truth = truth;
+    run_case(test_case(name), 1'b1);
+    if (name == "nodetect")
+      foreach (seen_queue[i])
+        if (!seen_queue[i].word[14])
+          bench_error($sformatf("nodetect case expects a detection (%h)", seen_queue[i].word));
+  endtask
+
+  task automatic test_passthrough();
+    pt_random = 1'b1;
+    repeat (600) @(posedge clk_core);
+    pulse_core_reset(12);
+    repeat (600) @(posedge clk_core);
+    pulse_core_reset(5);
+    repeat (600) @(posedge clk_core);
+    pt_random = 1'b0;
+    @(negedge clk_core);
+    pt_in_valid = 1'b0;
+    repeat (20) @(posedge clk_core);
+    if (pt_checked_beats < 500)
+      bench_error($sformatf("only %0d pass-through beats checked", pt_checked_beats));
+    $display("%0d pass-through beats checked", pt_checked_beats);
+  endtask
+
+  function automatic string test_case(string default_name);
+    string name;
+    if ($value$plusargs("case=%s", name))
+      return name;
+    return default_name;
+  endfunction
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("cases=%s", cases_dir))
+      cases_dir = "tests/cases";
+    random_state = 32'h9e37_79b9 ^ (seed * 32'h0101_0101);
+    if (random_state == 0)
+      random_state = 1;
+    $display("test=%s seed=%0d clk_core period %f ns", test_name, seed, core_period_ns);
+
+    case (test_name)
+      "backpressure": watchdog_cycles = 600000;
+      "passthrough":  watchdog_cycles = 20000;
+      default:        watchdog_cycles = 400000;
+    endcase
+
+    reset_both();
+
+    case (test_name)
+      "workload":     test_workload();
+      "ring":         test_ring();
+      "core_reset":   test_core_reset();
+      "ring_reset":   test_ring_reset();
+      "backpressure": test_backpressure();
+      "malformed":    test_malformed();
+      "nodetect":     test_single("nodetect", 1'b0);
+      "edges":        test_single("edges", 1'b1);
+      "passthrough":  test_passthrough();
+      "truth":        test_single("truth", 1'b1);
+      "scale":        test_single("scale", 1'b0);
+      "cfgchange":    run_case(test_case("cfgchange"), 1'b1);
+      default:        bench_error({"unknown test ", test_name});
+    endcase
+
+    // trailing reports and a quiet end
+    repeat (200) @(posedge clk_core);
+    if (expect_queue.size() != 0)
+      bench_error($sformatf("%0d expected reports never came", expect_queue.size()));
+    $display("%0d reports, %0d ring beats forwarded, %0d clk_core cycles",
+             reports_seen, ring_forwarded, core_cycle);
+    finish_bench();
+  end
+
+endmodule
