@@ -76,7 +76,7 @@ module correlator (
     end
 
   // ==========================================================================
-  // Stage 2: sums with the rounding constant
+  // Stage 2: sums, rounded and shifted by 11
   // ==========================================================================
 
   // I = rI xI + rQ xQ and Q = rQ xI - rI xQ fit 29 bits, with the half LSB
@@ -92,8 +92,8 @@ module correlator (
                + 30'sd1024;
 
   logic               s_valid;
-  logic signed [29:0] s_i;
-  logic signed [29:0] s_q;
+  logic signed [18:0] s_i;
+  logic signed [18:0] s_q;
   logic [1:0]         s_antenna;
   logic [9:0]         s_index;
 
@@ -103,8 +103,8 @@ module correlator (
 
   always_ff @(posedge clk)
     if (p_valid) begin
-      s_i       <= sum_i;
-      s_q       <= sum_q;
+      s_i       <= sum_i[29:11];
+      s_q       <= sum_q[29:11];
       s_antenna <= p_antenna;
       s_index   <= p_index;
     end
@@ -113,15 +113,11 @@ module correlator (
   // Stage 3: shift and saturate
   // ==========================================================================
 
-  logic signed [18:0] shifted_i;
-  logic signed [18:0] shifted_q;
-  logic [15:0]        out_i;
-  logic [15:0]        out_q;
+  logic [15:0] out_i;
+  logic [15:0] out_q;
 
-  assign shifted_i = s_i[29:11];
-  assign shifted_q = s_q[29:11];
-  assign out_i     = (shifted_i > 19'sd32767) ? 16'h7FFF : (shifted_i < -19'sd32768) ? 16'h8000 : shifted_i[15:0];
-  assign out_q     = (shifted_q > 19'sd32767) ? 16'h7FFF : (shifted_q < -19'sd32768) ? 16'h8000 : shifted_q[15:0];
+  assign out_i = (s_i > 19'sd32767) ? 16'h7FFF : (s_i < -19'sd32768) ? 16'h8000 : s_i[15:0];
+  assign out_q = (s_q > 19'sd32767) ? 16'h7FFF : (s_q < -19'sd32768) ? 16'h8000 : s_q[15:0];
 
   logic        y_valid;
   logic [31:0] y_element;

@@ -36,15 +36,12 @@ module seq_gen (
   // Table values are q = floor(qbar + 1/2) + v * (-1)^floor(2 qbar) with
   // qbar = 811 (u + 1) / 31, evaluated in exact fractions by the model's
   // zc_root for every group u and base v.
-  logic [4:0] group_used;
-  logic [3:0] shift_used;
+  // The ring folds group and shift into range at commit, so group is at
+  // most 29 and shift at most 11 here.
   logic [9:0] root;
 
-  assign group_used = (group > 5'd29) ? 5'd29 : group;
-  assign shift_used = (shift >= 4'd12) ? shift - 4'd12 : shift;
-
   always_comb begin
-    case ({group_used, base})
+    case ({group, base})
       6'd0  : root = 10'd26;   6'd1  : root = 10'd27;
       6'd2  : root = 10'd52;   6'd3  : root = 10'd53;
       6'd4  : root = 10'd78;   6'd5  : root = 10'd79;
@@ -102,7 +99,7 @@ module seq_gen (
 
   assign residue_sum = {1'b0, residue_now} + {1'b0, step_now};
   assign step_sum    = {1'b0, step_now} + {1'b0, root};
-  assign cyclic_sum  = {1'b0, cyclic_now} + {1'b0, shift_used};
+  assign cyclic_sum  = {1'b0, cyclic_now} + {1'b0, shift};
 
   always_ff @(posedge clk)
     if (elem_valid) begin
@@ -156,11 +153,15 @@ module seq_gen (
 
   // stage 2: Zadoff-Chu phase, r * 20687 with its rounding constant
   logic        s2_valid;
-  logic [24:0] s2_product;
+  logic [15:0] s2_zc_phase;
+  logic [23:0] product;
   logic [15:0] s2_cyclic;
   logic [31:0] s2_data;
   logic [1:0]  s2_antenna;
   logic [9:0]  s2_index;
+
+  // r is at most 810, so the rounded product fits 24 bits
+  assign product = 24'(s1_residue) * 24'd20687 + 24'd128;
 
   always_ff @(posedge clk)
     if (rst || flush) s2_valid <= 1'b0;
@@ -168,7 +169,7 @@ module seq_gen (
 
   always_ff @(posedge clk)
     if (s1_valid) begin
-      s2_product <= 25'(s1_residue) * 25'd20687 + 25'd128;
+      s2_zc_phase <= product[23:8];
       s2_cyclic  <= s1_cyclic;
       s2_data    <= s1_data;
       s2_antenna <= s1_antenna;
@@ -184,7 +185,7 @@ module seq_gen (
   logic [15:0] phase;
   logic [15:0] phase_rounded;
 
-  assign phase         = s2_cyclic - s2_product[23:8];
+  assign phase         = s2_cyclic - s2_zc_phase;
   assign phase_rounded = phase + 16'd32;
 
   always_ff @(posedge clk)
