@@ -27,11 +27,11 @@ def main():
     args = parser.parse_args()
     rng = random.Random(args.seed)
 
-    # every group and base once, then the aliased codes of group and shift
+    # every group and base once, each with a random shift, then shift 11
     configs = [model.encode_seq_cfg(u, v, rng.randrange(12))
                for u in range(30) for v in range(2)]
-    configs += [model.encode_seq_cfg(30, 0, 12), model.encode_seq_cfg(31, 1, 15),
-                model.encode_seq_cfg(rng.randrange(30), 1, 13)]
+    configs += [model.encode_seq_cfg(29, 1, 11), model.encode_seq_cfg(0, 0, 11),
+                model.encode_seq_cfg(rng.randrange(30), 1, 11)]
 
     elements = []
     words = []
