@@ -121,14 +121,19 @@ module report_out_tb;
       $display("%t: %s", $time, text);
   endfunction
 
+  // tvalid is only defined from F2 of the power-up reset, the third edge,
+  // so transfers are checked from the fourth edge on
+  int edges = 0;
+
   always @(posedge clk) begin
     logic reset_before;
+    edges++;
     reset_before = rst_hs || rst;
-    was_stalled  = m_axis_tvalid && !m_axis_tready;
+    was_stalled  = m_axis_tvalid && !m_axis_tready && edges > 3;
     stalled_data = m_axis_tdata;
 
     // inputs and outputs as sampled at this edge
-    if (m_axis_tvalid && m_axis_tready) begin
+    if (m_axis_tvalid && m_axis_tready && edges > 3) begin
       transfers++;
       if (rst)
         fail("transfer accepted while the logic is in reset");

@@ -58,6 +58,9 @@ module sram_check #(
   output int   errors
 );
 
+  timeunit 1ps;
+  timeprecision 1ps;
+
   logic             rst = 1'b1;
   logic             scan_en = 1'b0;
   logic             ce = 1'b0;
