@@ -666,17 +666,17 @@ Clock gates (``clock_gate``, an ICG cell with its enable ORed with a force
 input) serve every unit with idle time, as given in the following table.
 Each gate's test input is scan_en, so every gate is open during shift.
 
-==========================  ======================================  ========
-Gated flops                 Enable                                  Forced
-==========================  ======================================  ========
-IFFT                        unit busy                               ``rst``
-Power accumulation          unit busy                               ``rst``
-Detector                    unit busy                               ``rst``
-Each zoom lane              lane active in the round or final pass  ``rst``
-CORDIC                      unit busy                               ``rst``
-SRAM wrapper read register  access issued in the previous cycle     ``rst``
-Pass-through data, each     input valid of the stage                never
-==========================  ======================================  ========
+==========================  ========================================  ========
+Gated flops                 Enable                                    Forced
+==========================  ========================================  ========
+IFFT                        start or busy                             ``rst``
+Power accumulation          start or busy                             ``rst``
+Detector                    start, busy, done or flush                ``rst``
+Each zoom lane              element valid, lane busy or flush         ``rst``
+CORDIC                      start, busy, done or flush                ``rst``
+SRAM wrapper read register  access issued in the previous cycle       ``rst``
+Pass-through data, each     input valid of the stage                  never
+==========================  ========================================  ========
 
 The gates of a domain are forced open while its ``rst`` is high, so gated
 flops see the reset even when their unit is idle. A gate whose enable
@@ -690,22 +690,29 @@ flops are never gated and have no reset.
 -----------
 
 The outline follows from the placed area at 62% utilization, counting cells,
-taps and macros over the core. The derivation is given in the following
-table. The standard-cell area is the estimate of section 9.2, and the
-outline is fixed at RTL freeze from the area measured then.
+taps and macros over the core. The die is a 2:1 rectangle with its long side
+east-west, and the core sits 2.16 um inside it on every side. The
+derivation is given in the following table for the standard-cell estimate
+of section 9.2. The flow repeats it from the synthesized cells, with the
+exact growth of every flop into its scan flop and 10% for repair and the
+clock tree, and the outline is fixed at RTL freeze from the area measured
+then.
 
-==================================  ======================================
+==================================  ==========================================
 Item                                Value
-==================================  ======================================
+==================================  ==========================================
 Antenna buffers and power profile   5 x 16.72 x 84.0 = 7,022 um²
 Transform banks                     8 x 8.36 x 42.0 = 2,809 um²
 Macros                              9,831 um²
 Standard cells, placed (estimate)   10,900 um²
-Core at 62%                         (9,831 + 10,900) / 0.62 = 33,440 um²
-Core, 2:1, long side east-west      259 x 129 um (33,411 um², 62.0%)
+Core area at 62%                    (9,831 + 10,900) / 0.62 = 33,438 um²
+Core height                         h (2h + 4.32) = 33,438, so 128.23 um,
+                                    128.25 um on the 0.27 um row grid
+Core                                260.82 x 128.25 um (62.0%)
+Die                                 265.14 x 132.57 um
 Macro band (north)                  84 um tall
-South band                          45 um tall
-==================================  ======================================
+South band                          44.25 um tall
+==================================  ==========================================
 
 The macros are 84 um and 42 um tall with all their pins on the west edge on
 M4. They are placed R0 (pins west) or MY (pins east) and are never rotated.
@@ -717,14 +724,13 @@ the macro band.
 -----------
 
 The regions are given from west to east in the following table. Planned
-density is held at 65% at most in every region. In the macro band the
-density is taken over the channels only.
+density is held at 65% at most in every region.
 
 ==================  ======  =====  ====================================  ======  =======
 Region              Band    Width  Contents                              Logic   Density
                             (um)                                         (um²)
 ==================  ======  =====  ====================================  ======  =======
-West strip          full    10     Pass-through stage 1 and its 513      340     26%
+West strip          full    10     Pass-through stage 1 and its 513      340     27%
                                    drivers
 Transform block     macro   57.4   4 columns of 2 banks as two facing    750     37%
                                    pairs around 12 um channels, with
@@ -738,27 +744,31 @@ Antenna block       macro   150.9  Buffers 0 and 1 facing a 34 um        4,310  
                                    and correlator under the s_axis
                                    pins, buffers 2 and 3 facing a 34 um
                                    channel with lanes 2 and 3
-South west          south   85     IFFT and detector                     1,650   43%
-South centre        south   111    Lanes 4 and up, zoom control, CORDIC  2,720   54%
-South east          south   43     Report, ring node and registers,      450     23%
+South west          south   85     IFFT and detector                     1,650   44%
+South centre        south   111    Lanes 4 and up, zoom control, CORDIC  2,720   55%
+South east          south   43     Report, ring node and registers,      450     24%
                                    next to their pins
 East strip          full    10     Pass-through stage 2                  250     19%
 ==================  ======  =====  ====================================  ======  =======
 
-The macro band widths add up to 256.0 um, which leaves 3 um of the 259 um
-core for halos. The south band regions and the strips add up to the full
-259 um. The logic column adds up to 10,900 um².
+The macro band widths add up to 256.0 um, which leaves 4.8 um of the core
+width to widen the channels. The south band regions and the strips take
+259 um, which leaves 1.8 um. The logic column adds up to 10,900 um². The
+densities of the strips and the south band are taken over their full area,
+and those of the macro band over its channels and gap.
 
 9.3 Pins
 --------
 
 The pass-through inputs are placed on the west edge and its outputs on the
 east edge, both in the same order from south to north: valid, then data[0]
-to data[511]. They are spread evenly over the height of the macro band. The
-order is written by the flow and handed to integration. The s_axis pins are
-placed on the north edge, in the 16 um gap between the two pairs of antenna
-buffers. The m_axis, ring, scan, clock and reset pins are placed on the south
-edge, the interface pins next to the east region of the south band.
+to data[511]. The pins take every second M6 track (a 128 nm pitch), which
+gives a corridor of 65.5 um centred on the 84 um macro band, so every bit
+runs straight across at one height. The order is written by the flow and handed to integration.
+The s_axis pins are placed on the north edge, over the gap between the two
+pairs of antenna buffers. The m_axis and ring pins are placed on the south
+edge below the east part of the antenna block, next to the report and ring
+logic, and the scan, clock and reset pins on the south edge west of them.
 
 9.4 Pass-through Route
 ----------------------
