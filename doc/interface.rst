@@ -344,7 +344,9 @@ cycles after E3 of the ring reset while the core is out of reset.
 ------------------------
 
 A core reset restarts the sequence number, so the next report carries 1, and
-the ring keeps its last status set until that report's set lands. A ring
+the ring keeps its last status set until that report's set lands. Whether a
+set that was still crossing when the core reset came reaches the ring is
+free. A ring
 reset clears the newest set and the holding registers to 0. A set that was
 crossing when the ring reset came is delivered after it, and a set that had
 already landed is not sent again.

@@ -39,7 +39,7 @@ count is still far from 80,000, this specification is corrected instead,
 and no logic is added or removed to reach a size.
 
 The ports, the report word and the register map are specified in the
-interface description (srspm Interface). Every result of the unit is
+interface description (srspm: Interface). Every result of the unit is
 bit-exact against the Python model in ``model/srspm_model.py``.
 
 2 Data Flow
@@ -597,12 +597,14 @@ Reset                   Effect
 ======================  =================================================
 rst_core_n alone        The measurement in progress is aborted and gives no
                         report. A report waiting in the report register is
-                        lost. s_axis_tready and m_axis_tvalid are low from
-                        F2. After E3 the core takes no input until the
-                        first configuration set has arrived from the ring.
-                        The sequence number restarts, so the next report
-                        carries 1. The ring keeps its configuration and its
-                        last status set, and keeps answering.
+                        lost. s_axis_tready and m_axis_tvalid are low
+                        after F2. After E3 the core takes no input until
+                        the first configuration set has arrived from the
+                        ring. The sequence number restarts, so the next
+                        report carries 1. A status set still crossing may
+                        or may not reach the ring. The ring keeps its
+                        configuration and its last status set, and keeps
+                        answering.
 rst_ring_n alone        The ring registers return to their reset values,
                         including the configuration and the status sets. A
                         measurement in progress runs on with the set it
@@ -649,7 +651,8 @@ stopped for longer than a measurement interval skips sets, and the gap
 shows in the sequence number. The report stream never waits for the ring.
 
 Every crossing path, from the source's word and request registers to the
-first destination flop, is constrained by a maximum delay of one clk_core
+first destination flop, and every path from a reset port to its first
+synchronizer stage, is constrained by a maximum delay of one clk_core
 period, with the reason given in the constraints.
 
 8 Test and Clock Gating
