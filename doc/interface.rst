@@ -191,6 +191,11 @@ Every other frame passes unchanged. ring_out_data follows ring_in_data one
 cycle later also while ring_in_valid is low, and ring_out_valid is known one
 cycle after ring_in_valid is known, from power-up on.
 
+The node tells a header from a data beat by counting valid beats from the
+last idle cycle, and this count has no reset. After power-up it is known
+from the first cycle with ring_in_valid low, so the ring must be idle for at
+least one cycle before its first frame. A reset does not disturb the count.
+
 4.3 Register Map
 ----------------
 
