@@ -1,0 +1,192 @@
+# ============================================================================
+# floorplan.tcl  Outline, macro band, keep-outs, scan, pins, taps and grid
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} { return [expr {round($value * $::dbu)}] }
+proc snap_up {value step} { return [expr {ceil($value / $step - 1e-9) * $step}] }
+
+# ----------------------------------------------------------------------------
+# Area
+# ----------------------------------------------------------------------------
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp $macro_pattern $name -> wrapper]} {
+    dict set macros $wrapper $inst
+  } else {
+    error "floorplan: macro [$inst getName] has no place in the band"
+  }
+}
+
+# Standard cells as synthesized, plus the exact growth of each flop into its
+# scan twin, plus the allowance for repair and the clock tree.
+set cell_area  0.0
+set scan_area  0.0
+set macro_area 0.0
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_(.+)$} [$master getName] -> drive vt]} {
+    set twin [$db findMaster SDFH${drive}_ASAP7_75t_$vt]
+    set scan_area [expr {$scan_area + ([$twin getWidth] - [$master getWidth]) * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+set placed_area [expr {($cell_area + $scan_area) * (1.0 + $area_allowance)}]
+set core_area   [expr {($placed_area + $macro_area) / $target_util}]
+puts [format "floorplan: cells %.1f um2, scan growth %.1f, allowance %.0f%%, macros %.1f, core %.1f" \
+  $cell_area $scan_area [expr {100 * $area_allowance}] $macro_area $core_area]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Die of exactly two to one: die width = 2 x die height, and the core sits
+# core_margin inside it on every side. The core never gets narrower than
+# the macro band at the planned gaps.
+set band_width 0.0
+foreach item $band_plan {
+  lassign $item kind what detail
+  if {$kind eq "gap"} {
+    set band_width [expr {$band_width + $detail}]
+  } else {
+    set inst [dict get $macros [lindex $what 0]]
+    set band_width [expr {$band_width + [[$inst getMaster] getWidth] / double($dbu)}]
+  }
+}
+set core_height [expr {(-$core_margin + sqrt($core_margin * $core_margin + 2.0 * $core_area)) / 2.0}]
+set least_height [expr {($band_width + 2 * $core_margin) / $aspect - 2 * $core_margin}]
+if {$core_height < $least_height} {
+  puts [format "floorplan: core raised from %.1f to %.1f um high to hold the macro band" $core_height $least_height]
+  set core_height $least_height
+}
+set core_height [snap_up $core_height $row_height]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+set die_width   [expr {$aspect * $die_height}]
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_left   $core_margin
+set core_bottom $core_margin
+set core_right  [expr {$core_left + $core_width}]
+set core_top    [expr {$core_bottom + $core_height}]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top] \
+  -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# Macro band
+# ----------------------------------------------------------------------------
+
+# Column widths are fixed; the gaps share what is left of the core width in
+# the proportions of the plan.
+set fixed_width 0.0
+set planned_gaps 0.0
+foreach item $band_plan {
+  lassign $item kind what detail
+  if {$kind eq "gap"} {
+    set planned_gaps [expr {$planned_gaps + $detail}]
+  } else {
+    set inst [dict get $macros [lindex $what 0]]
+    set fixed_width [expr {$fixed_width + [[$inst getMaster] getWidth] / double($dbu)}]
+  }
+}
+set columns [llength [lsearch -all -index 0 $band_plan column]]
+set gap_scale [expr {($core_width - $fixed_width - $columns * $macro_grid) / $planned_gaps}]
+if {$gap_scale < 0.9} {
+  error "floorplan: the macro band does not fit the core ($gap_scale of the planned gaps)"
+}
+
+# Each column stands flush with the north core edge, its pins on the track
+# grid: R0 puts them on the west edge, MY on the east edge. The band top is
+# the last grid line in the core, less than one M4 pitch below its edge.
+set band_top [expr {floor($core_top / $macro_grid + 1e-9) * $macro_grid}]
+set x $core_left
+set placed {}
+set gaps {}
+foreach item $band_plan {
+  lassign $item kind what detail
+  if {$kind eq "gap"} {
+    dict set gaps $what [list $x [expr {$x + $detail * $gap_scale}]]
+    set x [expr {$x + $detail * $gap_scale}]
+    continue
+  }
+  set width [expr {[[[dict get $macros [lindex $what 0]] getMaster] getWidth] / double($dbu)}]
+  if {$detail eq "R0"} {
+    set left [snap_up $x $macro_grid]
+  } else {
+    set left [expr {[snap_up [expr {$x + $width}] $macro_grid] - $width}]
+  }
+  set top $band_top
+  foreach wrapper $what {
+    set inst [dict get $macros $wrapper]
+    set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    set bottom [expr {$top - $height}]
+    $inst setOrient $detail
+    $inst setLocation [um $left] [um $bottom]
+    $inst setPlacementStatus FIRM
+    lappend placed [list $inst $detail $left $bottom [expr {$left + $width}] $top]
+    set top $bottom
+  }
+  set x [expr {$left + $width}]
+}
+if {[llength $placed] != [dict size $macros]} {
+  error "floorplan: [dict size $macros] macros found, [llength $placed] placed"
+}
+if {$x > $core_right + 1e-6} {
+  error "floorplan: the macro band ends at $x, past the core edge $core_right"
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+# Rows are cut under each macro and its halo, and a hard blockage widens the
+# keep-out on the pin edge.
+cut_rows -halo_width_x $halo_other_side -halo_width_y $halo_other_side
+foreach entry $placed {
+  lassign $entry inst orient left bottom right top
+  if {$orient eq "R0"} {
+    set x1 [expr {$left - $halo_pin_side}]
+    set x2 $left
+  } else {
+    set x1 $right
+    set x2 [expr {$right + $halo_pin_side}]
+  }
+  odb::dbBlockage_create $block [um $x1] [um [expr {$bottom - $halo_other_side}]] [um $x2] [um $top]
+}
+
+# ----------------------------------------------------------------------------
+# Scan, pins, taps and grid
+# ----------------------------------------------------------------------------
+
+set flow_lib [file dirname [info script]]
+source $flow_lib/scan_swap.tcl
+source $flow_lib/pins.tcl
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+source $flow_lib/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+write_db      $flow_dir/2_floorplan.odb
+write_def     $flow_dir/2_floorplan.def
+write_verilog $flow_dir/2_floorplan.v

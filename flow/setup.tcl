@@ -1,0 +1,41 @@
+# ============================================================================
+# setup.tcl  Technology, libraries, design and constraints
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# ----------------------------------------------------------------------------
+# Technology and libraries
+# ----------------------------------------------------------------------------
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $liberty_files {
+  read_liberty $lib
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+# A stage starts from the netlist or from the database of the stage before.
+set stage_input [flow_env STAGE_INPUT $netlist]
+if {[file extension $stage_input] eq ".odb"} {
+  read_db $stage_input
+} else {
+  read_verilog $stage_input
+  link_design $design
+}
+
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+
+set_dont_use $dont_use_cells
+set_dont_use $slvt_cells
+
+# Routing layers need the tracks, which the floorplan makes.
+if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
