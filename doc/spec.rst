@@ -785,6 +785,25 @@ drives the wire through a strong buffer (BUFx12f class) at the inner edge of
 the west strip. The M6 tracks used over the macro band are kept free of
 other nets and of the power grid's via stacks.
 
+9.5 Clock Structure
+-------------------
+
+clk_core enters on the south edge and one tree reaches every clk_core flop,
+clock gate and SRAM. The clock gates are placed beside the flops they serve,
+so the tree is balanced to the gate inputs, and each gate drives a small
+local tree. The port registers lie at the far ends of the core (s_axis on
+the north edge, m_axis on the south edge, the pass-through stages in the
+west and east strips, about 240 um apart), and they must all lie within
+30 ps of the mean arrival, which sets the balance across the whole die. The
+SRAM clock pins are taken off the same tree and arrive early, as section
+10.3 derives.
+
+clk_ring serves only the ring node, the ring registers and the ring side of
+the crossings, all in the east region of the south band next to their pins,
+so its tree is small. In shift mode both clocks run through the same trees
+at 100 MHz. scan_en gets its own buffer tree to every scan flop, every
+clock gate's test input and every SRAM wrapper.
+
 10 Timing Budgets
 =================
 
