@@ -20,16 +20,14 @@ module handshake #(
 );
 
   // Reset of one side alone
-  // The source word changes only at a load, which needs req low, the
-  // synchronised ack low, and SETTLE source cycles since req last fell or
-  // the source left reset. A request dropped early (by a source reset) can
-  // still be resolved high by the destination synchronizer up to three
-  // destination cycles later, and its ack needs three source cycles back.
-  // SETTLE source cycles must cover both, so that such a late capture is
-  // seen as ack high before the word changes: 4 for a ring-to-core
-  // crossing, 48 for core-to-ring (3 x 10 ns / 709 ps + 3, rounded up).
-  // A destination reset drops ack while the source still holds req and the
-  // word, so the same word is delivered again after that reset.
+  // A load needs req and the synchronised ack low, and SETTLE source cycles
+  // since req last fell or the source left reset. A request cut short by a
+  // source reset can still be resolved high by the destination up to three
+  // of its cycles later, and the ack takes three source cycles back. SETTLE
+  // covers both, so a late capture always sees the word its request was
+  // raised with: 4 ring-to-core, 48 core-to-ring (3 x 10 ns / 709 ps + 3).
+  // A destination reset drops ack while the source holds req and the word,
+  // so the same word is delivered again after it.
 
   localparam int COUNT_BITS = (SETTLE > 0) ? $clog2(SETTLE + 1) : 1;
 
