@@ -873,7 +873,7 @@ Every SRAM input needs 50 ps of setup and 50 ps of hold at every corner, on
 registers, hold would cost about five buffers on each pin. The SRAM clock
 pins therefore hang on the register tree and are planned to arrive 50 to
 150 ps early. The read path gives up that time from its spare 400 ps, and
-the input paths keep at least 480 ps for their logic.
+the input paths keep about 480 ps from their register clock to the pin.
 
 11 Power and IR Drop
 ====================
