@@ -47,17 +47,25 @@ module srspm_tb;
   localparam logic [7:0]  REG_RES_TOA      = 8'h11;
 
   localparam logic [15:0] ID_VALUE         = 16'h5350;
-  localparam logic [15:0] DEFAULT_CONFIG [4] = '{16'd0, 16'd640, 16'd5, 16'd64};
+  localparam logic [15:0] DEFAULT_CONFIG [4] = '{16'h0000, 16'h0280, 16'h0005, 16'h0040};
+  localparam logic [15:0] CONFIG_MASK    [4] = '{16'h0f3f, 16'h03ff, 16'h0007, 16'h00ff};
 
   // report word fields
   localparam logic [63:0] ERROR_REPORT     = 64'h0000_0000_0000_8000;
 
-  // Reset release timing, counted in edges after E0, the first rising edge
-  // that samples the reset port high. The logic runs from E3, and a port
-  // handshake register can first be high after E3, so the earliest transfer
-  // on s_axis is at E4 and the earliest ring header answered is sampled at E4.
+  // Reset release, in edges after E0, the first rising edge that samples
+  // the reset port high. s_axis_tready can first be high after E3, so the
+  // earliest input transfer is at E4. The first ring header answered is
+  // sampled at E3.
   localparam int          CORE_FIRST_TRANSFER_EDGE = 4;
-  localparam int          RING_FIRST_ANSWER_EDGE   = 4;
+  localparam int          RING_FIRST_ANSWER_EDGE   = 3;
+
+  // A status set lands on the ring a few clk_ring cycles after its report
+  // is loaded. The bench waits this many before it relies on the landing.
+  localparam int          STATUS_LANDING   = 24;
+
+  // CFG_STATUS[0] is set within this many clk_ring cycles of a commit
+  localparam int          COMMIT_CYCLES    = 32;
 
   // ==========================================================================
   // Clocks and resets
@@ -496,7 +504,6 @@ module srspm_tb;
   longint      last_report_cycle = -1;
   longint      longest_interval = 0;
   bit          measure_intervals = 1'b0;
-  bit          check_truth       = 1'b0;
   int          tready_percent    = 100;
 
   always @(posedge clk_core) begin
@@ -520,7 +527,7 @@ module srspm_tb;
         if (m_axis_tdata !== expected.word)
           bench_error($sformatf("report %0d: got %h, expected %h", reports_seen + 1,
                                 m_axis_tdata, expected.word));
-        if (check_truth && expected.has_truth && expected.truth != 0)
+        if (expected.has_truth && expected.truth != 0)
           check_delay(m_axis_tdata, expected.truth);
         seen_queue.push_back(expected);
       end
@@ -559,8 +566,10 @@ module srspm_tb;
 
   function automatic void expect_error();
     report_t error_report;
-    error_report      = '0;
-    error_report.word = ERROR_REPORT;
+    error_report            = '0;
+    error_report.word       = ERROR_REPORT;
+    error_report.status[0]  = ERROR_REPORT[15:0];
+    error_report.has_status = 1'b1;
     expect_queue.push_back(error_report);
   endfunction
 
@@ -679,7 +688,11 @@ module srspm_tb;
     if (ring_in_known_q) begin
       if (ring_out_valid !== ring_in_valid_q)
         bench_error("ring_out_valid is not ring_in_valid one cycle later");
-      else if (ring_in_valid_q) begin
+      else if (!ring_in_valid_q) begin
+        if (ring_out_data !== ring_in_data_q)
+          bench_error("ring_out_data does not follow ring_in_data while not valid");
+      end
+      else begin
         ring_forwarded <= ring_forwarded + 1;
         if (ring_header_q) begin
           if (ring_in_data_q[15:12] != NODE_ID || ring_in_data_q[10]) begin
@@ -708,8 +721,14 @@ module srspm_tb;
     while (ring_busy)
       @(negedge clk_ring);
     ring_busy = 1'b1;
-
     @(negedge clk_ring);
+    ring_frame_now(header, data, header_out, data_out);
+  endtask
+
+  // The same, starting at the falling edge the caller stands at
+  task automatic ring_frame_now(input logic [15:0] header, input logic [15:0] data,
+                                output logic [15:0] header_out, output logic [15:0] data_out);
+    ring_busy     = 1'b1;
     ring_in_valid = 1'b1;
     ring_in_data  = header;
     @(negedge clk_ring);
@@ -775,17 +794,20 @@ module srspm_tb;
   // Writes the four configuration registers and commits them
   task automatic ring_configure(input logic [15:0] values [4]);
     logic [15:0] status;
+    longint      commit_cycle;
     ring_write(REG_SEQ_CFG,   values[0]);
     ring_write(REG_WIN_START, values[1]);
     ring_write(REG_WIN_LEN,   values[2]);
     ring_write(REG_FACTOR,    values[3]);
     ring_write(REG_COMMIT,    16'(random32()));
-    for (int poll = 0; poll < 50; poll++) begin
+    commit_cycle = ring_cycle;
+    do begin
       ring_read(REG_CFG_STATUS, status);
       if (status[0] === 1'b1)
         return;
-    end
-    bench_error("CFG_STATUS never showed the committed set delivered");
+    end while (ring_cycle - commit_cycle <= COMMIT_CYCLES);
+    bench_error($sformatf("CFG_STATUS[0] still 0 %0d clk_ring cycles after a commit",
+                          ring_cycle - commit_cycle));
   endtask
 
   task automatic configure_symbol(input int symbol);
@@ -843,33 +865,45 @@ module srspm_tb;
   // Runs
   // ==========================================================================
 
+  // Loads several cases one after another, so that their symbols are
+  // numbered consecutively from first.
+  task automatic load_cases(input string names [$], output int first, output int count);
+    int case_first;
+    int case_count;
+    first = symbols_used;
+    count = 0;
+    foreach (names[i]) begin
+      load_case(names[i], case_first, case_count);
+      count += case_count;
+    end
+  endtask
+
   // Common flow: configure, offer the symbols back to back, compare every
-  // report and, where the case has them, the status registers.
-  task automatic run_case(input string name, input bit with_status);
-    int first;
-    int count;
-    load_case(name, first, count);
-    if (count == 0)
-      return;
+  // report and, where the case has them, the status registers. A symbol
+  // whose set differs from the one before gets it written and committed
+  // once the earlier symbol's start is taken, which is long before its own
+  // start can be accepted.
+  task automatic run_symbols(input int first, input int count, input bit with_status);
+    longint starts_before;
+    longint reports_before;
+    starts_before  = accepted_starts;
+    reports_before = reports_seen;
     configure_symbol(first);
     for (int s = 0; s < count; s++) begin
       expect_symbol(first + s);
       play_symbol(first + s);
     end
-
-    // The next symbol's set is written once this symbol's start is taken,
-    // which is long before the next start can be accepted.
     fork
       for (int s = 1; s < count; s++)
         if (!same_config(first + s, first + s - 1)) begin
-          wait_starts(s);
+          wait_starts(starts_before + s);
           configure_symbol(first + s);
         end
       for (int s = 0; s < count; s++) begin
-        wait_reports(s + 1);
+        wait_reports(reports_before + s + 1);
         if (with_status) begin
-          ring_snapshot(16'(s + 1));
-          ring_check_status(symbol_report[first + s], $sformatf("case %s report %0d", name, s + 1));
+          ring_snapshot(16'(reports_before + s + 1));
+          ring_check_status(symbol_report[first + s], $sformatf("report %0d", s + 1));
         end
       end
     join
@@ -890,8 +924,11 @@ module srspm_tb;
   endfunction
 
   task automatic test_workload();
+    int first;
+    int count;
+    load_cases('{"workload"}, first, count);
     measure_intervals = 1'b1;
-    run_case(test_case("workload"), 1'b0);
+    run_symbols(first, count, 1'b0);
     if (reports_seen < 2)
       bench_error("workload gave fewer than two reports");
     $display("FIGURE measurement_cycles %0d", longest_interval);
@@ -906,6 +943,7 @@ module srspm_tb;
     ring_expect(REG_ID, ID_VALUE, "ID");
     for (int r = 0; r < 4; r++)
       ring_expect(REG_SEQ_CFG + 8'(r), DEFAULT_CONFIG[r], "default");
+    ring_expect(REG_RES_SEQ, 16'h0000, "RES_SEQ before any report");
 
     // frames for other nodes and answered frames change nothing
     for (int i = 0; i < 6; i++) begin
@@ -917,25 +955,30 @@ module srspm_tb;
     for (int r = 0; r < 4; r++)
       ring_expect(REG_SEQ_CFG + 8'(r), DEFAULT_CONFIG[r], "after frames for other nodes");
 
-    // read-back, read-only and unknown addresses
+    // read-back with bits outside the fields as 0
+    for (int r = 0; r < 4; r++)
+      ring_write(REG_SEQ_CFG + 8'(r), 16'hffff);
+    for (int r = 0; r < 4; r++)
+      ring_expect(REG_SEQ_CFG + 8'(r), CONFIG_MASK[r], "read-back of all ones");
     values = '{16'h0b3d, 16'd17, 16'd2, 16'd200};
     for (int r = 0; r < 4; r++)
       ring_write(REG_SEQ_CFG + 8'(r), values[r]);
     for (int r = 0; r < 4; r++)
       ring_expect(REG_SEQ_CFG + 8'(r), values[r], "read-back");
+
+    // read-only, write-only and unknown addresses
     ring_write(REG_ID, 16'hffff);
     ring_expect(REG_ID, ID_VALUE, "ID after a write");
+    ring_expect(REG_COMMIT, 16'h0000, "COMMIT");
     ring_write(8'h3f, 16'hffff);
     ring_expect(8'h3f, 16'h0000, "unknown address");
     ring_expect(8'hff, 16'h0000, "unknown address");
 
-    // Symbol 1 starts under the first set. The second set is written and
+    // Symbol 1 starts under its own set. The set of symbol 2 is written and
     // committed while symbol 1 is measured and must apply to symbol 2 only.
-    load_case(test_case("cfgchange"), first, count);
-    if (count < 2) begin
-      bench_error("ring run needs a case of two symbols with different configurations");
+    load_cases('{"cfgchange_a", "cfgchange_b"}, first, count);
+    if (count != 2)
       return;
-    end
     configure_symbol(first);
     expect_symbol(first);
     expect_symbol(first + 1);
@@ -945,25 +988,25 @@ module srspm_tb;
     repeat (200) @(posedge clk_core);
     configure_symbol(first + 1);
 
-    // A result landing between RES_SEQ and the other reads must not mix.
+    // A status set landing between the RES_SEQ read and the other reads
+    // must not reach them.
     wait_reports(1);
     ring_snapshot(16'd1);
     wait_reports(2);
-    repeat (40) @(posedge clk_ring);
+    repeat (STATUS_LANDING) @(posedge clk_ring);
     ring_check_status(symbol_report[first], "snapshot of report 1 after report 2 landed");
     ring_snapshot(16'd2);
     ring_check_status(symbol_report[first + 1], "report 2");
   endtask
 
   task automatic test_core_reset();
-    int first;
-    int count;
+    int  first;
+    int  count;
+    real ring_limit;
 
-    load_case(test_case("core_reset"), first, count);
-    if (count < 2) begin
-      bench_error("core reset run needs a case of two symbols");
+    load_cases('{"workload"}, first, count);
+    if (count < 2)
       return;
-    end
     if (default_config(first))
       bench_error("core reset case uses the default configuration, so a lost set would not show");
     configure_symbol(first);
@@ -983,8 +1026,8 @@ module srspm_tb;
 
     // Core reset alone, with ring traffic through it. The stalled report and
     // the aborted symbol must never show. Symbol 2 is offered again from its
-    // first beat while the reset is still held, continuously, so the first
-    // transfer lands in the first cycle that s_axis_tready is high.
+    // first beat while the reset is still held, and continuously, so the
+    // first transfer lands in the first cycle that s_axis_tready is high.
     @(negedge clk_core);
     rst_core_n = 1'b0;
     fork
@@ -1003,16 +1046,25 @@ module srspm_tb;
         ring_foreign(REG_SEQ_CFG, 1'b1, 1'b0);
         ring_expect(REG_ID, ID_VALUE, "during core reset");
         ring_expect(REG_SEQ_CFG, symbol_config[first][0], "during core reset");
+        ring_snapshot(16'd1);
+        ring_check_status(symbol_report[first], "last status set during core reset");
       end
     join
     tready_percent = 100;
 
     wait_starts(3);
-    $display("first transfer %0d clk_core edges after the core reset release", first_release_accept);
+    ring_limit = 16.0 * ring_period_ns / core_period_ns;
+    $display("first transfer at E%0d of the core reset", first_release_accept);
+    if (first_release_accept - 3 > ring_limit)
+      bench_error($sformatf("first transfer at E%0d, later than 16 clk_ring periods after E3",
+                            first_release_accept));
     if (first_release_beat !== beats[symbol_first[first + 1]])
       bench_error($sformatf("first beat taken after the core reset is %h, not the first one offered",
                             first_release_beat));
+
+    // sequence number restarts, configuration kept
     wait_reports(1);
+    repeat (STATUS_LANDING) @(posedge clk_ring);
     ring_snapshot(16'd1);
     ring_check_status(symbol_report[first + 1], "first report after core reset");
     ring_expect(REG_SEQ_CFG, symbol_config[first][0], "after core reset");
@@ -1022,28 +1074,32 @@ module srspm_tb;
   task automatic test_ring_reset();
     int          first;
     int          count;
-    logic [15:0] value;
+    logic [15:0] status;
     logic [15:0] header;
     logic [15:0] header_out;
     logic [15:0] data_out;
 
-    load_case(test_case("ring_reset"), first, count);
-    if (count < 1)
+    load_cases('{"workload"}, first, count);
+    if (count < 2)
       return;
     configure_symbol(first);
     expect_symbol(first);
     play_symbol(first);
     wait_stream_drained();
 
-    // ring reset alone while the symbol is measured
+    // A frame whose header is sampled at F1 is still answered in full.
+    header = ring_header(NODE_ID, 1'b0, 1'b0, REG_ID);
     @(negedge clk_ring);
     rst_ring_n = 1'b0;
-    repeat (2) @(posedge clk_ring);
+    ring_frame(header, 16'h1234, header_out, data_out);
+    if (header_out !== (header | 16'h0400) || data_out !== ID_VALUE)
+      bench_error($sformatf("frame sampled at F1 came back as %h %h", header_out, data_out));
+
+    // inside the reset every frame passes unchanged
     for (int i = 0; i < 3; i++) begin
       ring_foreign(REG_SEQ_CFG, 1'b1, 1'b0);
       ring_foreign(REG_ID, 1'b0, 1'b0);
     end
-    header = ring_header(NODE_ID, 1'b0, 1'b0, REG_ID);
     ring_frame(header, 16'h1234, header_out, data_out);
     if (header_out !== header || data_out !== 16'h1234)
       bench_error($sformatf("frame for this node during ring reset came back as %h %h",
@@ -1056,35 +1112,27 @@ module srspm_tb;
     @(negedge clk_ring);
     while (ring_release_edge < 0 || ring_cycle < ring_release_edge + RING_FIRST_ANSWER_EDGE)
       @(negedge clk_ring);
-    ring_busy     = 1'b1;
-    ring_in_valid = 1'b1;
-    ring_in_data  = header;
-    @(negedge clk_ring);
-    header_out    = ring_out_data;
-    ring_in_data  = 16'h1234;
-    @(negedge clk_ring);
-    data_out      = ring_out_data;
-    ring_in_valid = 1'b0;
-    ring_busy     = 1'b0;
+    ring_frame_now(header, 16'h1234, header_out, data_out);
     if (header_out !== (header | 16'h0400) || data_out !== ID_VALUE)
       bench_error($sformatf("first frame after ring reset came back as %h %h", header_out, data_out));
 
+    // registers and status back to their reset values
     for (int r = 0; r < 4; r++)
       ring_expect(REG_SEQ_CFG + 8'(r), DEFAULT_CONFIG[r], "after ring reset");
+    ring_expect(REG_RES_SEQ, 16'h0000, "RES_SEQ after ring reset");
+    for (int w = 0; w < STATUS_WORDS; w++)
+      ring_expect(REG_RES_TOA + 8'(w), 16'h0000, "status after ring reset");
+    while (ring_cycle < ring_release_edge + 3 + 16 + 1)
+      @(negedge clk_ring);
+    ring_expect(REG_CFG_STATUS, 16'h0001, "CFG_STATUS 16 cycles after the ring reset");
 
-    // the measurement in progress ends as configured before the reset
+    // the measurement in progress ends as it was configured
     wait_reports(1);
     ring_snapshot(16'd1);
     ring_check_status(symbol_report[first], "report after ring reset");
 
-    // the next symbol runs with the defaults that the reset restored
-    if (count > 1) begin
-      if (!default_config(first + 1))
-        bench_error("second symbol of the ring reset case is not for the default configuration");
-      expect_symbol(first + 1);
-      play_symbol(first + 1);
-      wait_reports(2);
-    end
+    // and the core takes a newly committed set
+    run_symbols(first + 1, 1, 1'b1);
   endtask
 
   task automatic test_backpressure();
@@ -1092,11 +1140,9 @@ module srspm_tb;
     int     count;
     longint interval;
 
-    load_case(test_case("backpressure"), first, count);
-    if (count < 3) begin
-      bench_error("backpressure run needs a case of three symbols");
+    load_cases('{"workload"}, first, count);
+    if (count < 3)
       return;
-    end
     configure_symbol(first);
     tready_percent = 40;
     for (int s = 0; s < count; s++) begin
@@ -1112,80 +1158,59 @@ module srspm_tb;
     @(negedge clk_core);
     if (m_axis_tvalid !== 1'b1)
       bench_error("no report waiting at the end of the stall");
-    if (accepted_starts != count)
-      $display("%0d of %0d symbols accepted during the stall", accepted_starts, count);
+    $display("%0d of %0d symbols started during a stall of %0d cycles",
+             accepted_starts, count, 3 * interval);
     tready_percent = 40;
     wait_reports(count);
   endtask
 
-  // Malformed symbols are cut from a good one. Each gives one input-error
-  // report, and the good symbol after them is measured as usual.
+  // The model's malformed case, with three more cases cut from its good
+  // symbols ahead of its last symbol: tlast early, and a start element that
+  // carries antenna mark 1 or tlast. Each gives one input-error report.
   task automatic test_malformed();
     int          first;
     int          count;
-    int          base;
+    int          good;
     logic [39:0] beat;
 
-    load_case(test_case("malformed"), first, count);
-    if (count < 1)
+    load_cases('{"malformed"}, first, count);
+    if (count < 2)
       return;
-    base = symbol_first[first];
+    good = symbol_first[first + count - 1];
     configure_symbol(first);
-
-    // elements before any start mark are dropped without a report
-    for (int i = 1; i < 6; i++)
-      play_beat(beats[base + i]);
-
-    // a good symbol, so that the error reports queue behind its report
-    expect_symbol(first);
-    play_symbol(first);
-
-    // wrong antenna mark in antenna 1, then elements up to the next start
-    expect_error();
-    for (int i = 0; i < 830; i++) begin
-      beat = beats[base + i];
-      if (i == 821)
-        beat[33:32] = 2'd2;
-      play_beat(beat);
+    for (int s = 0; s < count - 1; s++) begin
+      expect_symbol(first + s);
+      play_symbol(first + s);
     end
 
     // tlast on element 2000
     expect_error();
     for (int i = 0; i <= 2000; i++) begin
-      beat = beats[base + i];
+      beat = beats[good + i];
       if (i == 2000)
         beat[35] = 1'b1;
       play_beat(beat);
     end
     for (int i = 2001; i < 2011; i++)
-      play_beat(beats[base + i]);
+      play_beat(beats[good + i]);
 
-    // element 3263 without tlast
+    // start element with antenna mark 1, then elements without a start
     expect_error();
-    for (int i = 0; i < SYMBOL_BEATS; i++) begin
-      beat = beats[base + i];
-      if (i == SYMBOL_BEATS - 1)
-        beat[35] = 1'b0;
-      play_beat(beat);
-    end
+    beat = beats[good];
+    beat[33:32] = 2'd1;
+    play_beat(beat);
+    for (int i = 1; i < 20; i++)
+      play_beat(beats[good + i]);
 
-    // start mark on element 3000, which begins the final good symbol
+    // start element with tlast
     expect_error();
-    for (int i = 0; i < 3000; i++)
-      play_beat(beats[base + i]);
-    expect_symbol(first);
-    play_symbol(first);
+    beat = beats[good];
+    beat[35] = 1'b1;
+    play_beat(beat);
 
-    wait_reports(6);
-  endtask
-
-  task automatic test_single(input string name, input bit truth);
-    check_truth = truth;
-    run_case(test_case(name), 1'b1);
-    if (name == "nodetect")
-      foreach (seen_queue[i])
-        if (!seen_queue[i].word[14])
-          bench_error($sformatf("nodetect case expects a detection (%h)", seen_queue[i].word));
+    expect_symbol(first + count - 1);
+    play_symbol(first + count - 1);
+    wait_reports(count + 3);
   endtask
 
   task automatic test_passthrough();
@@ -1204,12 +1229,12 @@ module srspm_tb;
     $display("%0d pass-through beats checked", pt_checked_beats);
   endtask
 
-  function automatic string test_case(string default_name);
-    string name;
-    if ($value$plusargs("case=%s", name))
-      return name;
-    return default_name;
-  endfunction
+  task automatic test_cases(input string names [$]);
+    int first;
+    int count;
+    load_cases(names, first, count);
+    run_symbols(first, count, 1'b1);
+  endtask
 
   // ==========================================================================
   // Main sequence
@@ -1228,9 +1253,9 @@ module srspm_tb;
     $display("test=%s seed=%0d clk_core period %f ns", test_name, seed, core_period_ns);
 
     case (test_name)
-      "backpressure": watchdog_cycles = 600000;
+      "backpressure": watchdog_cycles = 400000;
       "passthrough":  watchdog_cycles = 20000;
-      default:        watchdog_cycles = 400000;
+      default:        watchdog_cycles = 200000;
     endcase
 
     reset_both();
@@ -1242,12 +1267,12 @@ module srspm_tb;
       "ring_reset":   test_ring_reset();
       "backpressure": test_backpressure();
       "malformed":    test_malformed();
-      "nodetect":     test_single("nodetect", 1'b0);
-      "edges":        test_single("edges", 1'b1);
+      "nodetect":     test_cases('{"nodetect"});
+      "edges":        test_cases('{"edges"});
       "passthrough":  test_passthrough();
-      "truth":        test_single("truth", 1'b1);
-      "scale":        test_single("scale", 1'b0);
-      "cfgchange":    run_case(test_case("cfgchange"), 1'b1);
+      "truth":        test_cases('{"truth"});
+      "scale":        test_cases('{"weak", "fullscale"});
+      "cfgchange":    test_cases('{"cfgchange_b", "cfgchange_a", "fullscale"});
       default:        bench_error({"unknown test ", test_name});
     endcase
 
