@@ -116,11 +116,14 @@ module handshake_tb;
     end
 
   // Each port reset is pulsed alone at random times, low for 5 to 40 of
-  // its own cycles, and both are released 5 us before the end.
+  // its own cycles, and both are released 5 us before the end. At power-up
+  // both ports stay low until the slower clock has run eight edges, because
+  // a side that has not been reset yet can offer an undefined word.
   bit stop_resets = 1'b0;
 
   initial begin
     repeat (8) @(posedge clk_ring);
+    #($urandom_range(0, 9999));
     rst_ring_n = 1'b1;
     while (!stop_resets) begin
       #($urandom_range(20_000, 3_000_000));
@@ -134,7 +137,8 @@ module handshake_tb;
   end
 
   initial begin
-    repeat (8) @(posedge clk_core);
+    repeat (8) @(posedge clk_ring);
+    #($urandom_range(0, 9999));
     rst_core_n = 1'b1;
     while (!stop_resets) begin
       #($urandom_range(1_000, 3_000_000));
@@ -199,9 +203,15 @@ module handshake_tb;
     end
   endtask
 
+  // The destinations are defined from F3 of their power-up reset, the
+  // fourth edge, so earlier arrivals are not counted.
+  int core_edges = 0;
+  int ring_edges = 0;
+
   always @(posedge clk_core) begin
+    core_edges++;
     #1;
-    if (cfg_arrived) begin
+    if (cfg_arrived && core_edges > 3) begin
       cfg_arrivals++;
       cfg_last_seen = $realtime;
       check_word("cfg", cfg_dst_data, cfg_last_loaded, cfg_load_time, 2 * CORE_HALF);
@@ -209,8 +219,9 @@ module handshake_tb;
   end
 
   always @(posedge clk_ring) begin
+    ring_edges++;
     #1;
-    if (res_arrived) begin
+    if (res_arrived && ring_edges > 3) begin
       res_arrivals++;
       res_last_seen = $realtime;
       check_word("res", res_dst_data, res_last_loaded, res_load_time, 2 * RING_HALF);

@@ -172,8 +172,11 @@ module ring_tb;
 
   int unsigned core_seq = 0;
 
+  // The core leaves its power-up reset after the ring side has been reset,
+  // so that it never takes an undefined word from the crossing.
   initial begin
-    repeat (10) @(posedge clk_core);
+    repeat (10) @(posedge clk_ring);
+    @(negedge clk_core);
     rst_core_n = 1'b1;
     forever begin
       repeat ($urandom_range(100, 600)) @(posedge clk_core);
@@ -312,14 +315,19 @@ module ring_tb;
     endcase
   endfunction
 
-  always @(posedge clk_core)
-    if (core_cfg_arrived) begin
-      #1;
+  // the core side is defined from F3 of its power-up reset, the fourth edge
+  int core_edges = 0;
+
+  always @(posedge clk_core) begin
+    core_edges++;
+    #1;
+    if (core_cfg_arrived && core_edges > 3) begin
       core_last_cfg = core_cfg;
       core_has_cfg  = 1'b1;
       if (!(core_cfg inside {committed_history}))
         fail($sformatf("core received %h, never committed", core_cfg));
     end
+  end
 
   always @(posedge clk_ring) begin
     logic        in_valid;
