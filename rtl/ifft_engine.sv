@@ -321,35 +321,39 @@ module ifft_engine (
       butterfly_valid <= operand_valid;
 
   // ==========================================================================
-  // Twiddle multiply, partial products
+  // Twiddle multiply, products
   // ==========================================================================
 
-  // Each 17 x 12 product is split at bit 6 of the twiddle into a signed
-  // upper and an unsigned lower 17 x 6 product, and the halves are added in
-  // the next stage.
-  logic signed [22:0] re_cos_high [2];
-  logic signed [22:0] im_sin_high [2];
-  logic signed [22:0] re_sin_high [2];
-  logic signed [22:0] im_cos_high [2];
-  logic signed [23:0] re_cos_low [2];
-  logic signed [23:0] im_sin_low [2];
-  logic signed [23:0] re_sin_low [2];
-  logic signed [23:0] im_cos_low [2];
+  // Each 17 x 12 product is split into three 17 x 4 products on twiddle
+  // bits 11:8 (signed), 7:4 and 3:0 (unsigned). The next two stages add
+  // them, so that no stage holds more than one carry chain.
+  localparam int CHUNKS = 3;
+
+  function automatic logic signed [20:0] chunk_product(input logic signed [16:0] value,
+                                                       input logic signed [11:0] twiddle,
+                                                       input int               chunk);
+    if (chunk == CHUNKS - 1)
+      return value * signed'(twiddle[11:8]);
+    else
+      return value * signed'({1'b0, twiddle[4*chunk +: 4]});
+  endfunction
+
+  logic signed [20:0] re_cos [2][CHUNKS];
+  logic signed [20:0] im_sin [2][CHUNKS];
+  logic signed [20:0] re_sin [2][CHUNKS];
+  logic signed [20:0] im_cos [2][CHUNKS];
   logic [31:0]        half_product [2];
   logic [7:0]         product_count;
   logic               product_valid;
 
   always_ff @(posedge gclk) begin
-    for (int k = 0; k < 2; k++) begin
-      re_cos_high[k] <= diff_re[k] * signed'(twiddle_cos[k][11:6]);
-      im_sin_high[k] <= diff_im[k] * signed'(twiddle_sin[k][11:6]);
-      re_sin_high[k] <= diff_re[k] * signed'(twiddle_sin[k][11:6]);
-      im_cos_high[k] <= diff_im[k] * signed'(twiddle_cos[k][11:6]);
-      re_cos_low[k]  <= diff_re[k] * signed'({1'b0, twiddle_cos[k][5:0]});
-      im_sin_low[k]  <= diff_im[k] * signed'({1'b0, twiddle_sin[k][5:0]});
-      re_sin_low[k]  <= diff_re[k] * signed'({1'b0, twiddle_sin[k][5:0]});
-      im_cos_low[k]  <= diff_im[k] * signed'({1'b0, twiddle_cos[k][5:0]});
-    end
+    for (int k = 0; k < 2; k++)
+      for (int j = 0; j < CHUNKS; j++) begin
+        re_cos[k][j] <= chunk_product(diff_re[k], twiddle_cos[k], j);
+        im_sin[k][j] <= chunk_product(diff_im[k], twiddle_sin[k], j);
+        re_sin[k][j] <= chunk_product(diff_re[k], twiddle_sin[k], j);
+        im_cos[k][j] <= chunk_product(diff_im[k], twiddle_cos[k], j);
+      end
     half_product  <= half;
     product_count <= butterfly_count;
   end
@@ -359,6 +363,32 @@ module ifft_engine (
       product_valid <= 1'b0;
     else
       product_valid <= butterfly_valid;
+
+  // ==========================================================================
+  // Twiddle multiply, chunk sums
+  // ==========================================================================
+
+  logic signed [21:0] chunk_re [2][CHUNKS];
+  logic signed [21:0] chunk_im [2][CHUNKS];
+  logic [31:0]        half_chunk [2];
+  logic [7:0]         chunk_count;
+  logic               chunk_valid;
+
+  always_ff @(posedge gclk) begin
+    for (int k = 0; k < 2; k++)
+      for (int j = 0; j < CHUNKS; j++) begin
+        chunk_re[k][j] <= 22'(re_cos[k][j]) - 22'(im_sin[k][j]);
+        chunk_im[k][j] <= 22'(re_sin[k][j]) + 22'(im_cos[k][j]);
+      end
+    half_chunk  <= half_product;
+    chunk_count <= product_count;
+  end
+
+  always_ff @(posedge gclk)
+    if (rst || flush)
+      chunk_valid <= 1'b0;
+    else
+      chunk_valid <= product_valid;
 
   // ==========================================================================
   // Twiddle multiply, final sum and rounding
@@ -386,25 +416,25 @@ module ifft_engine (
 
   always_comb
     for (int k = 0; k < 2; k++) begin
-      rotate_re_full[k] = ((32'(re_cos_high[k]) - 32'(im_sin_high[k])) <<< 6)
-                        + 32'(re_cos_low[k]) - 32'(im_sin_low[k]) + 32'sd2048;
-      rotate_im_full[k] = ((32'(re_sin_high[k]) + 32'(im_cos_high[k])) <<< 6)
-                        + 32'(re_sin_low[k]) + 32'(im_cos_low[k]) + 32'sd2048;
+      rotate_re_full[k] = (32'(chunk_re[k][2]) <<< 8) + (32'(chunk_re[k][1]) <<< 4)
+                        + 32'(chunk_re[k][0]) + 32'sd2048;
+      rotate_im_full[k] = (32'(chunk_im[k][2]) <<< 8) + (32'(chunk_im[k][1]) <<< 4)
+                        + 32'(chunk_im[k][0]) + 32'sd2048;
       rotate_re[k]      = 20'(rotate_re_full[k] >>> 12);
       rotate_im[k]      = 20'(rotate_im_full[k] >>> 12);
     end
 
   ifft_group_map u_write_map (
-    .group      (product_count),
+    .group      (chunk_count),
     .pass_index (pass),
     .bank       (write_bank),
     .address    (write_address)
   );
 
   always_ff @(posedge gclk) begin
-    result[0]      <= half_product[0];
+    result[0]      <= half_chunk[0];
     result[1]      <= {saturate(rotate_im[0]), saturate(rotate_re[0])};
-    result[2]      <= half_product[1];
+    result[2]      <= half_chunk[1];
     result[3]      <= {saturate(rotate_im[1]), saturate(rotate_re[1])};
     result_bank    <= write_bank;
     result_address <= write_address;
@@ -414,9 +444,10 @@ module ifft_engine (
     if (rst || flush)
       result_valid <= 1'b0;
     else
-      result_valid <= product_valid;
+      result_valid <= chunk_valid;
 
-  assign pipe_busy = (|token_valid) || operand_valid || butterfly_valid || product_valid || result_valid;
+  assign pipe_busy = (|token_valid) || operand_valid || butterfly_valid || product_valid
+                     || chunk_valid || result_valid;
 
   // ==========================================================================
   // Write permute

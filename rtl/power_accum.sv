@@ -166,17 +166,27 @@ module power_accum (
     if (token_valid[1])
       select_q <= select_bank;
 
+  // Bins 2 and 3 move down into the places of bins 0 and 1 in the second
+  // cycle of a word, so the squares always take bins 0 and 1 and carry no
+  // select.
   always_ff @(posedge gclk)
-    if (token_valid[2])
+    if (token_valid[2]) begin
       for (int i = 0; i < 4; i++)
         bin[i] <= b_rdata[32*select_q[2*i +: 2] +: 32];
+    end else if (token_valid[3]) begin
+      bin[0] <= bin[2];
+      bin[1] <= bin[3];
+    end
 
   // The power word is read one word behind set B, so that it is taken in
-  // the cycle before the sum needs it. Antenna 0 starts the sum, so its old
-  // power word is neither read nor used.
+  // the cycle before the sum needs it, and its upper half moves down for
+  // bins 2 and 3. Antenna 0 starts the sum, so its old power word is
+  // neither read nor used.
   always_ff @(posedge gclk)
     if (token_valid[4])
       previous <= (antenna == 2'd0) ? '0 : pw_rdata;
+    else if (token_valid[5])
+      previous[63:0] <= previous[127:64];
 
   // ==========================================================================
   // Squares
@@ -186,8 +196,6 @@ module power_accum (
   // and 1 in the first cycle and bins 2 and 3 in the second. A 16-bit
   // square is split at bit 8 into high-high, high-low and low-low 8-bit
   // products, which the next stage adds.
-  logic               square_half;
-  logic [31:0]        square_bin   [2];
   logic signed [15:0] re_high_high [2];
   logic signed [16:0] re_high_low  [2];
   logic        [15:0] re_low_low   [2];
@@ -195,18 +203,14 @@ module power_accum (
   logic signed [16:0] im_high_low  [2];
   logic        [15:0] im_low_low   [2];
 
-  assign square_half   = token_valid[4];
-  assign square_bin[0] = square_half ? bin[2] : bin[0];
-  assign square_bin[1] = square_half ? bin[3] : bin[1];
-
   always_ff @(posedge gclk)
     for (int i = 0; i < 2; i++) begin
-      re_high_high[i] <= signed'(square_bin[i][15:8]) * signed'(square_bin[i][15:8]);
-      re_high_low[i]  <= signed'(square_bin[i][15:8]) * signed'({1'b0, square_bin[i][7:0]});
-      re_low_low[i]   <= square_bin[i][7:0] * square_bin[i][7:0];
-      im_high_high[i] <= signed'(square_bin[i][31:24]) * signed'(square_bin[i][31:24]);
-      im_high_low[i]  <= signed'(square_bin[i][31:24]) * signed'({1'b0, square_bin[i][23:16]});
-      im_low_low[i]   <= square_bin[i][23:16] * square_bin[i][23:16];
+      re_high_high[i] <= signed'(bin[i][15:8]) * signed'(bin[i][15:8]);
+      re_high_low[i]  <= signed'(bin[i][15:8]) * signed'({1'b0, bin[i][7:0]});
+      re_low_low[i]   <= bin[i][7:0] * bin[i][7:0];
+      im_high_high[i] <= signed'(bin[i][31:24]) * signed'(bin[i][31:24]);
+      im_high_low[i]  <= signed'(bin[i][31:24]) * signed'({1'b0, bin[i][23:16]});
+      im_low_low[i]   <= bin[i][23:16] * bin[i][23:16];
     end
 
   // ==========================================================================
@@ -230,16 +234,13 @@ module power_accum (
   // Saturating sum
   // ==========================================================================
 
-  logic         sum_half;
   logic [32:0]  sum       [2];
   logic [63:0]  saturated;
   logic [63:0]  total_low;
 
-  assign sum_half = token_valid[6];
-
   always_comb
     for (int i = 0; i < 2; i++) begin
-      sum[i] = {1'b0, previous[64*sum_half + 32*i +: 32]} + {1'b0, power[i]};
+      sum[i] = {1'b0, previous[32*i +: 32]} + {1'b0, power[i]};
       saturated[32*i +: 32] = sum[i][32] ? 32'hffff_ffff : sum[i][31:0];
     end
 
