@@ -1,0 +1,19 @@
+# ============================================================================
+# flow.mk  Synthesis and layout tool commands
+# ============================================================================
+
+SYNTH ?= gatesyn
+PNR   ?= laypnr
+
+# Standard cells of the slow corner in LVT and RVT, macros last. SLVT is
+# left to the capped swap in placement.
+SYNTH_LIBS = $(call kit_libs,LVT,SS) $(call kit_libs,RVT,SS) $(MACRO_LIBS)
+
+SYNTH_CMD = $(SYNTH) tools/synth.tcl srspm rtl/files.f constraints/srspm_func.sdc \
+              $(FLOW_DIR)/synth $(THREADS) $(SYNTH_LIBS)
+
+FLOORPLAN_CMD = NETLIST=$(FLOW_DIR)/synth/srspm.v \
+                $(PNR) -threads $(THREADS) -exit flow/floorplan.tcl
+
+PLACE_CMD = STAGE_INPUT=$(FLOW_DIR)/2_floorplan.odb \
+            $(PNR) -threads $(THREADS) -exit flow/place.tcl
