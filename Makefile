@@ -1,0 +1,108 @@
+# ============================================================================
+# Makefile  Model, tests, synthesis and layout of srspm
+# ============================================================================
+
+PYTHON       ?= python3
+THREADS      ?= 8
+FLOW_DIR     ?= build/flow
+LIB_DIR      ?= $(FLOW_DIR)/lib
+STAMP_DIR    := $(FLOW_DIR)/stamps
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
+
+export FLOW_DIR LIB_DIR PLATFORM_DIR THREADS
+
+.PHONY: all model test synth floorplan place image early clean FORCE
+all: place
+
+include $(wildcard tb/bench.mk)
+-include tools/sim.mk
+include tools/flow.mk
+
+# ----------------------------------------------------------------------------
+# Model and tests
+# ----------------------------------------------------------------------------
+
+model:
+	$(PYTHON) -m pytest -q model
+	$(PYTHON) model/check_banks.py
+	$(PYTHON) model/gen_vectors.py --check
+
+TEST_TARGETS ?= bench
+test: $(TEST_TARGETS)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# The kit's Liberty files are unpacked at run time, never copied into the
+# repository. The kit's FAKE flop views are left out.
+kit_libs = $(filter-out %_FAKE.lib,$(patsubst %.gz,%,$(addprefix $(LIB_DIR)/,$(notdir \
+             $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_$(1)_$(2)_nldm_*.lib*)))))
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
+ALL_LIBS   := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF,$(call kit_libs,$(vt),$(corner)))) \
+              $(MACRO_LIBS)
+
+$(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	gzip -dc $< > $@
+
+$(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------------
+
+# Each stamp changes only with the content of its stage's inputs.
+FLOORPLAN_TCL := flow/settings.tcl flow/setup.tcl flow/floorplan.tcl \
+                 flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
+
+$(STAMP_DIR)/synth.sha: FORCE
+	@$(PYTHON) scripts/stamp.py $@ --list rtl/files.f rtl/files.f \
+	  constraints/srspm_func.sdc tools/synth.tcl tools/flow.mk
+
+$(STAMP_DIR)/floorplan.sha: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(FLOW_DIR)/synth/srspm.v \
+	  constraints/srspm_func.sdc $(FLOORPLAN_TCL) tools/flow.mk
+
+$(STAMP_DIR)/place.sha: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(FLOW_DIR)/2_floorplan.odb \
+	  constraints/srspm_func.sdc flow/settings.tcl flow/setup.tcl flow/place.tcl tools/flow.mk
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+synth: $(FLOW_DIR)/synth/srspm.v
+$(FLOW_DIR)/synth/srspm.v: $(STAMP_DIR)/synth.sha $(ALL_LIBS)
+	@mkdir -p $(FLOW_DIR)/log
+	$(SYNTH_CMD) > $(FLOW_DIR)/log/1_synth.log 2>&1
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+$(FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha $(FLOW_DIR)/synth/srspm.v
+	$(FLOORPLAN_CMD) > $(FLOW_DIR)/log/2_floorplan.log 2>&1
+	$(PYTHON) scripts/check_floorplan.py --stage floorplan $(FLOW_DIR)/2_floorplan.def
+
+place: $(FLOW_DIR)/3_place.odb image
+$(FLOW_DIR)/3_place.odb: $(STAMP_DIR)/place.sha $(FLOW_DIR)/2_floorplan.odb
+	$(PLACE_CMD) > $(FLOW_DIR)/log/3_place.log 2>&1
+	$(PYTHON) scripts/check_floorplan.py --stage place $(FLOW_DIR)/3_place.def
+	$(PYTHON) scripts/slvt_share.py $(FLOW_DIR)/3_place.def
+	$(PYTHON) scripts/region_density.py $(FLOW_DIR)/3_place.def
+
+image: $(FLOW_DIR)/3_place.png
+$(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/3_place.def \
+	  openroad -exit flow/image.tcl > $(FLOW_DIR)/log/3_place_image.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+early: $(FLOW_DIR)/3_place.odb
+	signoff run signoff/srspm.toml --early $(FLOW_DIR)/3_place.def --out $(FLOW_DIR)/early
+
+clean:
+	rm -rf $(FLOW_DIR)
