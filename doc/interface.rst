@@ -212,7 +212,7 @@ Address  Name              Access  Reset    Contents
 0x01     SEQ_CFG           RW      0x0000   [4:0] group u, [5] base v, [11:8] cyclic shift n_cs
 0x02     WIN_START         RW      0x0280   [9:0] first bin of the noise window (640)
 0x03     WIN_LEN           RW      0x0005   [2:0] window length code, N = 2^(code+2) (128)
-0x04     FACTOR            RW      0x0040   [7:0] threshold factor in 1/16 (4.0)
+0x04     FACTOR            RW      0x0080   [7:0] threshold factor in 1/16 (8.0)
 0x05     COMMIT            WO      0x0000   Any write commits 0x01 to 0x04
 0x06     CFG_STATUS        RO      0x0000   [0] committed set delivered to the core
 0x10     RES_SEQ           RO      0x0000   Sequence number, and a read takes the snapshot

@@ -962,9 +962,8 @@ The stated range is therefore a factor of 8.0 (``FACTOR`` = 0x80) with the
 default window and a signal-to-noise ratio from -16 dB to -4 dB per element,
 in which the reported delay is within one bin of the true delay. The
 testbench checks the reported delay against the true synthetic delay only
-inside this range. Note that at the reset value of ``FACTOR`` (4.0) only one
-point of the sweep had every channel within one bin, so the factor is
-written before use.
+inside this range. The reset value of ``FACTOR`` is 8.0 for this reason,
+because at 4.0 only one point of the sweep had every channel within one bin.
 
 The round half up of every sum branch of the IFFT adds a small positive
 bias that collects near bin 0. In a model run on noise alone with a standard

@@ -40,7 +40,7 @@ module ring_regs (
 
   localparam logic [9:0]  WIN_START_RESET = 10'd640;
   localparam logic [2:0]  WIN_LEN_RESET   = 3'd5;
-  localparam logic [7:0]  FACTOR_RESET    = 8'd64;
+  localparam logic [7:0]  FACTOR_RESET    = 8'd128;
 
   localparam int          U_LIMIT         = 29;
   localparam int          NCS_COUNT       = 12;

@@ -200,7 +200,7 @@ module ring_tb;
   } config_t;
 
   localparam config_t CONFIG_RESET = '{u: 5'd0, v: 1'b0, ncs: 4'd0, win_start: 10'd640,
-                                      win_len: 3'd5, factor: 8'd64};
+                                      win_len: 3'd5, factor: 8'd128};
 
   config_t     written;
   logic [30:0] committed;
