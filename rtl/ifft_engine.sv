@@ -157,7 +157,7 @@ module ifft_engine (
   // stage 2. Passes never overlap in the pipeline, so every stage uses the
   // current pass number.
   logic [STAGES-1:0] token_valid;
-  logic [STAGES-1:0] token_skip;
+  logic [2:0]        token_skip;
   logic [7:0]        token_count [STAGES];
 
   always_ff @(posedge gclk)
@@ -168,7 +168,7 @@ module ifft_engine (
     end
 
   always_ff @(posedge gclk) begin
-    token_skip     <= {token_skip[STAGES-2:0], antenna_skip};
+    token_skip     <= {token_skip[1:0], antenna_skip};
     token_count[0] <= count;
     for (int s = 1; s < STAGES; s++)
       token_count[s] <= token_count[s-1];
@@ -183,7 +183,6 @@ module ifft_engine (
   logic [127:0] high_word;
   logic [127:0] high_source;
   logic [7:0]   select_bank;
-  logic [31:0]  select_address;
   logic [7:0]   select_q;
   logic         load_banks;
   logic         load_antenna;
@@ -206,7 +205,7 @@ module ifft_engine (
     .group      (token_count[2]),
     .pass_index (pass),
     .bank       (select_bank),
-    .address    (select_address)
+    .address    ()
   );
 
   always_ff @(posedge gclk)

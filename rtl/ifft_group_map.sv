@@ -23,10 +23,9 @@ module ifft_group_map (
   assign gap    = (pass_index == 4'd9) ? 4'd1 : 4'd9 - pass_index;
   assign spread = {1'b0, group};
 
-  assign base[0] = 1'b0;
-  assign base[1] = (gap > 4'd1) ? spread[0] : 1'b0;
-
-  always_comb
+  always_comb begin
+    base[0] = 1'b0;
+    base[1] = (gap > 4'd1) ? spread[0] : 1'b0;
     for (int k = 2; k < 10; k++)
       if (4'(k) < gap)
         base[k] = spread[k-1];
@@ -34,6 +33,7 @@ module ifft_group_map (
         base[k] = 1'b0;
       else
         base[k] = spread[k-2];
+  end
 
   // partner points
   assign span = 10'd1 << (4'd9 - pass_index);

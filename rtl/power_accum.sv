@@ -105,7 +105,6 @@ module power_accum (
   logic [31:0] issue_address;
   logic [31:0] read_address;
   logic [7:0]  select_bank;
-  logic [31:0] select_address;
   logic [7:0]  token_word [STAGES];
 
   assign issue_word = step[8:1];
@@ -120,7 +119,7 @@ module power_accum (
     ifft_bank_map u_select_map (
       .position (reverse({token_word[1], 2'(i)})),
       .bank     (select_bank[2*i +: 2]),
-      .address  (select_address[8*i +: 8])
+      .address  ()
     );
   end
 

@@ -168,6 +168,8 @@ module ifft_engine_tb;
           check_write(1'b1, m, b_addr[8*m +: 8], b_wdata[32*m +: 32]);
       end
 
+      if ($isunknown({busy, done, ant_ce, a_ce, a_we, b_ce, b_we}))
+        mismatch("unknown control output");
       if (ant_ce != 4'd0 && ant_ce != (4'd1 << selected))
         mismatch($sformatf("antenna select %b for antenna %0d", ant_ce, selected));
       if (ant_ce != 4'd0 && ant_addr >= 8'd204)

@@ -118,6 +118,8 @@ module power_accum_tb;
   always @(posedge clk)
     if (!rst) begin
       cycle++;
+      if ($isunknown({busy, done, setb_free, b_ce, pw_ce, pw_we}))
+        mismatch("unknown control output");
       if (b_ce != 4'd0) begin
         if (b_ce != 4'hf)
           mismatch($sformatf("set B read with bank enables %b", b_ce));
