@@ -131,7 +131,7 @@ module ifft_engine (
 
   // The first pass reads antenna word w on even cycles and word w+128 on
   // odd ones. Words from 204 up hold no elements and are never read, so the
-  // operand stage substitutes zeros for them.
+  // capture stage substitutes zeros for them.
   assign antenna_skip = count[0] && (count[7:1] >= HIGH_WORDS);
 
   ifft_group_map u_issue_map (
@@ -240,8 +240,9 @@ module ifft_engine (
     end
 
   // twiddle indices
-  // Point n has twiddle (n mod span) << pass. The second butterfly sits one
-  // above the first, except in the last pass, where both twiddles are zero.
+  // Point n has twiddle (n mod span) << pass. The second butterfly starts
+  // one point above the first, so its twiddle is larger by 1 << pass, except
+  // in the last pass, where both twiddles are zero.
   logic [7:0] load_count;
   logic [8:0] twiddle_first;
   logic [8:0] twiddle_second;
