@@ -47,7 +47,7 @@ module srspm_tb;
   localparam logic [7:0]  REG_RES_TOA      = 8'h11;
 
   localparam logic [15:0] ID_VALUE         = 16'h5350;
-  localparam logic [15:0] DEFAULT_CONFIG [4] = '{16'h0000, 16'h0280, 16'h0005, 16'h0040};
+  localparam logic [15:0] DEFAULT_CONFIG [4] = '{16'h0000, 16'h0280, 16'h0005, 16'h0080};
   localparam logic [15:0] CONFIG_MASK    [4] = '{16'h0f3f, 16'h03ff, 16'h0007, 16'h00ff};
 
   // report word fields
@@ -396,9 +396,10 @@ module srspm_tb;
 
   // Three-stage model of each domain's reset synchronizer, sampled like the
   // design's own. core_run is low before an edge at which the core logic is
-  // held in reset at that edge.
-  logic [2:0] core_sync = '0;
-  logic [2:0] ring_sync = '0;
+  // held in reset at that edge. The shadows start out of reset, because the
+  // ports' handshake outputs are only defined from F2 of the first reset.
+  logic [2:0] core_sync = '1;
+  logic [2:0] ring_sync = '1;
   wire        core_run  = core_sync[2];
   wire        ring_run  = ring_sync[2];
   bit         core_reset_seen = 1'b0;
