@@ -212,9 +212,10 @@ module srs_ingest (
   // ==========================================================================
 
   // Beats are counted at the port register from the last start mark. When
-  // the beat accepted now completes a symbol, tready falls in the next cycle
-  // and stays low until the buffers are released, so no beat of the next
-  // symbol is taken while buffer 0 is busy.
+  // the beat accepted now completes a symbol that the framing still holds
+  // open, tready falls in the next cycle and stays low until the buffers
+  // are released, so no beat of the next symbol is taken while buffer 0 is
+  // busy.
   logic [11:0] port_count_q;
   logic        port_open_q;
   logic [11:0] port_count;
@@ -228,7 +229,7 @@ module srs_ingest (
   assign port_count = !port_valid_q ? port_count_q
                     : port_beat_q[34] ? 12'd1
                     : port_count_q + 12'd1;
-  assign closing    = accept & port_open & (port_count == 12'(SYMBOL_BEATS - 1));
+  assign closing    = accept & port_open & open_q & (port_count == 12'(SYMBOL_BEATS - 1));
 
   always_ff @(posedge clk)
     if (rst) begin
