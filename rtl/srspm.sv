@@ -46,7 +46,7 @@ module srspm #(
   // Below 4 lanes the measurement misses its cycle budget, and above 8 the
   // block no longer fits its outline.
   if (LANES < 4 || LANES > 8) begin : g_lanes_check
-    $error("srspm: LANES is %0d, legal values are 4 to 8", LANES);
+    $fatal(1, "srspm: LANES is %0d, legal values are 4 to 8", LANES);
   end
 
   // Chains are stitched after synthesis.
