@@ -105,7 +105,7 @@ module meas_ctrl (
   logic       pacc_go;
   logic       setb_live_q;
 
-  assign ifft_go = ~ifft_running_q & ~ifft_start & written_q[ifft_antenna];
+  assign ifft_go = ~ifft_running_q & written_q[ifft_antenna];
 
   always_ff @(posedge clk)
     if (rst || flush) begin
@@ -135,7 +135,7 @@ module meas_ctrl (
 
   assign setb_allow = ~setb_live_q;
 
-  assign pacc_go = pacc_waiting_q & ~pacc_running_q & ~pacc_start;
+  assign pacc_go = pacc_waiting_q & ~pacc_running_q;
 
   always_ff @(posedge clk)
     if (rst || flush) begin

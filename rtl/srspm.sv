@@ -43,8 +43,7 @@ module srspm #(
   output logic [15:0]  scan_out
 );
 
-  // Below 4 lanes the measurement misses its cycle budget, and above 8 the
-  // block no longer fits its outline.
+  // Below 4 lanes a measurement exceeds its cycle limit.
   if (LANES < 4 || LANES > 8) begin : g_lanes_check
     $fatal(1, "srspm: LANES is %0d, legal values are 4 to 8", LANES);
   end
