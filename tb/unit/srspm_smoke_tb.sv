@@ -2,12 +2,13 @@
 // srspm_smoke_tb.sv  Top-level smoke test on one model case
 // ============================================================================
 
-module srspm_smoke_tb;
+module srspm_smoke_tb #(
+  parameter int LANES = 6
+);
 
   timeunit 1ps;
   timeprecision 1ps;
 
-  localparam int         LANES       = 6;
   localparam logic [3:0] NODE        = 4'd3;
   localparam int         STATUS_REGS = 13;
   localparam int         TIMEOUT     = 400000;
