@@ -1,23 +1,6 @@
 // ============================================================================
 // srspm_tb.sv  Self-checking top-level testbench for srspm
 // ============================================================================
-//
-// Design-review coverage
-//   DR-01  handshake monitor (known, low m_axis_tvalid through every reset),
-//          spurious-report check in every run, all runs from random starts
-//   DR-02  test=passthrough (core reset under traffic), test=ring_reset
-//          (frames for other nodes during the reset), ring forwarding monitor
-//   DR-03  handshake monitor, test=core_reset (stalled report, first access)
-//   DR-04  test=workload, FIGURE measurement_cycles
-//   DR-05  layout only, not covered here
-//   DR-06  layout only, not covered here
-//   DR-07  test=backpressure, report stability assertions
-//   DR-08  test=ring (frames for other node IDs)
-//   DR-09  test=workload and test=backpressure (back-to-back symbols, bit-exact)
-//   DR-10  every run, memory models start unknown and read X when idle
-//   DR-11  test=ring (configuration during a measurement, RES_SEQ snapshot)
-//   DR-12  test=scale
-//   DR-13  test=truth
 
 `timescale 1ns/1ps
 
@@ -29,8 +12,6 @@ module srspm_tb;
 
   localparam int          BEATS_MAX        = 131072;
   localparam int          SYMBOLS_MAX      = 64;
-  localparam int          ELEMENTS         = 816;
-  localparam int          SYMBOL_BEATS     = 4 * ELEMENTS;
   localparam int          STATUS_WORDS     = 13;
   localparam logic [3:0]  NODE_ID          = 4'd5;
   localparam int          ERROR_LIMIT      = 20;
@@ -245,7 +226,7 @@ module srspm_tb;
   logic [39:0]   file_beats  [0:BEATS_MAX-1];
   logic [64:0]   file_words  [0:SYMBOLS_MAX-1];
   logic [16:0]   file_status [0:SYMBOLS_MAX*STATUS_WORDS-1];
-  logic [16:0]   file_short  [0:SYMBOLS_MAX*4-1];
+  logic [16:0]   file_short  [0:SYMBOLS_MAX-1];
 
   function automatic bit file_exists(string path);
     int descriptor;
@@ -294,11 +275,11 @@ module srspm_tb;
 
   function automatic int read_short(string path);
     int count;
-    for (int i = 0; i < SYMBOLS_MAX * 4; i++)
+    for (int i = 0; i < SYMBOLS_MAX; i++)
       file_short[i] = '1;
     $readmemh(path, file_short);
     count = 0;
-    while (count < SYMBOLS_MAX * 4 && file_short[count] !== '1)
+    while (count < SYMBOLS_MAX && file_short[count] !== '1)
       count++;
     return count;
   endfunction
@@ -378,13 +359,13 @@ module srspm_tb;
         end
     end
 
-    // configuration, one set for the case or one per symbol
+    // configuration
     lines = read_short({base, ".config.hex"});
-    if (lines != 4 && lines != 4 * count)
+    if (lines != 4)
       bench_error($sformatf("case %s: %0d configuration lines", name, lines));
     for (int s = 0; s < count; s++)
       for (int r = 0; r < 4; r++)
-        symbol_config[first + s][r] = (lines == 4 * count) ? file_short[4 * s + r][15:0] : file_short[r][15:0];
+        symbol_config[first + s][r] = file_short[r][15:0];
 
     symbols_used += count;
     $display("case %s: %0d symbols, %0d beats", name, count, beats_used - symbol_first[first]);
@@ -401,7 +382,6 @@ module srspm_tb;
   logic [2:0] core_sync = '1;
   logic [2:0] ring_sync = '1;
   wire        core_run  = core_sync[2];
-  wire        ring_run  = ring_sync[2];
   bit         core_reset_seen = 1'b0;
   longint     core_release_edge = -1;
   longint     ring_release_edge = -1;
@@ -416,6 +396,12 @@ module srspm_tb;
       core_release_edge <= core_cycle;
   end
 
+  // from the reset port's fall until the logic runs again
+  logic [2:0] core_low_history = '1;
+  always @(posedge clk_core)
+    core_low_history <= {core_low_history[1:0], rst_core_n};
+  wire core_reset_window = !rst_core_n || !(&core_low_history) || !core_run;
+
   always @(posedge clk_ring) begin
     ring_sync <= {ring_sync[1:0], rst_ring_n};
     if (!rst_ring_n)
@@ -428,13 +414,16 @@ module srspm_tb;
   // Input stream player
   // ==========================================================================
 
+  // Queue entries are stream beats with bit 36 set on every beat after the
+  // start of a well-formed symbol, where s_axis_tready must stay high.
   logic [39:0] play_queue [$];
   int          play_gap_percent = 0;
   bit          play_flush       = 1'b0;
+  bit          play_after_tlast = 1'b1;
+  logic        play_inside      = 1'b0;
   longint      accepted_beats   = 0;
   longint      accepted_starts  = 0;
   longint      first_accept_cycle = -1;
-  longint      last_start_cycle   = -1;
   longint      first_release_accept = -1;
   logic [39:0] first_release_beat;
 
@@ -447,19 +436,21 @@ module srspm_tb;
       end
       if (first_accept_cycle < 0)
         first_accept_cycle <= core_cycle;
-      if (s_axis_tuser[2]) begin
-        accepted_starts  <= accepted_starts + 1;
-        last_start_cycle <= core_cycle;
-      end
+      if (s_axis_tuser[2])
+        accepted_starts <= accepted_starts + 1;
     end
+
+    if (s_axis_tvalid && !s_axis_tready && play_inside && !core_reset_window)
+      bench_error("s_axis_tready low inside a well-formed symbol");
 
     if (!rst_core_n)
       first_release_accept <= -1;
 
     if (play_flush) begin
       play_queue.delete();
-      s_axis_tvalid <= 1'b0;
-      play_flush    <= 1'b0;
+      s_axis_tvalid    <= 1'b0;
+      play_flush       <= 1'b0;
+      play_after_tlast = 1'b1;
     end
     else if (!s_axis_tvalid || s_axis_tready) begin
       if (play_queue.size() > 0
@@ -470,19 +461,31 @@ module srspm_tb;
         s_axis_tlast  <= beat[35];
         s_axis_tuser  <= beat[34:32];
         s_axis_tdata  <= beat[31:0];
+        play_inside   <= beat[36];
       end
       else
         s_axis_tvalid <= 1'b0;
     end
   end
 
+  // A symbol counts as well-formed when the model reports no input error
+  // for it and the beat before it closed a symbol, because a start mark
+  // that cuts a symbol short may hold its own symbol after the start.
   function automatic void play_symbol(int symbol);
-    for (int i = 0; i < symbol_length[symbol]; i++)
-      play_queue.push_back(beats[symbol_first[symbol] + i]);
+    logic [39:0] beat;
+    bit          well_formed;
+    well_formed = play_after_tlast && !symbol_report[symbol].word[15];
+    for (int i = 0; i < symbol_length[symbol]; i++) begin
+      beat     = beats[symbol_first[symbol] + i];
+      beat[36] = well_formed && i > 0;
+      play_queue.push_back(beat);
+      play_after_tlast = beat[35];
+    end
   endfunction
 
   function automatic void play_beat(logic [39:0] beat);
     play_queue.push_back(beat);
+    play_after_tlast = beat[35];
   endfunction
 
   task automatic wait_stream_drained();
@@ -585,11 +588,6 @@ module srspm_tb;
 
   // AXI4-Stream rules on the report port, suspended while a core reset
   // clears the port
-  logic [2:0] core_low_history = '1;
-  always @(posedge clk_core)
-    core_low_history <= {core_low_history[1:0], rst_core_n};
-  wire core_reset_window = !rst_core_n || !(&core_low_history) || !core_run;
-
   a_report_held: assert property (
     @(posedge clk_core) disable iff (core_reset_window)
     m_axis_tvalid && !m_axis_tready |=> m_axis_tvalid && $stable(m_axis_tdata) && $stable(m_axis_tlast)
@@ -861,6 +859,26 @@ module srspm_tb;
     repeat (cycles) @(negedge clk_core);
     rst_core_n = 1'b1;
   endtask
+
+  // ==========================================================================
+  // Design-review coverage
+  // ==========================================================================
+
+  // DR-01  handshake monitor (known, low m_axis_tvalid through every reset),
+  //        spurious-report check in every run, runs from random starts
+  // DR-02  test=passthrough (core resets under traffic), test=ring_reset
+  //        (frames for other nodes during the reset), ring forwarding monitor
+  // DR-03  handshake monitor, test=core_reset (stalled report, first access)
+  // DR-04  test=workload, FIGURE measurement_cycles
+  // DR-05  layout only, not covered by the bench
+  // DR-06  layout only, not covered by the bench
+  // DR-07  test=backpressure, a_report_held
+  // DR-08  test=ring (frames for other node IDs)
+  // DR-09  test=workload and test=backpressure (back-to-back symbols, bit-exact)
+  // DR-10  every run, the SRAM models start unknown and read X when idle
+  // DR-11  test=ring (configuration during a measurement, RES_SEQ snapshot)
+  // DR-12  test=scale
+  // DR-13  test=truth, and the true-delay check in every run
 
   // ==========================================================================
   // Runs
@@ -1230,9 +1248,11 @@ module srspm_tb;
     $display("%0d pass-through beats checked", pt_checked_beats);
   endtask
 
-  task automatic test_cases(input string names [$]);
+  // Cases run back to back, with the given share of input cycles idle
+  task automatic test_cases(input string names [$], input int gap_percent);
     int first;
     int count;
+    play_gap_percent = gap_percent;
     load_cases(names, first, count);
     run_symbols(first, count, 1'b1);
   endtask
@@ -1268,12 +1288,12 @@ module srspm_tb;
       "ring_reset":   test_ring_reset();
       "backpressure": test_backpressure();
       "malformed":    test_malformed();
-      "nodetect":     test_cases('{"nodetect"});
-      "edges":        test_cases('{"edges"});
+      "nodetect":     test_cases('{"nodetect"}, 0);
+      "edges":        test_cases('{"edges"}, 20);
       "passthrough":  test_passthrough();
-      "truth":        test_cases('{"truth"});
-      "scale":        test_cases('{"weak", "fullscale"});
-      "cfgchange":    test_cases('{"cfgchange_b", "cfgchange_a", "fullscale"});
+      "truth":        test_cases('{"truth"}, 20);
+      "scale":        test_cases('{"weak", "fullscale"}, 0);
+      "cfgchange":    test_cases('{"cfgchange_b", "cfgchange_a", "fullscale"}, 0);
       default:        bench_error({"unknown test ", test_name});
     endcase
 
