@@ -26,70 +26,78 @@ module correlator (
   localparam logic [9:0] LAST_INDEX = 10'd815;
 
   // ==========================================================================
-  // Stage 1: partial products
+  // Stage 1: nibble products
   // ==========================================================================
 
-  // Each 12-bit reference value is split into a signed upper half and an
-  // unsigned lower half of 6 bits, so a stage holds a 16 x 6 product only.
-  logic signed [15:0] in_i;
-  logic signed [15:0] in_q;
-  logic signed [5:0]  cos_high;
-  logic signed [6:0]  cos_low;
-  logic signed [5:0]  sin_high;
-  logic signed [6:0]  sin_low;
+  // Each 12-bit reference value is cut into two unsigned nibbles and a
+  // signed top nibble, so a stage holds only a 16 x 4 product. The four
+  // products are, in order, I cos, Q sin, Q cos and I sin.
+  logic signed [15:0] operand_data [4];
+  logic signed [11:0] operand_ref  [4];
 
-  assign in_i     = ref_data[15:0];
-  assign in_q     = ref_data[31:16];
-  assign cos_high = ref_cos[11:6];
-  assign cos_low  = {1'b0, ref_cos[5:0]};
-  assign sin_high = ref_sin[11:6];
-  assign sin_low  = {1'b0, ref_sin[5:0]};
+  assign operand_data[0] = ref_data[15:0];
+  assign operand_data[1] = ref_data[31:16];
+  assign operand_data[2] = ref_data[31:16];
+  assign operand_data[3] = ref_data[15:0];
+  assign operand_ref[0]  = ref_cos;
+  assign operand_ref[1]  = ref_sin;
+  assign operand_ref[2]  = ref_cos;
+  assign operand_ref[3]  = ref_sin;
 
-  logic               p_valid;
-  logic signed [21:0] p_i_cos_high;
-  logic signed [22:0] p_i_cos_low;
-  logic signed [21:0] p_q_sin_high;
-  logic signed [22:0] p_q_sin_low;
-  logic signed [21:0] p_q_cos_high;
-  logic signed [22:0] p_q_cos_low;
-  logic signed [21:0] p_i_sin_high;
-  logic signed [22:0] p_i_sin_low;
-  logic [1:0]         p_antenna;
-  logic [9:0]         p_index;
+  logic               n_valid;
+  logic signed [20:0] n_low    [4];
+  logic signed [20:0] n_middle [4];
+  logic signed [19:0] n_high   [4];
+  logic [1:0]         n_antenna;
+  logic [9:0]         n_index;
 
   always_ff @(posedge clk)
-    if (rst || flush) p_valid <= 1'b0;
-    else              p_valid <= ref_valid;
+    if (rst || flush) n_valid <= 1'b0;
+    else              n_valid <= ref_valid;
 
   always_ff @(posedge clk)
     if (ref_valid) begin
-      p_i_cos_high <= in_i * cos_high;
-      p_i_cos_low  <= in_i * cos_low;
-      p_q_sin_high <= in_q * sin_high;
-      p_q_sin_low  <= in_q * sin_low;
-      p_q_cos_high <= in_q * cos_high;
-      p_q_cos_low  <= in_q * cos_low;
-      p_i_sin_high <= in_i * sin_high;
-      p_i_sin_low  <= in_i * sin_low;
-      p_antenna    <= ref_antenna;
-      p_index      <= ref_index;
+      for (int p = 0; p < 4; p++) begin
+        n_low[p]    <= operand_data[p] * $signed({1'b0, operand_ref[p][3:0]});
+        n_middle[p] <= operand_data[p] * $signed({1'b0, operand_ref[p][7:4]});
+        n_high[p]   <= operand_data[p] * $signed(operand_ref[p][11:8]);
+      end
+      n_antenna <= ref_antenna;
+      n_index   <= ref_index;
     end
 
   // ==========================================================================
-  // Stage 2: sums, rounded and shifted by 11
+  // Stage 2: products
+  // ==========================================================================
+
+  logic               m_valid;
+  logic signed [27:0] m_product [4];
+  logic [1:0]         m_antenna;
+  logic [9:0]         m_index;
+
+  always_ff @(posedge clk)
+    if (rst || flush) m_valid <= 1'b0;
+    else              m_valid <= n_valid;
+
+  always_ff @(posedge clk)
+    if (n_valid) begin
+      for (int p = 0; p < 4; p++)
+        m_product[p] <= (28'(n_high[p]) <<< 8) + (28'(n_middle[p]) <<< 4) + 28'(n_low[p]);
+      m_antenna <= n_antenna;
+      m_index   <= n_index;
+    end
+
+  // ==========================================================================
+  // Stage 3: sums, rounded and shifted by 11
   // ==========================================================================
 
   // I = rI xI + rQ xQ and Q = rQ xI - rI xQ fit 29 bits, with the half LSB
-  // of the shift by 11 added here.
+  // of the shift added here.
   logic signed [29:0] sum_i;
   logic signed [29:0] sum_q;
 
-  assign sum_i = (30'(p_i_cos_high) <<< 6) + 30'(p_i_cos_low)
-               + (30'(p_q_sin_high) <<< 6) + 30'(p_q_sin_low)
-               + 30'sd1024;
-  assign sum_q = (30'(p_q_cos_high) <<< 6) + 30'(p_q_cos_low)
-               - (30'(p_i_sin_high) <<< 6) - 30'(p_i_sin_low)
-               + 30'sd1024;
+  assign sum_i = 30'(m_product[0]) + 30'(m_product[1]) + 30'sd1024;
+  assign sum_q = 30'(m_product[2]) - 30'(m_product[3]) + 30'sd1024;
 
   logic               s_valid;
   logic signed [18:0] s_i;
@@ -99,18 +107,18 @@ module correlator (
 
   always_ff @(posedge clk)
     if (rst || flush) s_valid <= 1'b0;
-    else              s_valid <= p_valid;
+    else              s_valid <= m_valid;
 
   always_ff @(posedge clk)
-    if (p_valid) begin
+    if (m_valid) begin
       s_i       <= sum_i[29:11];
       s_q       <= sum_q[29:11];
-      s_antenna <= p_antenna;
-      s_index   <= p_index;
+      s_antenna <= m_antenna;
+      s_index   <= m_index;
     end
 
   // ==========================================================================
-  // Stage 3: shift and saturate
+  // Stage 4: saturate
   // ==========================================================================
 
   logic [15:0] out_i;
