@@ -200,27 +200,68 @@ module seq_gen (
       s3_index   <= s2_index;
     end
 
-  // stage 4: cosine and sine
+  // stage 4: first-quadrant table values
+  // The table is read at the offset within the quadrant, and the quadrant's
+  // signs and swap follow one stage later, so the read and the negation do
+  // not share a cycle.
   logic signed [11:0] table_cos;
   logic signed [11:0] table_sin;
+  logic               s4_valid;
+  logic [11:0]        s4_near;
+  logic [11:0]        s4_far;
+  logic [1:0]         s4_quadrant;
+  logic [31:0]        s4_data;
+  logic [1:0]         s4_antenna;
+  logic [9:0]         s4_index;
 
   sincos_rom u_rom (
-    .index     (s3_table),
+    .index     ({2'b00, s3_table[7:0]}),
     .cos_value (table_cos),
     .sin_value (table_sin)
   );
 
   always_ff @(posedge clk)
-    if (rst || flush) ref_valid <= 1'b0;
-    else              ref_valid <= s3_valid;
+    if (rst || flush) s4_valid <= 1'b0;
+    else              s4_valid <= s3_valid;
 
   always_ff @(posedge clk)
     if (s3_valid) begin
-      ref_cos     <= table_cos;
-      ref_sin     <= table_sin;
-      ref_data    <= s3_data;
-      ref_antenna <= s3_antenna;
-      ref_index   <= s3_index;
+      s4_near     <= table_cos;
+      s4_far      <= table_sin;
+      s4_quadrant <= s3_table[9:8];
+      s4_data     <= s3_data;
+      s4_antenna  <= s3_antenna;
+      s4_index    <= s3_index;
+    end
+
+  // stage 5: quadrant
+  always_ff @(posedge clk)
+    if (rst || flush) ref_valid <= 1'b0;
+    else              ref_valid <= s4_valid;
+
+  always_ff @(posedge clk)
+    if (s4_valid) begin
+      case (s4_quadrant)
+        2'd0: begin
+          ref_cos <= s4_near;
+          ref_sin <= s4_far;
+        end
+        2'd1: begin
+          ref_cos <= -s4_far;
+          ref_sin <= s4_near;
+        end
+        2'd2: begin
+          ref_cos <= -s4_near;
+          ref_sin <= -s4_far;
+        end
+        default: begin
+          ref_cos <= s4_far;
+          ref_sin <= -s4_near;
+        end
+      endcase
+      ref_data    <= s4_data;
+      ref_antenna <= s4_antenna;
+      ref_index   <= s4_index;
     end
 
 endmodule
