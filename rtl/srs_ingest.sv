@@ -47,7 +47,10 @@ module srs_ingest (
   // Port register
   // ==========================================================================
 
-  // The port feeds this register and, through tready's clear, nothing else.
+  // The beat register loads in every cycle with no enable, and only
+  // port_valid_q says whether it holds an accepted beat. This keeps the
+  // accept term off 36 enables, because it also clears tready late in the
+  // cycle.
   logic                 tready_q;
   logic                 accept;
   logic                 port_valid_q;
@@ -60,8 +63,7 @@ module srs_ingest (
     else     port_valid_q <= accept;
 
   always_ff @(posedge clk)
-    if (accept)
-      port_beat_q <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
+    port_beat_q <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
 
   // ==========================================================================
   // Skid buffer
@@ -169,16 +171,17 @@ module srs_ingest (
     end
 
   // element to the sequence generator
+  // The element registers load in every cycle, so the late pass decision
+  // only reaches elem_valid.
   always_ff @(posedge clk)
     if (rst) elem_valid <= 1'b0;
     else     elem_valid <= pass;
 
-  always_ff @(posedge clk)
-    if (pass) begin
-      elem_data    <= head[31:0];
-      elem_antenna <= take_first ? 2'd0 : antenna_q;
-      elem_index   <= take_first ? 10'd0 : index_q;
-    end
+  always_ff @(posedge clk) begin
+    elem_data    <= head[31:0];
+    elem_antenna <= open_q ? antenna_q : 2'd0;
+    elem_index   <= open_q ? index_q : 10'd0;
+  end
 
   // ==========================================================================
   // Configuration
