@@ -229,7 +229,14 @@ module meas_ctrl (
   logic        load_result;
   logic        load_error;
 
-  assign report_free = report_empty & ~report_load;
+  // The choice of report is registered before the word and the status set
+  // load, so report_empty never reaches their 270 enables in one cycle.
+  logic load_result_q;
+  logic load_nodet_q;
+  logic load_error_q;
+  logic load_any_q;
+
+  assign report_free = report_empty & ~report_load & ~load_any_q;
   assign load_result = report_free & result_ready_q;
   assign load_nodet  = report_free & ~result_pending_q & nodet_pending_q;
   assign load_error  = report_free & ~result_pending_q & ~nodet_pending_q & error_pending_q;
@@ -271,35 +278,43 @@ module meas_ctrl (
   // previous result has left the CORDIC and the report register.
   always_ff @(posedge clk)
     if (rst) final_allow <= 1'b0;
-    else     final_allow <= ~cordic_running_q & ~result_ready_q & ~cordic_start & report_empty & ~report_load;
+    else     final_allow <= ~cordic_running_q & ~result_ready_q & ~cordic_start & report_free;
 
   // report word and its status set
   logic [15:0] sequence_q;
 
   always_ff @(posedge clk)
     if (rst) begin
-      report_load <= 1'b0;
-      sequence_q  <= 16'd0;
-      res_offer   <= 1'b0;
+      load_result_q <= 1'b0;
+      load_nodet_q  <= 1'b0;
+      load_error_q  <= 1'b0;
+      load_any_q    <= 1'b0;
+      report_load   <= 1'b0;
+      sequence_q    <= 16'd0;
+      res_offer     <= 1'b0;
     end else begin
-      report_load <= load_result | load_nodet | load_error;
-      if (load_result || load_nodet || load_error)
+      load_result_q <= load_result;
+      load_nodet_q  <= load_nodet;
+      load_error_q  <= load_error;
+      load_any_q    <= load_result | load_nodet | load_error;
+      report_load   <= load_any_q;
+      if (load_any_q)
         sequence_q <= sequence_q + 16'd1;
-      if (load_result || load_nodet || load_error)
+      if (load_any_q)
         res_offer <= 1'b1;
       else if (res_loaded)
         res_offer <= 1'b0;
     end
 
   always_ff @(posedge clk)
-    if (load_result) begin
+    if (load_result_q) begin
       report_word <= result_word_q;
       res_set     <= {result_word_q[63:16], result_power_q, result_floor_q, result_bin_q,
                       result_word_q[15:0], sequence_q + 16'd1};
-    end else if (load_nodet) begin
+    end else if (load_nodet_q) begin
       report_word <= {48'd0, NO_DETECTION_BIT};
       res_set     <= {48'd0, 82'd0, floor_q, 10'd0, NO_DETECTION_BIT, sequence_q + 16'd1};
-    end else if (load_error) begin
+    end else if (load_error_q) begin
       report_word <= {48'd0, INPUT_ERROR_BIT};
       res_set     <= {48'd0, 82'd0, 32'd0, 10'd0, INPUT_ERROR_BIT, sequence_q + 16'd1};
     end
