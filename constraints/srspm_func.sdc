@@ -104,6 +104,10 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 
-# The chain outputs carry data only while scan_en is high, which the shift
-# mode times. In this mode they are left to the last flop of each chain.
-set_false_path -to [get_ports scan_out*]
+# The chain pins carry data only while scan_en is high, which the shift
+# mode times. Here the tester holds them, so they get a one-period bound
+# without a hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]

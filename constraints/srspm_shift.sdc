@@ -73,23 +73,6 @@ set_input_delay  {*}$ring_outside -min 0.0    [get_ports {scan_in[15]}]
 set_output_delay {*}$ring_outside -max 4000.0 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_outside -min 0.0    [get_ports {scan_out[15]}]
 
-# Functional ports
-# The tester holds them at the shift rate, so they get the same 4 ns as
-# the chains against the clock of their own interface.
-set core_in  [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid m_axis_tready pt_in_*}]
-set core_out [get_ports {s_axis_tready m_axis_tdata* m_axis_tlast m_axis_tvalid pt_out_*}]
-set_input_delay  {*}$core_outside -max 4000.0 $core_in
-set_input_delay  {*}$core_outside -min 0.0    $core_in
-set_output_delay {*}$core_outside -max 4000.0 $core_out
-set_output_delay {*}$core_outside -min 0.0    $core_out
-
-set ring_in  [get_ports {ring_in_data* ring_in_valid ring_node_id*}]
-set ring_out [get_ports {ring_out_data* ring_out_valid}]
-set_input_delay  {*}$ring_outside -max 4000.0 $ring_in
-set_input_delay  {*}$ring_outside -min 0.0    $ring_in
-set_output_delay {*}$ring_outside -max 4000.0 $ring_out
-set_output_delay {*}$ring_outside -min 0.0    $ring_out
-
 # ----------------------------------------------------------------------------
 # Exceptions
 # ----------------------------------------------------------------------------
@@ -101,3 +84,12 @@ set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk_core] -t
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+
+# The tester holds the functional ports still while the chains shift, so
+# they are bounded by one shift period without a hold check.
+set functional_in  [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid m_axis_tready pt_in_* ring_in_* ring_node_id*}]
+set functional_out [get_ports {s_axis_tready m_axis_tdata* m_axis_tlast m_axis_tvalid pt_out_* ring_out_*}]
+set_max_delay $shift_period -ignore_clock_latency -from $functional_in
+set_false_path -hold -from $functional_in
+set_max_delay $shift_period -ignore_clock_latency -to $functional_out
+set_false_path -hold -to $functional_out
