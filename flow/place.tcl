@@ -15,6 +15,8 @@ file mkdir $report_dir
 global_placement -timing_driven -routability_driven \
   -density $place_density -random_seed $place_seed
 
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # ----------------------------------------------------------------------------
 # Repair at the slow corner
 # ----------------------------------------------------------------------------
@@ -22,6 +24,49 @@ global_placement -timing_driven -routability_driven \
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
+
+# ----------------------------------------------------------------------------
+# Capped SLVT swap
+# ----------------------------------------------------------------------------
+
+# Cells on paths that still miss may move to SLVT. Where the swap takes more
+# than the specification's share of all cells, the SLVT cells with the most
+# slack go back to LVT, which has the same footprint.
+if {[sta::worst_slack -max] < 0} {
+  unset_dont_use $slvt_cells
+  repair_timing -setup -sequence vt_swap -setup_margin $setup_margin
+  set_dont_use $slvt_cells
+}
+
+set block [ord::get_db_block]
+set cell_count 0
+set slvt_insts {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+  incr cell_count
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    lappend slvt_insts $inst
+  }
+}
+set excess [expr {[llength $slvt_insts] - int(floor($slvt_cap * $cell_count))}]
+if {$excess > 0} {
+  set ranked {}
+  foreach inst $slvt_insts {
+    set slack 1e30
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+      set slack [expr {min($slack, [get_property $pin slack_max])}]
+    }
+    lappend ranked [list $inst $slack]
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 1 $ranked] 0 [expr {$excess - 1}]] {
+    set inst [lindex $entry 0]
+    set lvt [[ord::get_db] findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
+    $inst swapMaster $lvt
+  }
+}
+puts [format "place: SLVT %d of %d cells after the cap" \
+  [expr {[llength $slvt_insts] - max(0, $excess)}] $cell_count]
 
 # ----------------------------------------------------------------------------
 # Legalization
