@@ -12,6 +12,12 @@ KIT_LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
 
 export FLOW_DIR LIB_DIR PLATFORM_DIR THREADS
 
+# A failed step leaves no target behind, and a check's failure passes
+# through its tee.
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
 .PHONY: all model test synth floorplan place image early clean FORCE
 all: place
 
@@ -80,17 +86,26 @@ $(FLOW_DIR)/synth/srspm.v: $(STAMP_DIR)/synth.sha $(ALL_LIBS)
 	@mkdir -p $(FLOW_DIR)/log
 	$(SYNTH_CMD) > $(FLOW_DIR)/log/1_synth.log 2>&1
 
-floorplan: $(FLOW_DIR)/2_floorplan.odb
+CHECKS := scripts/layout_db.py scripts/check_floorplan.py scripts/slvt_share.py \
+          scripts/region_density.py flow/settings.tcl
+
+floorplan: $(FLOW_DIR)/reports/2_floorplan_checks.txt
 $(FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha $(FLOW_DIR)/synth/srspm.v
 	$(FLOORPLAN_CMD) > $(FLOW_DIR)/log/2_floorplan.log 2>&1
-	$(PYTHON) scripts/check_floorplan.py --stage floorplan $(FLOW_DIR)/2_floorplan.def
 
-place: $(FLOW_DIR)/3_place.odb image
+$(FLOW_DIR)/reports/2_floorplan_checks.txt: $(FLOW_DIR)/2_floorplan.odb $(CHECKS)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_floorplan.py --stage floorplan $(FLOW_DIR)/2_floorplan.def | tee $@
+
+place: $(FLOW_DIR)/reports/3_place_checks.txt image
 $(FLOW_DIR)/3_place.odb: $(STAMP_DIR)/place.sha $(FLOW_DIR)/2_floorplan.odb
 	$(PLACE_CMD) > $(FLOW_DIR)/log/3_place.log 2>&1
-	$(PYTHON) scripts/check_floorplan.py --stage place $(FLOW_DIR)/3_place.def
-	$(PYTHON) scripts/slvt_share.py $(FLOW_DIR)/3_place.def
-	$(PYTHON) scripts/region_density.py $(FLOW_DIR)/3_place.def
+
+$(FLOW_DIR)/reports/3_place_checks.txt: $(FLOW_DIR)/3_place.odb $(CHECKS)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_floorplan.py --stage place $(FLOW_DIR)/3_place.def | tee $@
+	$(PYTHON) scripts/slvt_share.py $(FLOW_DIR)/3_place.def | tee -a $@
+	$(PYTHON) scripts/region_density.py $(FLOW_DIR)/3_place.def | tee -a $@
 
 image: $(FLOW_DIR)/3_place.png
 $(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.odb flow/image.tcl

@@ -237,12 +237,12 @@ def check_scan(report, design):
     scan_flops = {c.name for c in flops if c.master.startswith("SDF")}
 
     # scan_en reaches every SE through buffers and inverter pairs
-    followers = {c.name: c.master.startswith("INV") for c in design.components.values()
-                 if re.match(r"^(BUF|HB|INV)", c.master)}
+    followers = {c.name: c.master.startswith(("INV", "CKINV")) for c in design.components.values()
+                 if re.match(r"^(BUF|HB|INV|CKINV)", c.master)}
     driver_of = {}
     for net, terms in design.nets.items():
         for comp, pin in terms:
-            if pin in ("Y", "QN") and comp in design.components:
+            if pin in ("Y", "QN", "GCLK") and comp in design.components:
                 driver_of[net] = (comp, pin)
     reached = set()
     inverted = set()
@@ -282,34 +282,68 @@ def check_scan(report, design):
         return
     chained = {}
     problems = []
-    for chain in range(16):
-        net = pins_of.get(("PIN", "scan_in[%d]" % chain)) or "scan_in[%d]" % chain
-        count = 0
-        steps = 0
-        end = None
-        while net and steps < 200000:
-            steps += 1
-            sinks = [(c, p) for c, p in design.nets.get(net, []) if p in ("SI", "A") or c == "PIN"]
-            nxt = None
-            for comp, pin in sinks:
+    def next_stage(net):
+        """SI pins and scan outputs that a net reaches through buffers."""
+        found = []
+        frontier = [net]
+        seen = set()
+        while frontier:
+            current = frontier.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for comp, pin in design.nets.get(current, []):
                 if comp == "PIN" and pin.startswith("scan_out"):
-                    end = pin
+                    found.append(pin)
                 elif pin == "SI" and comp in scan_flops:
-                    if comp in chained:
-                        problems.append("%s in chains %d and %d" % (comp, chained[comp], chain))
-                    chained[comp] = chain
-                    count += 1
-                    nxt = pins_of.get((comp, "QN"))
+                    found.append(comp)
                 elif pin == "A" and comp in followers:
-                    nxt = pins_of.get((comp, "Y"))
-            if end or nxt is None:
+                    out = pins_of.get((comp, "Y"))
+                    if out:
+                        frontier.append(out)
+        return found
+
+    for chain in range(16):
+        net = "scan_in[%d]" % chain
+        count = 0
+        end = None
+        for _ in range(len(scan_flops) + 1):
+            stages = next_stage(net)
+            if len(stages) != 1:
+                problems.append("chain %d forks or stops after %d flops (%s)" % (chain, count, " ".join(stages[:3]) or "nothing"))
                 break
-            net = nxt
-        if end != "scan_out[%d]" % chain:
-            problems.append("chain %d ends at %s after %d flops" % (chain, end, count))
+            stage = stages[0]
+            if stage.startswith("scan_out"):
+                end = stage
+                break
+            if stage in chained:
+                problems.append("%s in chains %d and %d" % (stage, chained[stage], chain))
+                break
+            chained[stage] = chain
+            count += 1
+            net = pins_of.get((stage, "QN"))
+        if end is not None and end != "scan_out[%d]" % chain:
+            problems.append("chain %d ends at %s" % (chain, end))
+    def clock_of(flop):
+        net = pins_of.get((flop, "CLK"))
+        for _ in range(64):
+            ports = [pin for comp, pin in design.nets.get(net, []) if comp == "PIN"]
+            if ports:
+                return ports[0]
+            comp, pin = driver_of.get(net, (None, None))
+            if comp is None:
+                return None
+            master = design.components[comp].master
+            net = pins_of.get((comp, "CLK" if master.startswith("ICG") else "A"))
+        return None
+
+    for flop, chain in chained.items():
+        clock = clock_of(flop)
+        if clock != ("clk_ring" if chain == 15 else "clk_core"):
+            problems.append("%s of chain %d on %s" % (flop, chain, clock))
     unchained = scan_flops - set(chained)
     report.rule("scan chains", not problems and not unchained,
-                "%d flops in 16 chains, %d outside%s" % (len(chained), len(unchained),
+                "%d flops in 16 chains, 0 to 14 on clk_core and 15 on clk_ring, %d outside%s" % (len(chained), len(unchained),
                                                          ("; " + "; ".join(problems[:4])) if problems else ""))
 
 
