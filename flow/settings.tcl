@@ -66,6 +66,7 @@ set core_margin        2.16
 # Growth from the synthesized netlist to the placed one, on top of the exact
 # growth of the scan swap: repair buffers, sizing and the clock tree.
 set area_allowance     0.10
+set util_tolerance     0.03
 
 # Macros stand on the M4 and M5 track grid, so their pins are on tracks.
 set row_height         0.27
