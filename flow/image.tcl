@@ -13,4 +13,11 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $layout_def
 
-save_image -resolution 0.2 $image_file
+# Cells and macros over the upper grid only, so the rails do not hide the
+# placement.
+set hidden {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8}
+set options {}
+foreach layer $hidden {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -width 2000 {*}$options $image_file
