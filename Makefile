@@ -121,3 +121,4 @@ early: $(FLOW_DIR)/3_place.odb
 
 clean:
 	rm -rf $(FLOW_DIR)
+-include ci.mk
