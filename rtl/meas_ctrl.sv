@@ -11,6 +11,7 @@ module meas_ctrl (
   input  logic         frame_error,
   input  logic [3:0]   ant_written,
   output logic         buf_free,
+  output logic         buf_busy,
   output logic         flush,
 
   // IFFT
@@ -91,6 +92,7 @@ module meas_ctrl (
     else if (sym_start)                              owned_q <= 1'b1;
 
   assign buf_free = ~owned_q & ~error_pending_q;
+  assign buf_busy = owned_q;
 
   // ==========================================================================
   // IFFT and power accumulation

@@ -20,6 +20,7 @@ module srs_ingest (
 
   // measurement sequencer
   input  logic        buf_free,
+  input  logic        buf_busy,
   output logic        sym_start,
   output logic        frame_error,
 
@@ -69,33 +70,37 @@ module srs_ingest (
   // Skid buffer
   // ==========================================================================
 
-  // Two entries behind the port register. The port register empties every
-  // cycle, straight to the framing logic when the skid buffer is empty.
-  logic [BEAT_BITS-1:0] skid_q [2];
-  logic                 skid_read_q;
-  logic                 skid_write_q;
-  logic [1:0]           skid_count_q;
+  // Four entries behind the port register, which empties every cycle,
+  // straight to the framing logic when the skid buffer is empty. Beats
+  // that wait through a short stall (an input error and its report) stay
+  // queued for the rest of the symbol, so tready does not fall for it.
+  localparam int SKID_DEPTH = 4;
+
+  logic [BEAT_BITS-1:0] skid_q [SKID_DEPTH];
+  logic [1:0]           skid_read_q;
+  logic [1:0]           skid_write_q;
+  logic [2:0]           skid_count_q;
   logic                 head_valid;
   logic [BEAT_BITS-1:0] head;
   logic                 pop;
   logic                 push;
   logic                 skid_pop;
-  logic [1:0]           skid_count_next;
+  logic [2:0]           skid_count_next;
 
-  assign head_valid      = (skid_count_q != 2'd0) | port_valid_q;
-  assign head            = (skid_count_q != 2'd0) ? skid_q[skid_read_q] : port_beat_q;
-  assign skid_pop        = pop & (skid_count_q != 2'd0);
-  assign push            = port_valid_q & ~(pop & (skid_count_q == 2'd0));
-  assign skid_count_next = skid_count_q + 2'(push) - 2'(skid_pop);
+  assign head_valid      = (skid_count_q != 3'd0) | port_valid_q;
+  assign head            = (skid_count_q != 3'd0) ? skid_q[skid_read_q] : port_beat_q;
+  assign skid_pop        = pop & (skid_count_q != 3'd0);
+  assign push            = port_valid_q & ~(pop & (skid_count_q == 3'd0));
+  assign skid_count_next = skid_count_q + 3'(push) - 3'(skid_pop);
 
   always_ff @(posedge clk)
     if (rst) begin
-      skid_read_q  <= 1'b0;
-      skid_write_q <= 1'b0;
-      skid_count_q <= 2'd0;
+      skid_read_q  <= 2'd0;
+      skid_write_q <= 2'd0;
+      skid_count_q <= 3'd0;
     end else begin
-      skid_read_q  <= skid_read_q ^ skid_pop;
-      skid_write_q <= skid_write_q ^ push;
+      skid_read_q  <= skid_read_q + 2'(skid_pop);
+      skid_write_q <= skid_write_q + 2'(push);
       skid_count_q <= skid_count_next;
     end
 
@@ -250,15 +255,15 @@ module srs_ingest (
     else     closed_q <= closing | closed_hold;
 
   // Room for a beat that may arrive in this cycle and one more.
-  assign skid_room = (3'(skid_count_next) + 3'(tready_q)) <= 3'd1;
+  assign skid_room = (4'(skid_count_next) + 4'(tready_q)) <= 4'(SKID_DEPTH - 1);
 
-  // Between symbols tready also stays low while a start could not be
-  // taken, that is while the buffers are busy or an error report waits.
+  // Between symbols tready also stays low while the buffers are busy. A
+  // start held for a waiting error report fills the skid buffer instead.
   always_ff @(posedge clk)
     if (rst_hs || rst || closing)
       tready_q <= 1'b0;
     else
-      tready_q <= (cfg_seen_q | cfg_arrived) & skid_room & ~closed_hold & (open_q | may_start);
+      tready_q <= (cfg_seen_q | cfg_arrived) & skid_room & ~closed_hold & (open_q | ~buf_busy);
 
   assign s_axis_tready = tready_q;
 

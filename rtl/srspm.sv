@@ -191,6 +191,7 @@ module srspm #(
   // ==========================================================================
 
   logic         buf_free;
+  logic         buf_busy;
   logic         flush;
   logic         sym_start;
   logic         frame_error;
@@ -217,6 +218,7 @@ module srspm #(
     .cfg_arrived   (cfg_arrived),
     .cfg_set       (cfg_set),
     .buf_free      (buf_free),
+    .buf_busy      (buf_busy),
     .sym_start     (sym_start),
     .frame_error   (frame_error),
     .elem_valid    (elem_valid),
@@ -477,6 +479,7 @@ module srspm #(
     .frame_error     (frame_error),
     .ant_written     (ant_written),
     .buf_free        (buf_free),
+    .buf_busy        (buf_busy),
     .flush           (flush),
     .ifft_start      (ifft_start),
     .ifft_antenna    (ifft_antenna),
