@@ -27,6 +27,7 @@ module ingest_tb;
   logic        cfg_arrived = 1'b0;
   logic [30:0] cfg_set = '0;
   logic        buf_free;
+  logic        owned = 1'b0;
   logic        sym_start;
   logic        frame_error;
   logic        elem_valid;
@@ -52,6 +53,7 @@ module ingest_tb;
     .cfg_arrived   (cfg_arrived),
     .cfg_set       (cfg_set),
     .buf_free      (buf_free),
+    .buf_busy      (owned),
     .sym_start     (sym_start),
     .frame_error   (frame_error),
     .elem_valid    (elem_valid),
@@ -96,7 +98,6 @@ module ingest_tb;
   // Buffers are taken at a start and released a random time after the
   // symbol ends, or two cycles after an error as by the flush. An error
   // report waits a random time for the report register.
-  logic owned = 1'b0;
   logic error_pending = 1'b0;
   int   release_wait = -1;
   int   error_wait = -1;
@@ -196,7 +197,8 @@ module ingest_tb;
   end
 
   // ready rules
-  // Outside a symbol tready may only fall while a start could not be taken.
+  // Outside a symbol, and with no beats queued from an earlier wait, tready
+  // may only fall while a start could not be taken.
   always @(posedge clk) begin
     if ((rst || rst_hs) && s_axis_tready)
       fail("tready high in reset");
@@ -206,7 +208,8 @@ module ingest_tb;
   int   idle_drops = 0;
 
   always @(negedge clk) begin
-    if (!rst && ready_before && !s_axis_tready && !u_ingest.open_q && u_ingest.may_start)
+    if (!rst && ready_before && !s_axis_tready && !u_ingest.open_q && u_ingest.may_start
+        && u_ingest.skid_count_q == 3'd0)
       idle_drops++;
     ready_before = s_axis_tready;
   end
