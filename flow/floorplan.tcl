@@ -172,11 +172,40 @@ foreach entry $placed {
 }
 
 # ----------------------------------------------------------------------------
-# Scan, pins, taps and grid
+# Scan
 # ----------------------------------------------------------------------------
 
 set flow_lib [file dirname [info script]]
 source $flow_lib/scan_swap.tcl
+
+# ----------------------------------------------------------------------------
+# Pass-through strips
+# ----------------------------------------------------------------------------
+
+# The fences come after the scan swap, which makes the flops anew. Each
+# pass-through stage is fenced into its strip between the core edge
+# and the first macro's keep-out, so the bus crosses the die between the
+# two stages and the macro band's channels stay free for the lanes.
+set band_left  [expr {[tcl::mathfunc::min {*}[lmap entry $placed { lindex $entry 2 }]] - $halo_pin_side}]
+set band_right [expr {[tcl::mathfunc::max {*}[lmap entry $placed { lindex $entry 4 }]] + $halo_pin_side}]
+foreach {stage x1 x2} [list $pass_west_stage $core_left $band_left $pass_east_stage $band_right $core_right] {
+  set region [odb::dbRegion_create $block ${stage}_strip]
+  odb::dbBox_create $region [um $x1] [um $core_bottom] [um $x2] [um $core_top]
+  set group [odb::dbGroup_create $region ${stage}_strip]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "$stage.*" [string map {\\ {}} [$inst getName]]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts [format "floorplan: %d cells of %s fenced into x %.1f to %.1f um" $members $stage $x1 $x2]
+}
+
+# ----------------------------------------------------------------------------
+# Pins, taps and grid
+# ----------------------------------------------------------------------------
+
 source $flow_lib/pins.tcl
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell

@@ -17,6 +17,17 @@ global_placement -timing_driven -routability_driven \
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# The strip fences hold the pass-through stages for global placement only.
+# Repair puts each new buffer into its driver's group, and legalization
+# would then pull the buffers along the bus back into the west strip.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # ----------------------------------------------------------------------------
 # Repair at the slow corner
 # ----------------------------------------------------------------------------
@@ -85,6 +96,8 @@ report_worst_slack -max -digits 1                     > $report_dir/3_place_wns.
 report_tns -digits 1                                 >> $report_dir/3_place_wns.txt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1                 > $report_dir/3_place_paths.txt
+report_checks -path_delay max -through [get_pins u_pt_east.data_q*/D] -format full \
+  -fields {slew cap fanout} -digits 1                 > $report_dir/3_place_pass_through.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
                                                       > $report_dir/3_place_electrical.txt
 report_design_area                                    > $report_dir/3_place_area.txt

@@ -105,6 +105,10 @@ set halo_other_side    0.5
 # Macro instances are found by these names, each holding the macro as u_macro.
 set macro_pattern      {^(u_bank_[ab][0-3]|u_pow_mem|u_ant_mem[0-3])[./]u_macro$}
 
+# The pass-through stages, each fenced into its strip
+set pass_west_stage    u_pt_west
+set pass_east_stage    u_pt_east
+
 # Welltaps
 set tap_cell           TAPCELL_ASAP7_75t_R
 set tap_distance       25
