@@ -325,23 +325,26 @@ module meas_ctrl (
   // Assertions
   // ==========================================================================
 
+  // The checks wait for a known, released reset, because in a four-state
+  // run the first edges see the reset itself unknown.
+
   // A unit drives an SRAM only between its start and its done.
-  corr_owns_buffers : assert property (@(posedge clk) disable iff (rst)
+  corr_owns_buffers : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     corr_ce != 4'd0 |-> owned_q);
-  ifft_owns_memories : assert property (@(posedge clk) disable iff (rst)
+  ifft_owns_memories : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (ifft_ant_ce | ifft_a_ce | ifft_b_ce) != 4'd0 |-> ifft_running_q);
-  pacc_owns_memories : assert property (@(posedge clk) disable iff (rst)
+  pacc_owns_memories : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (pacc_b_ce != 4'd0 || pacc_pw_ce) |-> pacc_running_q);
-  det_owns_power : assert property (@(posedge clk) disable iff (rst)
+  det_owns_power : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     det_pw_ce |-> det_running_q);
-  zoom_owns_buffers : assert property (@(posedge clk) disable iff (rst)
+  zoom_owns_buffers : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     zoom_ant_ce != 4'd0 |-> zoom_running_q);
 
   // Set B holds a delay profile from the end of its transform until power
   // accumulation has read it, and nothing writes it meanwhile.
-  setb_profile_kept : assert property (@(posedge clk) disable iff (rst)
+  setb_profile_kept : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     setb_live_q |-> ifft_b_ce == 4'd0);
-  setb_read_in_life : assert property (@(posedge clk) disable iff (rst)
+  setb_read_in_life : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pacc_b_ce != 4'd0 |-> setb_live_q);
 
 endmodule

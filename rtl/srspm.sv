@@ -554,16 +554,16 @@ module srspm #(
 
   // one requester at a time on every shared SRAM
   for (genvar a = 0; a < 4; a++) begin : g_ant_check
-    ant_mem_one_requester : assert property (@(posedge clk_core) disable iff (rst_core)
+    ant_mem_one_requester : assert property (@(posedge clk_core) disable iff (rst_core !== 1'b0)
       $onehot0({corr_ce[a], ifft_ant_ce[a], zoom_ant_ce[a]}));
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_bank_check
-    bank_b_one_requester : assert property (@(posedge clk_core) disable iff (rst_core)
+    bank_b_one_requester : assert property (@(posedge clk_core) disable iff (rst_core !== 1'b0)
       !(ifft_b_ce[i] && pacc_b_ce[i]));
   end
 
-  pow_mem_one_requester : assert property (@(posedge clk_core) disable iff (rst_core)
+  pow_mem_one_requester : assert property (@(posedge clk_core) disable iff (rst_core !== 1'b0)
     !(pacc_pw_ce && det_pw_ce));
 
   // ==========================================================================
