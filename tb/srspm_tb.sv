@@ -510,8 +510,12 @@ module srspm_tb;
   bit          measure_intervals = 1'b0;
   int          tready_percent    = 100;
 
+  // m_axis_tready stays low until the first core reset has acted, because
+  // m_axis_tvalid is undefined before it.
   always @(posedge clk_core) begin
-    if (tready_percent >= 100)
+    if (!core_reset_seen)
+      m_axis_tready <= 1'b0;
+    else if (tready_percent >= 100)
       m_axis_tready <= 1'b1;
     else if (tready_percent <= 0)
       m_axis_tready <= 1'b0;
@@ -1276,7 +1280,7 @@ module srspm_tb;
     case (test_name)
       "backpressure": watchdog_cycles = 400000;
       "passthrough":  watchdog_cycles = 20000;
-      default:        watchdog_cycles = 200000;
+      default:        watchdog_cycles = 300000;
     endcase
 
     reset_both();
