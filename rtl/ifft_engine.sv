@@ -549,32 +549,32 @@ module ifft_engine (
   endfunction
 
   a_read_banks_distinct : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     issue_banks |-> bank_cover(issue_bank) == 4'hf
   ) else $error("ifft_engine: two reads to one bank in a cycle");
 
   a_write_banks_distinct : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     result_valid |-> bank_cover(result_bank) == 4'hf
   ) else $error("ifft_engine: two writes to one bank in a cycle");
 
   a_one_access_set_a : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     !(read_set_a && write_set_a)
   ) else $error("ifft_engine: read and write to set A in one cycle");
 
   a_one_access_set_b : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     !(read_set_b && write_set_b)
   ) else $error("ifft_engine: read and write to set B in one cycle");
 
   a_antenna_words : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     (ant_ce != 4'd0) |-> (ant_addr < 8'd204)
   ) else $error("ifft_engine: antenna buffer read above word 203");
 
   a_set_b_allowed : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     (state != ISSUE && state_next == ISSUE && pass_next == 4'd1) |-> setb_allow
   ) else $error("ifft_engine: pass 1 started while set B is not released");
 

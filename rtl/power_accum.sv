@@ -315,17 +315,17 @@ module power_accum (
   endfunction
 
   a_read_banks_distinct : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     issue |-> bank_cover(issue_bank) == 4'hf
   ) else $error("power_accum: two reads to one bank in a cycle");
 
   a_power_port : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     !(read_power && write_power)
   ) else $error("power_accum: power read and write in one cycle");
 
   a_set_b_released : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     setb_free |-> !issue && (token_valid[2:0] == 3'd0)
   ) else $error("power_accum: set B read after its release");
 

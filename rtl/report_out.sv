@@ -41,6 +41,6 @@ module report_out (
   assign m_axis_tvalid = valid_q;
 
   // loads only into an empty buffer
-  load_into_empty : assert property (@(posedge clk) disable iff (rst_hs || rst) load |-> !valid_q);
+  load_into_empty : assert property (@(posedge clk) disable iff ((rst_hs | rst) !== 1'b0) load |-> !valid_q);
 
 endmodule

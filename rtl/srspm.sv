@@ -3,7 +3,7 @@
 // ============================================================================
 
 module srspm #(
-  parameter int LANES = 6
+  parameter int LANES = 4
 ) (
   // clocks and resets
   input  logic         clk_core,

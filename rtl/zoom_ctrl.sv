@@ -409,7 +409,7 @@ module zoom_ctrl #(
   // ==========================================================================
 
   // Lanes run in lockstep, so lane 0 stands for all of them
-  a_sum_lockstep: assert property (@(posedge clk) disable iff (rst) !(|lane_z_ready) || lane_z_ready[0]);
-  a_power_lockstep: assert property (@(posedge clk) disable iff (rst) !(|lane_power_ready) || lane_power_ready[0]);
+  a_sum_lockstep: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(|lane_z_ready) || lane_z_ready[0]);
+  a_power_lockstep: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(|lane_power_ready) || lane_power_ready[0]);
 
 endmodule

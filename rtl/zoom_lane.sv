@@ -337,6 +337,6 @@ module zoom_lane (
   //  Checks
   // ==========================================================================
 
-  a_square_free: assert property (@(posedge clk) disable iff (rst) !z_ready || square_state == SQ_IDLE);
+  a_square_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) !z_ready || square_state == SQ_IDLE);
 
 endmodule
