@@ -88,9 +88,11 @@ s_axis_tready is low in the following cases:
 - from the cycle after the last element of a symbol (3,264 elements after
   its start element) until the antenna buffers are released by the final
   zoom pass or by the no-detection release;
-- while no symbol is in progress and a start element could not be taken,
-  because the buffers are busy or an input-error report waits for the
-  report register;
+- while the four-element input skid buffer is full and its oldest element
+  cannot be taken, because the antenna buffers are busy or an input-error
+  report waits for the report register. Because s_axis_tready comes from a
+  register, up to three elements can still be accepted after such a wait
+  begins. They are held in the skid buffer, and none is lost;
 - after a malformed symbol whose offending element carries the start mark,
   until the aborted work has stopped and that element has begun the next
   symbol.
@@ -337,9 +339,11 @@ and 5 state.
 -------------------------------
 
 After a core reset the core holds no configuration, and s_axis_tready stays
-low until the ring's committed set has arrived. At power-up, with both
-resets applied, the default set is delivered as soon as both domains are
-out of reset. The ring keeps its committed
+low until the ring's committed set has arrived. At power-up both
+rst_core_n and rst_ring_n must be held low together until each clock has
+run at least five rising edges with both low, because the configuration
+crossing can otherwise deliver an undefined word to the core. The default
+set is then delivered as soon as both domains are out of reset. The ring keeps its committed
 set through a core reset, so no ring access is needed. After a ring reset
 the default set of section 4.3 is delivered to the core, which keeps taking
 input meanwhile with the set it held. CFG_STATUS[0] is set within 16 clk_ring
@@ -402,7 +406,7 @@ testbench must accept either outcome.
 | busy                         |                                                                  |
 +------------------------------+------------------------------------------------------------------+
 | Malformed symbol while a     | The input-error report waits behind the earlier reports, and     |
-| report is stalled            | s_axis_tready is low while it waits.                             |
+| report is stalled            | s_axis_tready falls once the skid buffer is full.                |
 +------------------------------+------------------------------------------------------------------+
 | Core reset while a report is | The report is lost unless it is transferred at F2 or earlier.    |
 | stalled                      |                                                                  |
