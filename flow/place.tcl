@@ -2,8 +2,12 @@
 # place.tcl  Global placement, repair and legalization
 # ============================================================================
 
-set ::env(STAGE_INPUT) [expr {[info exists ::env(STAGE_INPUT)] ? $::env(STAGE_INPUT) : "build/flow/2_floorplan.odb"}]
-source [file join [file dirname [info script]] setup.tcl]
+set flow_lib [file dirname [info script]]
+source $flow_lib/settings.tcl
+if {![info exists ::env(STAGE_INPUT)]} {
+  set ::env(STAGE_INPUT) $flow_dir/2_floorplan.odb
+}
+source $flow_lib/setup.tcl
 
 set report_dir $flow_dir/reports
 file mkdir $report_dir
@@ -15,7 +19,11 @@ file mkdir $report_dir
 global_placement -timing_driven -routability_driven \
   -density $place_density -random_seed $place_seed
 
-source [file join [file dirname [info script]] scan_stitch.tcl]
+# ----------------------------------------------------------------------------
+# Scan chains and fences
+# ----------------------------------------------------------------------------
+
+source $flow_lib/scan_stitch.tcl
 
 # The strip fences hold the pass-through stages for global placement only.
 # Repair puts each new buffer into its driver's group, and legalization
