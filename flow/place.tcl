@@ -44,6 +44,12 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 
+# Legalization moves cells by up to 20 um, which cost the top up to 55 ps,
+# so timing is repaired once more on legal places.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+
 # ----------------------------------------------------------------------------
 # Capped SLVT swap
 # ----------------------------------------------------------------------------
