@@ -22,14 +22,16 @@ EQUIV_LIBS      = $(foreach vt,LVT RVT SLVT,$(call kit_libs,$(vt),SS)) $(MACRO_L
 # Stages
 # ----------------------------------------------------------------------------
 
-# The flow's synthesis writes no inner stages, so the same command runs once
-# more into a folder of its own with -stages added to synthesize. Stages do
-# not change the netlist, and the two netlists are compared to show it. The
-# stages only guide the search, so a mismatch costs time and never soundness.
+# Where the flow's synthesis keeps no inner stages, the same command runs
+# once more into a folder of its own with -stages added to synthesize.
+# Stages do not change the netlist, and the two netlists are compared to
+# show it. The stages only guide the search, so a mismatch costs time and
+# never soundness.
 EQUIV_SYNTH_DIR := $(EQUIV_DIR)/synth
+EQUIV_STAGES    ?= $(if $(wildcard $(FLOW_DIR)/synth/stages/ladder.txt),$(FLOW_DIR)/synth/stages,$(EQUIV_SYNTH_DIR)/stages)
 EQUIV_SYNTH_ARGS = $(subst $(FLOW_DIR)/synth,$(EQUIV_SYNTH_DIR),$(wordlist 3,$(words $(SYNTH_CMD)),$(SYNTH_CMD)))
 
-equiv-stages: $(EQUIV_SYNTH_DIR)/stages/ladder.txt
+equiv-stages: $(EQUIV_STAGES)/ladder.txt
 $(EQUIV_SYNTH_DIR)/stages/ladder.txt: $(STAMP_DIR)/synth.sha $(ALL_LIBS)
 	@rm -rf $(EQUIV_SYNTH_DIR) && mkdir -p $(EQUIV_SYNTH_DIR)
 	$(SYNTH) -e 'set argv {$(EQUIV_SYNTH_ARGS)}' \
@@ -46,7 +48,7 @@ $(EQUIV_SYNTH_DIR)/stages/ladder.txt: $(STAMP_DIR)/synth.sha $(ALL_LIBS)
 # folder, so it runs in the resolved folder with its inputs one level down.
 # The scan outputs carry nothing in the RTL, so they leave the reference
 # and a copy of the netlist, whose pinless tap and filler cells go too.
-equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH_DIR)/stages/ladder.txt $(EQUIV_LIBS)
+equiv: $(EQUIV_NETLIST) $(EQUIV_STAGES)/ladder.txt $(EQUIV_LIBS)
 	@set -e; \
 	run=$$(realpath -m $(EQUIV_DIR))/run; \
 	rm -rf $$run; mkdir -p $$run/in; \
@@ -54,12 +56,14 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH_DIR)/stages/ladder.txt $(EQUIV_LIBS)
 	if test $(EQUIV_NETLIST) -ot $(FLOW_DIR)/synth/srspm.v; then \
 	  echo "equiv: $(EQUIV_NETLIST) is older than the synthesized netlist"; \
 	fi; \
-	if cmp -s $(EQUIV_SYNTH_DIR)/srspm.v $(FLOW_DIR)/synth/srspm.v; then \
-	  echo "equiv: stages come from a netlist equal to the flow's"; \
+	if test $(EQUIV_STAGES) = $(FLOW_DIR)/synth/stages; then \
+	  echo "equiv: stages of the flow's synthesis"; \
+	elif cmp -s $(EQUIV_SYNTH_DIR)/srspm.v $(FLOW_DIR)/synth/srspm.v; then \
+	  echo "equiv: stages of a second synthesis, whose netlist equals the flow's"; \
 	else \
-	  echo "equiv: stages come from a netlist unlike the flow's, so the search may take longer"; \
+	  echo "equiv: stages of a second synthesis, whose netlist differs from the flow's"; \
 	fi; \
-	cp -r $(EQUIV_SYNTH_DIR)/stages $$run/in/stages; \
+	cp -r $(EQUIV_STAGES) $$run/in/stages; \
 	$(SYNTH) ref --top $(EQUIV_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) \
 	  --remove-port $(EQUIV_SCAN_OUT) --findings $$run/in/findings.txt \
 	  -o $$run/in/ref.v $$(cat rtl/files.f) > $$run/ref.log 2>&1 \
