@@ -503,7 +503,6 @@ module srspm_tb;
   // ==========================================================================
 
   report_t     expect_queue [$];
-  report_t     seen_queue   [$];
   longint      reports_seen     = 0;
   longint      last_report_cycle = -1;
   longint      longest_interval = 0;
@@ -537,7 +536,6 @@ module srspm_tb;
                                 m_axis_tdata, expected.word));
         if (expected.has_truth && expected.truth != 0)
           check_delay(m_axis_tdata, expected.truth);
-        seen_queue.push_back(expected);
       end
       reports_seen <= reports_seen + 1;
 
