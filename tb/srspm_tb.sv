@@ -1045,10 +1045,11 @@ module srspm_tb;
     while (accepted_beats < symbol_length[first] + 1000)
       @(negedge clk_core);
 
-    // Core reset alone, with ring traffic through it. The stalled report and
-    // the aborted symbol must never show. Symbol 2 is offered again from its
-    // first beat while the reset is still held, and continuously, so the
-    // first transfer lands in the first cycle that s_axis_tready is high.
+    // Core reset alone, held until the ring traffic through it is done. The
+    // stalled report and the aborted symbol must never show. Symbol 2 is
+    // offered again from its first beat while the reset is still held, and
+    // continuously, so the first transfer lands in the first cycle that
+    // s_axis_tready is high.
     @(negedge clk_core);
     rst_core_n = 1'b0;
     fork
@@ -1059,9 +1060,6 @@ module srspm_tb;
         @(posedge clk_core);
         expect_symbol(first + 1);
         play_symbol(first + 1);
-        repeat (200) @(posedge clk_core);
-        @(negedge clk_core);
-        rst_core_n = 1'b1;
       end
       begin
         ring_foreign(REG_SEQ_CFG, 1'b1, 1'b0);
@@ -1069,8 +1067,21 @@ module srspm_tb;
         ring_expect(REG_SEQ_CFG, symbol_config[first][0], "during core reset");
         ring_snapshot(16'd1);
         ring_check_status(symbol_report[first], "last status set during core reset");
+
+        // a commit cannot reach a core in reset
+        ring_write(REG_COMMIT, 16'(random32()));
+        repeat (COMMIT_CYCLES) @(posedge clk_ring);
+        ring_expect(REG_CFG_STATUS, 16'h0000, "CFG_STATUS after a commit during core reset");
       end
     join
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    fork
+      begin
+        repeat (COMMIT_CYCLES) @(posedge clk_ring);
+        ring_expect(REG_CFG_STATUS, 16'h0001, "CFG_STATUS after the core reset");
+      end
+    join_none
     tready_percent = 100;
 
     wait_starts(3);
