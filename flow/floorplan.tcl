@@ -179,36 +179,117 @@ set flow_lib [file dirname [info script]]
 source $flow_lib/scan_swap.tcl
 
 # ----------------------------------------------------------------------------
-# Pass-through strips
-# ----------------------------------------------------------------------------
-
-# The fences come after the scan swap, which makes the flops anew. Each
-# pass-through stage is fenced into its strip between the core edge
-# and the first macro's keep-out, so the bus crosses the die between the
-# two stages and the macro band's channels stay free for the lanes.
-set band_left  [expr {[tcl::mathfunc::min {*}[lmap entry $placed { lindex $entry 2 }]] - $halo_pin_side}]
-set band_right [expr {[tcl::mathfunc::max {*}[lmap entry $placed { lindex $entry 4 }]] + $halo_pin_side}]
-foreach {stage x1 x2} [list $pass_west_stage $core_left $band_left $pass_east_stage $band_right $core_right] {
-  set region [odb::dbRegion_create $block ${stage}_strip]
-  odb::dbBox_create $region [um $x1] [um $core_bottom] [um $x2] [um $core_top]
-  set group [odb::dbGroup_create $region ${stage}_strip]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[string match "$stage.*" [string map {\\ {}} [$inst getName]]]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  puts [format "floorplan: %d cells of %s fenced into x %.1f to %.1f um" $members $stage $x1 $x2]
-}
-
-# ----------------------------------------------------------------------------
-# Pins, taps and grid
+# Pins and taps
 # ----------------------------------------------------------------------------
 
 source $flow_lib/pins.tcl
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# ----------------------------------------------------------------------------
+# Pass-through stages
+# ----------------------------------------------------------------------------
+
+# Each stage's flops stand in its strip, outside the macro keep-outs, each
+# on the free row nearest its pin and packed from the die edge, so the bus
+# leaves stage 1 and reaches stage 2 in pin order. They are FIRM, so that
+# placement and repair leave them there.
+set band_left  [expr {[tcl::mathfunc::min {*}[lmap entry $placed { lindex $entry 2 }]] - $halo_pin_side}]
+set band_right [expr {[tcl::mathfunc::max {*}[lmap entry $placed { lindex $entry 4 }]] + $halo_pin_side}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+foreach {stage prefix x1 x2 from_west} [list \
+    $pass_west_stage pt_in  [um $core_left] [um $band_left]  1 \
+    $pass_east_stage pt_out [um $band_right] [um $core_right] 0] {
+
+  # free stretches of each row inside the strip, as site intervals
+  set free {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    set row_end [expr {$row_x + [$row getSiteCount] * $site_width}]
+    set left  [expr {max($row_x, $x1)}]
+    set right [expr {min($row_end, $x2)}]
+    if {$right - $left < $site_width} continue
+    set left  [expr {$row_x + (($left - $row_x + $site_width - 1) / $site_width) * $site_width}]
+    set right [expr {$row_x + (($right - $row_x) / $site_width) * $site_width}]
+    dict lappend free $row_y [list $left $right [$row getOrient]]
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || ![dict exists $free [$box yMin]]} continue
+    set pieces {}
+    foreach piece [dict get $free [$box yMin]] {
+      lassign $piece left right orient
+      if {[$box xMax] <= $left || [$box xMin] >= $right} {
+        lappend pieces $piece
+        continue
+      }
+      if {[$box xMin] > $left} { lappend pieces [list $left [$box xMin] $orient] }
+      if {[$box xMax] < $right} { lappend pieces [list [$box xMax] $right $orient] }
+    }
+    dict set free [$box yMin] $pieces
+  }
+  set row_ys [lsort -integer [dict keys $free]]
+
+  # flops in bit order, then the clock gate at the middle of the corridor
+  set cells {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp "^$stage\\.data_q\\\[(\\d+)\\\]" $name -> bit]} {
+      set pin [$block findBTerm "${prefix}_data\[$bit\]"]
+    } elseif {[regexp "^$stage\\.valid_q" $name]} {
+      set pin [$block findBTerm "${prefix}_valid"]
+    } elseif {[string match "$stage.*" $name]} {
+      lappend cells [list $inst [um [expr {($pass_bottom + $pass_top) / 2.0}]]]
+      continue
+    } else {
+      continue
+    }
+    lassign [$pin getFirstPinLocation] ok pin_x pin_y
+    lappend cells [list $inst $pin_y]
+  }
+
+  set count 0
+  foreach entry [lsort -integer -index 1 $cells] {
+    lassign $entry inst target
+    set width [[$inst getMaster] getWidth]
+    set ranked [lsort -integer -index 1 [lmap y $row_ys { list $y [expr {abs($y - $target)}] }]]
+    set done 0
+    foreach candidate $ranked {
+      set y [lindex $candidate 0]
+      set pieces [dict get $free $y]
+      set order [expr {$from_west ? [lsort -integer -index 0 $pieces] : [lsort -integer -decreasing -index 1 $pieces]}]
+      foreach piece $order {
+        lassign $piece left right orient
+        if {$right - $left < $width} continue
+        if {$from_west} {
+          set x $left
+          set rest [list [expr {$left + $width}] $right $orient]
+        } else {
+          set x [expr {$right - $width}]
+          set rest [list $left $x $orient]
+        }
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        set index [lsearch -exact $pieces $piece]
+        dict set free $y [lreplace $pieces $index $index $rest]
+        set done 1
+        break
+      }
+      if {$done} break
+    }
+    if {!$done} { error "floorplan: no room for [$inst getName] in its strip" }
+    incr count
+  }
+  puts [format "floorplan: %d cells of %s placed in x %.1f to %.1f um" $count $stage \
+    [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------------
+# Grid
+# ----------------------------------------------------------------------------
 
 source $flow_lib/pdn.tcl
 

@@ -17,24 +17,13 @@ file mkdir $report_dir
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -routability_driven \
-  -density $place_density -random_seed $place_seed
+  -density $place_density
 
 # ----------------------------------------------------------------------------
-# Scan chains and fences
+# Scan chains
 # ----------------------------------------------------------------------------
 
 source $flow_lib/scan_stitch.tcl
-
-# The strip fences hold the pass-through stages for global placement only.
-# Repair puts each new buffer into its driver's group, and legalization
-# would then pull the buffers along the bus back into the west strip.
-set block [ord::get_db_block]
-foreach group [$block getGroups] {
-  odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
-}
 
 # ----------------------------------------------------------------------------
 # Repair at the slow corner

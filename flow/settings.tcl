@@ -17,7 +17,6 @@ set flow_dir       [flow_env FLOW_DIR build/flow]
 set lib_dir        [flow_env LIB_DIR $flow_dir/lib]
 set netlist        [flow_env NETLIST $flow_dir/synth/srspm.v]
 set sdc_file       [flow_env SDC_FILE constraints/srspm_func.sdc]
-set threads        [flow_env THREADS 8]
 
 set tech_lef       $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs      [list \
@@ -34,7 +33,11 @@ set vt_flavours    {LVT RVT SLVT}
 set liberty_files  {}
 foreach vt $vt_flavours {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    lappend liberty_files {*}[glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib]
+    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib]
+    if {[llength $found] != 1} {
+      error "settings: no unpacked $group $vt library in $lib_dir (make unpacks them)"
+    }
+    lappend liberty_files {*}$found
   }
 }
 lappend liberty_files $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_256x32.lib
@@ -160,7 +163,6 @@ set v8_cut_pitch       0.1
 # ----------------------------------------------------------------------------
 
 set place_density      0.58
-set place_seed         [flow_env PLACE_SEED 1]
 set setup_margin       0.0
 set slew_margin        10
 set cap_margin         10
