@@ -794,13 +794,18 @@ module srspm_tb;
 
   // Writes the four configuration registers and commits them
   task automatic ring_configure(input logic [15:0] values [4]);
-    logic [15:0] status;
-    longint      commit_cycle;
     ring_write(REG_SEQ_CFG,   values[0]);
     ring_write(REG_WIN_START, values[1]);
     ring_write(REG_WIN_LEN,   values[2]);
     ring_write(REG_FACTOR,    values[3]);
-    ring_write(REG_COMMIT,    16'(random32()));
+    ring_commit();
+  endtask
+
+  // Commits the pending values and waits for CFG_STATUS[0]
+  task automatic ring_commit();
+    logic [15:0] status;
+    longint      commit_cycle;
+    ring_write(REG_COMMIT, 16'(random32()));
     commit_cycle = ring_cycle;
     do begin
       ring_read(REG_CFG_STATUS, status);
@@ -1000,7 +1005,15 @@ module srspm_tb;
     load_cases('{"cfgchange_a", "cfgchange_b"}, first, count);
     if (count != 2)
       return;
-    configure_symbol(first);
+
+    // Two commits in a row, with the first set still crossing when the
+    // second is taken. The second set is the one the core must hold.
+    for (int r = 1; r < 4; r++)
+      ring_write(REG_SEQ_CFG + 8'(r), symbol_config[first][r]);
+    ring_write(REG_SEQ_CFG, symbol_config[first + 1][0]);
+    ring_write(REG_COMMIT, 16'(random32()));
+    ring_write(REG_SEQ_CFG, symbol_config[first][0]);
+    ring_commit();
     expect_symbol(first);
     expect_symbol(first + 1);
     play_symbol(first);
