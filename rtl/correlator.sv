@@ -154,9 +154,14 @@ module correlator (
 
   assign word_ready = y_valid && (y_index[1:0] == 2'd3);
 
+  // One constant slot per element, because a variable part-select write
+  // was simulated wrongly after Yosys's rewrite of it.
   always_ff @(posedge clk)
-    if (y_valid && !word_ready)
-      pack_q[32*y_index[1:0] +: 32] <= y_element;
+    if (y_valid) begin
+      if (y_index[1:0] == 2'd0) pack_q[31:0]  <= y_element;
+      if (y_index[1:0] == 2'd1) pack_q[63:32] <= y_element;
+      if (y_index[1:0] == 2'd2) pack_q[95:64] <= y_element;
+    end
 
   always_ff @(posedge clk)
     if (rst || flush) begin
