@@ -61,7 +61,8 @@ $(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
 # Stamps
 # ----------------------------------------------------------------------------
 
-# Each stamp changes only with the content of its stage's inputs.
+# Each stamp changes only with the content of its stage's inputs, and is
+# taken after the stage before has brought its output up to date.
 FLOORPLAN_TCL := flow/settings.tcl flow/setup.tcl flow/floorplan.tcl \
                  flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
 
@@ -69,11 +70,11 @@ $(STAMP_DIR)/synth.sha: FORCE
 	@$(PYTHON) scripts/stamp.py $@ --list rtl/files.f rtl/files.f \
 	  constraints/srspm_func.sdc tools/synth.tcl tools/flow.mk
 
-$(STAMP_DIR)/floorplan.sha: FORCE
+$(STAMP_DIR)/floorplan.sha: $(FLOW_DIR)/synth/srspm.v FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FLOW_DIR)/synth/srspm.v \
 	  constraints/srspm_func.sdc $(FLOORPLAN_TCL) tools/flow.mk
 
-$(STAMP_DIR)/place.sha: FORCE
+$(STAMP_DIR)/place.sha: $(FLOW_DIR)/2_floorplan.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FLOW_DIR)/2_floorplan.odb \
 	  constraints/srspm_func.sdc flow/settings.tcl flow/setup.tcl flow/place.tcl tools/flow.mk
 
@@ -90,7 +91,7 @@ CHECKS := scripts/layout_db.py scripts/check_floorplan.py scripts/slvt_share.py 
           scripts/region_density.py flow/settings.tcl
 
 floorplan: $(FLOW_DIR)/reports/2_floorplan_checks.txt
-$(FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha $(FLOW_DIR)/synth/srspm.v
+$(FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
 	$(FLOORPLAN_CMD) > $(FLOW_DIR)/log/2_floorplan.log 2>&1
 
 $(FLOW_DIR)/reports/2_floorplan_checks.txt: $(FLOW_DIR)/2_floorplan.odb $(CHECKS)
@@ -98,7 +99,7 @@ $(FLOW_DIR)/reports/2_floorplan_checks.txt: $(FLOW_DIR)/2_floorplan.odb $(CHECKS
 	$(PYTHON) scripts/check_floorplan.py --stage floorplan $(FLOW_DIR)/2_floorplan.def | tee $@
 
 place: $(FLOW_DIR)/reports/3_place_checks.txt image
-$(FLOW_DIR)/3_place.odb: $(STAMP_DIR)/place.sha $(FLOW_DIR)/2_floorplan.odb
+$(FLOW_DIR)/3_place.odb: $(STAMP_DIR)/place.sha
 	$(PLACE_CMD) > $(FLOW_DIR)/log/3_place.log 2>&1
 
 $(FLOW_DIR)/reports/3_place_checks.txt: $(FLOW_DIR)/3_place.odb $(CHECKS)
