@@ -1,0 +1,26 @@
+.. ===========================================================================
+.. runs.rst  Table of flow runs
+.. ===========================================================================
+
+======================
+srspm: Flow Run Table
+======================
+
+1 Runs
+======
+
+Every run that decided something is listed in the following table. Slack is
+setup at SS in the functional mode, in ps, with ideal clocks before the clock
+tree. Hold, overflow and router DRC are given once the stage that makes them
+has run. Area is the standard-cell area reported by synthesis or placement.
+
+=====  ==========  =========  ======  =====  ======  ========  =====  =========  ===============================
+Run    RTL commit  Stage      WNS     TNS    Hold    Overflow  DRC    Cell area  Record
+=====  ==========  =========  ======  =====  ======  ========  =====  =========  ===============================
+r01    8b72dcf     synthesis  -202    -27.6  n/a     n/a       n/a    11,098     `r01 <r01_first_synthesis.rst>`_
+r02    67a0013     placement  +28.4   0      n/a     n/a       n/a    11,151     `r02 <r02_four_lanes.rst>`_
+=====  ==========  =========  ======  =====  ======  ========  =====  =========  ===============================
+
+The TNS of r01 is in ns. Its slack is the synthesis estimate before any
+repair, with wires by fan-out alone, and is not comparable with a placed
+figure.
