@@ -24,7 +24,8 @@ TARGET = ROOT / "tests" / "cases"
 # ----------------------------------------------------------------------------
 
 class Symbol:
-    def __init__(self, config, delay, amplitude, snr_db, seed, phases=None, checked=True):
+    def __init__(self, config, delay, amplitude, snr_db, seed, phases=None, checked=True,
+                 echoes=()):
         self.config = config
         self.delay = delay
         self.amplitude = amplitude
@@ -32,6 +33,7 @@ class Symbol:
         self.seed = seed
         self.phases = phases
         self.checked = checked
+        self.echoes = echoes
 
     def elements(self):
         rng = channel.make_rng(self.seed)
@@ -41,6 +43,7 @@ class Symbol:
         if self.delay is not None:
             phases = self.phases or channel.random_phases(rng)
             paths.append(channel.Path(self.delay, self.amplitude, phases))
+        paths += [channel.Path(*echo) for echo in self.echoes]
         sigma = channel.noise_sigma(self.amplitude, self.snr_db)
         return channel.received(reference, paths, sigma, rng)
 
@@ -154,6 +157,39 @@ def case_truth():
     return config, clean_case(symbols)
 
 
+# Weak early path whose peak lies between the thresholds of factors 8.0 and
+# 9.0, so that FACTOR alone decides which path is reported
+ECHO = (140.6, 240, (0.4, -1.0, 2.2, 1.3))
+
+
+def case_echo():
+    config = model.Config(seq_cfg=seq(18, 0, 4), win_start=640, win_len=5, factor=144)
+    symbol = Symbol(config, 151.3, 1000, -6, 911, [1.9, 0.2, -2.6, -0.8], echoes=[ECHO])
+    return config, clean_case([symbol])
+
+
+def check_echo(name, config, beats, results):
+    lower = config._replace(factor=config.factor - 16)
+    for (word, _), (lower_word, _) in zip(results, expected(lower, beats)):
+        if word == lower_word or abs(channel.delay_error(lower_word & 0x1FFF, ECHO[0])) > 8:
+            raise SystemExit(f"{name}: a factor of {lower.factor / 16} does not report the echo")
+
+
+# Detector window of eight bins over a strong path near bin 0, wrapping
+# through bin 1023, so that the floor reaches its top byte
+def case_window():
+    config = model.Config(seq_cfg=seq(25, 1, 2), win_start=1022, win_len=1, factor=48)
+    symbol = Symbol(config, 2.7, 8000, 3, 921, [2.8, -1.7, 0.6, -0.3], checked=False)
+    return config, clean_case([symbol])
+
+
+def check_window(name, config, beats, results):
+    for _, status in results:
+        floor = (status[3] << 16) | status[2]
+        if floor < 1 << 24:
+            raise SystemExit(f"{name}: noise floor {floor:#x} is below 2^24")
+
+
 CASES = {"workload": case_workload,
          "edges": case_edges,
          "nodetect": case_nodetect,
@@ -162,7 +198,12 @@ CASES = {"workload": case_workload,
          "cfgchange_a": case_cfgchange_a,
          "cfgchange_b": case_cfgchange_b,
          "malformed": case_malformed,
-         "truth": case_truth}
+         "truth": case_truth,
+         "echo": case_echo,
+         "window": case_window}
+
+CHECKS = {"echo": check_echo,
+          "window": check_window}
 
 
 # ----------------------------------------------------------------------------
@@ -201,6 +242,8 @@ def write_case(folder, name, build):
     config, (beats, truths) = build()
     results = expected(config, beats)
     check_truth(name, results, truths)
+    if name in CHECKS:
+        CHECKS[name](name, config, beats, results)
     files = {
         "stream": [f"{framing.beat_word(b):010x}" for b in beats],
         "config": config_lines(config),
