@@ -27,20 +27,32 @@ set macro_lefs     [list \
                      $platform_dir/lef/fakeram_256x128.lef \
                      $platform_dir/lef/fakeram7_256x32.lef]
 
-# Slow corner only: the timing of this flow is closed at SS, and hold at FF
-# is left to the clock tree stage.
+# Standard cells of one corner in every Vt, macros last. The macros have a
+# typical view only, so both corners read the same one. The kit's second
+# SIMPLE RVT FF release (250407) is left out, because every other group and
+# the sign-off runs use the 211120 release.
 set vt_flavours    {LVT RVT SLVT}
-set liberty_files  {}
-foreach vt $vt_flavours {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib]
-    if {[llength $found] != 1} {
-      error "settings: no unpacked $group $vt library in $lib_dir (make unpacks them)"
+proc corner_liberty {corner} {
+  set files {}
+  foreach vt $::vt_flavours {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      set found [lsort [glob -nocomplain $::lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib]]
+      if {[llength $found] == 0} {
+        error "settings: no unpacked $group $vt $corner library in $::lib_dir (make unpacks them)"
+      }
+      lappend files [lindex $found 0]
     }
-    lappend liberty_files {*}$found
   }
+  lappend files $::lib_dir/fakeram_256x128.lib $::lib_dir/fakeram7_256x32.lib
+  return $files
 }
-lappend liberty_files $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_256x32.lib
+
+# Placement times the slow corner alone. The clock tree and later stages
+# set timing_corners to {SS FF} before setup, for hold at the fast corner.
+if {![info exists timing_corners]} {
+  set timing_corners {SS}
+}
+set liberty_files  [corner_liberty SS]
 
 # Cells that no stage may add. The smallest drives crowd pin access, and
 # DFFHQx4 and the asynchronous-reset flop have no scan twin.
@@ -166,3 +178,60 @@ set place_density      0.58
 set setup_margin       0.0
 set slew_margin        10
 set cap_margin         10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# LVT buffers only, so insertion delay and its spread between corners stay
+# small. The root drives the trunk from the south-edge pin.
+set cts_root_buffer    BUFx12f_ASAP7_75t_L
+set cts_buffers        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_wire_layer     M5
+
+# Port registers must lie within 30 ps of the mean arrival at every corner.
+# A tree bounded at 10 ps spread its registers over +-5 ps of the mean at
+# both corners by the timer (20 ps gave +-8), so routing keeps the rest.
+set cts_max_skew       10
+set cts_port_window    30
+
+# About 20 flop clock pins and 30 um of M5 keep a BUFx4 leaf under the
+# 60 ps clock-pin slew at TT with room for the routed wire.
+set cts_cluster_size     20
+set cts_cluster_diameter 30
+set cts_max_slew         50
+
+# SRAM clock buffers: one at the tap on the register tree, which drives the
+# wire, and one at the SRAM pin, placed this far out past the pin-side
+# keep-out
+set sram_tap_buffer    BUFx12f_ASAP7_75t_L
+set sram_pin_buffer    BUFx8_ASAP7_75t_L
+set sram_buffer_offset 2.5
+
+# Hold is repaired at FF to 10 ps over zero. Extracted parasitics moved
+# fast-corner hold by up to 6 ps against the placement estimate.
+set hold_margin        10
+
+# Scan shift constraints, for hold repair of the chains
+set shift_sdc_file     [flow_env SHIFT_SDC_FILE constraints/srspm_shift.sdc]
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Share of each layer's global routing capacity held back for the detailed
+# router
+set grt_layer_adjustments {
+  M2 0.25
+  M3 0.25
+  M4 0.25
+  M5 0.25
+  M6 0.25
+  M7 0.25
+}
+
+# Over the macro band the pass-through takes every second M6 track, so half
+# of M6 is held back there and other nets find little room on it.
+set pass_corridor_adjustment 0.5
+
+set rcx_rules          $platform_dir/rcx_patterns.rules

@@ -12,8 +12,17 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-foreach lib $liberty_files {
-  read_liberty $lib
+if {[llength $timing_corners] > 1} {
+  define_corners {*}[string tolower $timing_corners]
+  foreach corner $timing_corners {
+    foreach lib [corner_liberty $corner] {
+      read_liberty -corner [string tolower $corner] $lib
+    }
+  }
+} else {
+  foreach lib $liberty_files {
+    read_liberty $lib
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,176 @@
+# ============================================================================
+# cts.tcl  Clock trees, SRAM clocks and timing repair
+# ============================================================================
+
+set flow_lib [file dirname [info script]]
+set timing_corners {SS FF}
+source $flow_lib/settings.tcl
+if {![info exists ::env(STAGE_INPUT)]} {
+  set ::env(STAGE_INPUT) $flow_dir/3_place.odb
+}
+source $flow_lib/setup.tcl
+source $flow_lib/clock_reports.tcl
+
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+set block [ord::get_db_block]
+
+set_wire_rc -clock -layer $cts_wire_layer
+set cells_before [llength [$block getInsts]]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# The SRAM clock pins leave the net before the tree is built, because the
+# tree builder would otherwise balance them on a macro tree of their own
+# that arrives far from the flops and costs thousands of hold buffers at
+# the SRAM inputs. Each is hung on its wrapper's clock gate input after.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  regexp {^(.*)\.u_macro$} $name -> wrapper
+  set gate [$block findInst "$wrapper.u_cg.u_icg"]
+  if {$gate eq "NULL"} {
+    error "cts: no clock gate for $name"
+  }
+  set clock_pin [$inst findITerm clk]
+  dict set sram_clocks $name [list $clock_pin $gate]
+  $clock_pin disconnect
+}
+puts "cts: [dict size $sram_clocks] SRAM clock pins off the clock net"
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# clk_core and clk_ring get a tree each. Gated branches are balanced
+# against the free ones, so the ungated pass-through valid flops land with
+# their gated data flops.
+clock_tree_synthesis \
+  -root_buf                     $cts_root_buffer \
+  -buf_list                     $cts_buffers \
+  -max_skew                     $cts_max_skew \
+  -max_slew                     $cts_max_slew \
+  -sink_clustering_size         $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -apply_ndr                    none
+
+# ----------------------------------------------------------------------------
+# SRAM clocks on the register tree
+# ----------------------------------------------------------------------------
+
+# Each SRAM clock is taken from the net one level above its wrapper's
+# clock gate through two buffers of its own. The first stands beside the
+# cell that already loads that net, so the shared net gains one input pin
+# and no wire, and the second stands at the SRAM pin (25 fF). The SRAM is
+# then clocked ahead of its read register by about the gate and one leaf
+# level, so its read path gains that time and its input paths give it up,
+# which lifts hold at the SRAM inputs.
+set tap_master [[ord::get_db] findMaster $sram_tap_buffer]
+set pin_master [[ord::get_db] findMaster $sram_pin_buffer]
+set dbu [$block getDbUnitsPerMicron]
+dict for {name entry} $sram_clocks {
+  lassign $entry clock_pin gate
+  set leaf_net [[$gate findITerm CLK] getNet]
+  set leaf_driver [lindex [lmap iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} { $iterm getInst } else { continue }
+  }] 0]
+  set parent_net [[$leaf_driver findITerm A] getNet]
+
+  set tap [odb::dbInst_create $block $tap_master "${name}_clktap"]
+  set tap_net [odb::dbNet_create $block "${name}_clktap"]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect $parent_net
+  [$tap findITerm Y] connect $tap_net
+  lassign [$leaf_driver getLocation] x y
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+
+  set driver [odb::dbInst_create $block $pin_master "${name}_clkbuf"]
+  set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  [$driver findITerm A] connect $tap_net
+  [$driver findITerm Y] connect $net
+  $clock_pin connect $net
+  set pin_box [$clock_pin getBBox]
+  set step [expr {round($sram_buffer_offset * $dbu)}]
+  if {[[$clock_pin getInst] getOrient] eq "MY"} {
+    set x [expr {[$pin_box xMax] + $step}]
+  } else {
+    set x [expr {[$pin_box xMin] - $step - [$pin_master getWidth]}]
+  }
+  $driver setLocation $x [$pin_box yMin]
+  $driver setPlacementStatus PLACED
+  puts "cts: $name clock from [$parent_net getName] through [$tap getName] and [$driver getName]"
+}
+detailed_placement
+
+# Repair would otherwise trade clock skew for setup slack and move port
+# registers out of their window, so the tree's nets and cells are kept
+# as built.
+set clock_cells 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr clock_cells
+    }
+  }
+}
+puts "cts: $clock_cells clock tree cells kept through repair"
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+
+# Port budgets now count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_clock_reports $report_dir/4_cts_tree_before_repair.txt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+set cells_before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db  $flow_dir/4_1_cts.odb
+write_def $flow_dir/4_1_cts.def
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+write_clock_reports $report_dir/4_cts_tree.txt
+set summary [open $report_dir/4_cts_summary.txt w]
+puts $summary [format "cells added by the stage       %d" [expr {[llength [$block getInsts]] - $cells_before}]]
+puts $summary [format "cells added by the first hold  %d" $hold_cells]
+close $summary
+foreach {corner delay} {ss max ff min ss min ff max} {
+  report_checks -path_delay $delay -corner $corner -format slack_only -digits 1 >> $report_dir/4_cts_summary.txt
+}
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1                 > $report_dir/4_cts_setup_paths.txt
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1                 > $report_dir/4_cts_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+                                                      > $report_dir/4_cts_electrical.txt
