@@ -29,14 +29,18 @@ clk_core               1.41 GHz, period 709.2 ps
 clk_ring               100 MHz, asynchronous to clk_core
 Placed cells           about 80,000 (estimate until the first synthesis)
 Memories               13 single-port SRAMs
-Lane count             ``LANES``, legal 4 to 8, planned 6
+Lane count             ``LANES`` = 4, legal 4 to 8
 Measurement interval   47,000 clk_core cycles at most
 =====================  ===================================================
 
-``LANES`` is a parameter of ``srspm``. It is set after the first synthesis
-to the value within 4 to 8 that comes nearest 80,000 placed cells. If the
-count is still far from 80,000, this specification is corrected instead,
-and no logic is added or removed to reach a size.
+``LANES`` is a parameter of ``srspm``, set to 4. The first synthesis, at
+the planned 6 lanes, gave 83,088 cells, about 21% over the estimate below,
+which would have placed about 96,000 to 100,000 cells. A lane takes about
+5,700 cells, so 4 lanes come nearest 80,000 placed cells within the legal
+range of 4 to 8. At 4 lanes synthesis gives 71,183 cells and placement
+75,025 before the clock tree (run records r01 and r02), and the measured
+interval between reports is 39,975 cycles. The planned size of 80,000
+placed cells therefore stands.
 
 The ports, the report word and the register map are specified in the
 interface description (srspm: Interface). Every result of the unit is
@@ -77,7 +81,7 @@ SRAM, gate wrappers    ``sram_256x128``,    ``u_ant_mem0..3``,     2,000
                                             ``u_bank_b0..3``
 =====================  ===================  =====================  =====
 
-The cell column is the estimate at ``LANES`` = 6. It adds up to about
+The cell column is the plan's estimate at ``LANES`` = 6. It adds up to about
 68,500 synthesized cells, and scan, the clock tree, repair and hold buffers
 are expected to add 15 to 20%. The lanes are generated inside ``zoom_ctrl``,
 so their full instance name is ``u_zctrl.g_lane[i].u_lane``.
