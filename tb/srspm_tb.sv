@@ -48,6 +48,11 @@ module srspm_tb;
   // CFG_STATUS[0] is set within this many clk_ring cycles of a commit
   localparam int          COMMIT_CYCLES    = 32;
 
+  // Aborts on this many successive elements after antenna 0 is complete,
+  // so that its last element is at a different input stage at each flush
+  localparam int          FLUSH_POINTS     = 10;
+  localparam int          ELEMENTS         = 816;
+
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
@@ -1034,9 +1039,13 @@ module srspm_tb;
   endtask
 
   task automatic test_core_reset();
-    int  first;
-    int  count;
-    real ring_limit;
+    int          first;
+    int          count;
+    int          other;
+    real         ring_limit;
+    longint      release_cycle;
+    longint      reports_before;
+    logic [15:0] status;
 
     load_cases('{"workload"}, first, count);
     if (count < 2)
@@ -1114,6 +1123,37 @@ module srspm_tb;
     ring_check_status(symbol_report[first + 1], "first report after core reset");
     ring_expect(REG_SEQ_CFG, symbol_config[first][0], "after core reset");
     pt_random = 1'b0;
+
+    // A new set committed during a second core reset, while the crossing
+    // holds a copy of the old one. The old copy reaches the core first, and
+    // the first start element after CFG_STATUS[0] reads 1 must use the new.
+    load_cases('{"cfgchange_a"}, other, count);
+    if (count != 1)
+      return;
+    if (same_config(other, first))
+      bench_error("second core reset case uses the configuration it replaces");
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    for (int r = 0; r < 4; r++)
+      ring_write(REG_SEQ_CFG + 8'(r), symbol_config[other][r]);
+    ring_write(REG_COMMIT, 16'(random32()));
+    repeat (COMMIT_CYCLES) @(posedge clk_ring);
+    ring_expect(REG_CFG_STATUS, 16'h0000, "CFG_STATUS after a new set is committed during core reset");
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    release_cycle = ring_cycle;
+    do
+      ring_read(REG_CFG_STATUS, status);
+    while (status[0] !== 1'b1 && ring_cycle - release_cycle <= COMMIT_CYCLES);
+    if (status[0] !== 1'b1)
+      bench_error("CFG_STATUS[0] still 0 after the second core reset");
+    reports_before = reports_seen;
+    expect_symbol(other);
+    play_symbol(other);
+    wait_reports(reports_before + 1);
+    repeat (STATUS_LANDING) @(posedge clk_ring);
+    ring_snapshot(16'd1);
+    ring_check_status(symbol_report[other], "first report under a set committed during core reset");
   endtask
 
   task automatic test_ring_reset();
@@ -1216,6 +1256,7 @@ module srspm_tb;
     int          first;
     int          count;
     int          good;
+    int          earlier;
     logic [39:0] beat;
 
     load_cases('{"malformed"}, first, count);
@@ -1256,6 +1297,36 @@ module srspm_tb;
     expect_symbol(first + count - 1);
     play_symbol(first + count - 1);
     wait_reports(count + 3);
+
+    // An abort at each point of the input pipeline, just after antenna 0
+    // is complete, each followed by the last good symbol with its status.
+    // The aborted symbol has an earlier path than the good one, so any of
+    // its elements that survives the flush moves the good symbol's result.
+    earlier = -1;
+    for (int s = 0; s < count - 1; s++)
+      if (symbol_report[first + s].has_truth && symbol_report[first + s].truth != 0
+          && symbol_length[first + s] == 4 * ELEMENTS
+          && symbol_report[first + s].truth < symbol_report[first + count - 1].truth
+          && (earlier < 0 || symbol_report[first + s].truth < symbol_report[earlier].truth))
+        earlier = first + s;
+    if (earlier < 0) begin
+      bench_error("malformed case has no good symbol with a path before its last one");
+      return;
+    end
+    for (int point = 0; point < FLUSH_POINTS; point++) begin
+      expect_error();
+      for (int i = 0; i < ELEMENTS + point; i++)
+        play_beat(beats[symbol_first[earlier] + i]);
+      beat = beats[symbol_first[earlier] + ELEMENTS + point];
+      beat[33:32] = 2'd3;
+      play_beat(beat);
+      expect_symbol(first + count - 1);
+      play_symbol(first + count - 1);
+      wait_reports(reports_seen + 2);
+      ring_snapshot(16'(reports_seen));
+      ring_check_status(symbol_report[first + count - 1],
+                        $sformatf("good symbol after an abort at element %0d of antenna 1", point));
+    end
   endtask
 
   task automatic test_passthrough();
@@ -1301,6 +1372,7 @@ module srspm_tb;
 
     case (test_name)
       "backpressure": watchdog_cycles = 400000;
+      "malformed":    watchdog_cycles = 900000;
       "passthrough":  watchdog_cycles = 20000;
       default:        watchdog_cycles = 300000;
     endcase
@@ -1318,8 +1390,8 @@ module srspm_tb;
       "edges":        test_cases('{"edges"}, 20);
       "passthrough":  test_passthrough();
       "truth":        test_cases('{"truth"}, 20);
-      "scale":        test_cases('{"weak", "fullscale"}, 0);
-      "cfgchange":    test_cases('{"cfgchange_b", "cfgchange_a", "fullscale"}, 0);
+      "scale":        test_cases('{"weak", "fullscale", "window"}, 0);
+      "cfgchange":    test_cases('{"cfgchange_b", "cfgchange_a", "echo", "fullscale"}, 0);
       default:        bench_error({"unknown test ", test_name});
     endcase
 
