@@ -11,7 +11,7 @@ source $flow_lib/settings.tcl
 if {![info exists ::env(STAGE_INPUT)]} {
   set ::env(STAGE_INPUT) $flow_dir/4_1_cts.odb
 }
-set sdc_file $shift_sdc_file
+set ::env(SDC_FILE) $shift_sdc_file
 source $flow_lib/setup.tcl
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $cts_wire_layer
