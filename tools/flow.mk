@@ -17,3 +17,15 @@ FLOORPLAN_CMD = NETLIST=$(FLOW_DIR)/synth/srspm.v \
 
 PLACE_CMD = STAGE_INPUT=$(FLOW_DIR)/2_floorplan.odb \
             $(PNR) -threads $(THREADS) -exit flow/place.tcl
+
+CTS_CMD = STAGE_INPUT=$(FLOW_DIR)/3_place.odb \
+          $(PNR) -threads $(THREADS) -exit flow/cts.tcl
+
+CTS_SHIFT_CMD = STAGE_INPUT=$(FLOW_DIR)/4_1_cts.odb \
+                $(PNR) -threads $(THREADS) -exit flow/cts_shift.tcl
+
+ROUTE_CMD = STAGE_INPUT=$(FLOW_DIR)/4_cts.odb \
+            $(PNR) -threads $(THREADS) -exit flow/route.tcl
+
+FINAL_CMD = STAGE_INPUT=$(FLOW_DIR)/5_route.odb \
+            $(PNR) -threads $(THREADS) -exit flow/finish.tcl
