@@ -18,7 +18,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all model test synth floorplan place image early clean FORCE
+.PHONY: all model test synth floorplan place image cts route final gds early clean FORCE
 all: place
 
 include $(wildcard tb/bench.mk)
@@ -78,6 +78,21 @@ $(STAMP_DIR)/place.sha: $(FLOW_DIR)/2_floorplan.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FLOW_DIR)/2_floorplan.odb \
 	  constraints/srspm_func.sdc flow/settings.tcl flow/setup.tcl flow/place.tcl tools/flow.mk
 
+CTS_TCL   := flow/settings.tcl flow/setup.tcl flow/cts.tcl flow/cts_shift.tcl flow/clock_reports.tcl
+ROUTE_TCL := flow/settings.tcl flow/setup.tcl flow/route.tcl
+FINAL_TCL := flow/settings.tcl flow/setup.tcl flow/finish.tcl
+
+$(STAMP_DIR)/cts.sha: $(FLOW_DIR)/3_place.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(FLOW_DIR)/3_place.odb \
+	  constraints/srspm_func.sdc constraints/srspm_shift.sdc $(CTS_TCL) tools/flow.mk
+
+$(STAMP_DIR)/route.sha: $(FLOW_DIR)/4_cts.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(FLOW_DIR)/4_cts.odb \
+	  constraints/srspm_func.sdc $(ROUTE_TCL) scripts/corridor_use.py tools/flow.mk
+
+$(STAMP_DIR)/final.sha: $(FLOW_DIR)/5_route.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(FLOW_DIR)/5_route.odb $(FINAL_TCL) tools/flow.mk
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -112,6 +127,39 @@ image: $(FLOW_DIR)/3_place.png
 $(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/3_place.def \
 	  openroad -exit flow/image.tcl > $(FLOW_DIR)/log/3_place_image.log 2>&1
+
+cts: $(FLOW_DIR)/4_cts.odb
+$(FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
+	$(CTS_CMD) > $(FLOW_DIR)/log/4_1_cts.log 2>&1
+	$(CTS_SHIFT_CMD) > $(FLOW_DIR)/log/4_2_cts_shift.log 2>&1
+
+route: $(FLOW_DIR)/reports/5_route_corridor.txt
+$(FLOW_DIR)/5_route.odb: $(STAMP_DIR)/route.sha
+	$(ROUTE_CMD) > $(FLOW_DIR)/log/5_route.log 2>&1
+
+$(FLOW_DIR)/reports/5_route_corridor.txt: $(FLOW_DIR)/5_route.odb scripts/corridor_use.py
+	$(PYTHON) scripts/corridor_use.py $(FLOW_DIR)/5_route.def | tee $@
+
+final: $(FLOW_DIR)/6_final.odb
+$(FLOW_DIR)/6_final.odb: $(STAMP_DIR)/final.sha
+	$(FINAL_CMD) > $(FLOW_DIR)/log/6_final.log 2>&1
+
+# The GDS is streamed from the final DEF in its own folder, because the
+# technology file finds its LEFs from there.
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+        $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+        $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb scripts/gds_merge.py
+	$(PYTHON) scripts/gds_merge.py $(FLOW_DIR)/6_final.def $@ \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(LEFS)) \
+	  $(addprefix --gds ,$(CELL_GDS)) > $(FLOW_DIR)/log/6_gds.log 2>&1
+
+$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/6_final.def \
+	  openroad -exit flow/image.tcl > $(FLOW_DIR)/log/6_final_image.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Sign-off

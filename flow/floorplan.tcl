@@ -107,6 +107,13 @@ foreach item $band_plan {
   }
 }
 set columns [llength [lsearch -all -index 0 $band_plan column]]
+set previous gap
+foreach item $band_plan {
+  if {[lindex $item 0] eq "column" && $previous eq "column"} {
+    set fixed_width [expr {$fixed_width + $macro_back_gap}]
+  }
+  set previous [lindex $item 0]
+}
 set gap_scale [expr {($core_width - $fixed_width - $columns * $macro_grid) / $planned_gaps}]
 if {$gap_scale < 0.9} {
   error "floorplan: the macro band does not fit the core ($gap_scale of the planned gaps)"
@@ -119,8 +126,13 @@ set band_top [expr {floor($core_top / $macro_grid + 1e-9) * $macro_grid}]
 set x $core_left
 set placed {}
 set gaps {}
+set previous gap
 foreach item $band_plan {
   lassign $item kind what detail
+  if {$kind eq "column" && $previous eq "column"} {
+    set x [expr {$x + $macro_back_gap}]
+  }
+  set previous $kind
   if {$kind eq "gap"} {
     dict set gaps $what [list $x [expr {$x + $detail * $gap_scale}]]
     set x [expr {$x + $detail * $gap_scale}]
@@ -141,7 +153,7 @@ foreach item $band_plan {
     $inst setLocation [um $left] [um $bottom]
     $inst setPlacementStatus FIRM
     lappend placed [list $inst $detail $left $bottom [expr {$left + $width}] $top]
-    set top $bottom
+    set top [expr {$bottom - $macro_stack_gap}]
   }
   set x [expr {$left + $width}]
 }

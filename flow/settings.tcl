@@ -112,6 +112,13 @@ set band_plan {
   {gap     east_strip    10.0}
 }
 
+# Macros never abut. Back-to-back columns and stacked macros are kept
+# apart, because the router found spacing faults between their
+# obstructions and could not reach the pins at the corner of a lower macro
+# under its neighbour.
+set macro_back_gap     1.008
+set macro_stack_gap    1.008
+
 # Keep-out around each macro: wider on the pin edge for pin access and the
 # hold buffers at the SRAM inputs.
 set halo_pin_side      1.5
@@ -220,18 +227,26 @@ set shift_sdc_file     [flow_env SHIFT_SDC_FILE constraints/srspm_shift.sdc]
 # ----------------------------------------------------------------------------
 
 # Share of each layer's global routing capacity held back for the detailed
-# router
+# router. M6 is the only layer that runs east-west over the macro band and
+# carries few pins or vias, so it keeps 10% back. Holding back more of M6
+# over the pass-through corridor (50%, 30% and 10% of its tracks were
+# tried) overflowed 22,729, 8,870 and 269 gcell edges at the antenna buffers
+# and the east strip, so the corridor is left to the router and its other
+# users are reported after routing.
 set grt_layer_adjustments {
   M2 0.25
   M3 0.25
   M4 0.25
   M5 0.25
-  M6 0.25
+  M6 0.10
   M7 0.25
 }
 
-# Over the macro band the pass-through takes every second M6 track, so half
-# of M6 is held back there and other nets find little room on it.
-set pass_corridor_adjustment 0.5
-
 set rcx_rules          $platform_dir/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+

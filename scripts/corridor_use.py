@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+# ============================================================================
+# corridor_use.py  Nets on the pass-through corridor's M6 tracks
+# ============================================================================
+"""Report which nets have M6 wire inside the pass-through corridor, taken
+as the span of the pt_in_ pins in height, across the die."""
+
+import argparse
+import re
+import sys
+
+import layout_db
+
+SEGMENT = re.compile(r"(?:NEW|ROUTED)\s+(\w+)\s+(?:\d+\s+)?\(\s*(-?\d+)\s+(-?\d+)\s*(?:-?\d+\s*)?\)\s*\(\s*(\*|-?\d+)\s+(\*|-?\d+)")
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--layer", default="M6")
+    args = parser.parse_args()
+
+    text = open(args.def_file).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+
+    pin_heights = [int(y) for y in re.findall(
+        r"- pt_in_\S+ \+ NET .*?\+ (?:PLACED|FIXED) \( -?\d+ (-?\d+) \)", text, re.S)]
+    die = re.search(r"DIEAREA \( (-?\d+) -?\d+ \) \( (-?\d+) -?\d+ \)", text)
+    if not pin_heights or not die:
+        print("corridor_use: no pass-through pins or die area found", file=sys.stderr)
+        return 1
+    bottom, top = min(pin_heights), max(pin_heights)
+    left, right = int(die.group(1)), int(die.group(2))
+
+    nets = text[text.index("\nNETS "):text.index("END NETS")]
+    pass_length = 0.0
+    others = {}
+    pass_nets = 0
+    for block in re.split(r"\n\s*- ", nets)[1:]:
+        name = block.split(None, 1)[0]
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", block.split("+ ROUTED")[0])
+        is_pass = any(inst == "PIN" and pin.startswith(("pt_in_", "pt_out_")) or
+                      inst.startswith(("u_pt_west.", "u_pt_east.")) for inst, pin in pins)
+        length = 0.0
+        for layer, x1, y1, x2, y2 in SEGMENT.findall(block):
+            if layer != args.layer:
+                continue
+            x1, y1 = int(x1), int(y1)
+            x2 = x1 if x2 == "*" else int(x2)
+            y2 = y1 if y2 == "*" else int(y2)
+            if not (bottom <= y1 <= top and bottom <= y2 <= top):
+                continue
+            low, high = max(min(x1, x2), left), min(max(x1, x2), right)
+            if high > low:
+                length += (high - low) / units
+        if length == 0.0:
+            continue
+        if is_pass:
+            pass_nets += 1
+            pass_length += length
+        else:
+            others[name] = length
+
+    total_other = sum(others.values())
+    print("corridor  %s x %.1f to %.1f um, y %.1f to %.1f um" % (
+        args.layer, left / units, right / units, bottom / units, top / units))
+    print("pass-through nets on it  %5d  %9.1f um" % (pass_nets, pass_length))
+    print("other nets on it         %5d  %9.1f um  (%.1f%% of the corridor wire)" % (
+        len(others), total_other, 100.0 * total_other / max(total_other + pass_length, 1e-9)))
+    for name, length in sorted(others.items(), key=lambda item: -item[1])[:20]:
+        print("    %-40s %8.1f um" % (name, length))
+    return 0
+
+if __name__ == "__main__":
+    sys.exit(main())
