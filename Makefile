@@ -172,3 +172,4 @@ clean:
 	rm -rf $(FLOW_DIR)
 -include ci.mk
 -include netcheck.mk
+-include tools/views.mk
