@@ -1,0 +1,278 @@
+.. ===========================================================================
+.. integration.rst  Hand-off views and integration rules of srspm
+.. ===========================================================================
+
+=============================
+srspm: Integration Notes
+=============================
+
+1 Design
+========
+
+srspm is a flat hard macro on ASAP7 that measures the time of arrival and
+the antenna phases of one uplink SRS symbol from four receive antennas. The
+SoC carries two instances, one per 100 MHz carrier, on one register ring.
+Each instance also passes the 513-bit bus from the uplink FFT to the PUSCH
+equalizer through two register stages. The functions, ports and registers
+are specified in the specification (srspm: SRS Positioning Measurement
+Unit) and the interface specification (srspm: Interface). This document
+gives what the SoC integrator receives and the rules for placing, powering,
+clocking and resetting the macro.
+
+2 Views
+=======
+
+2.1 Files
+---------
+
+The views are built from the final layout by ``make views``, which writes
+them into ``build/views/``. Nothing in that folder is kept in the
+repository, so the views always match the checked-out flow. The files are
+listed in the following table.
+
+=========================  ==================================================
+File                       Contents
+=========================  ==================================================
+``srspm.lef``              Abstract: outline, signal pins, supply pins on
+                           M9 and obstructions
+``srspm_ss.lib``           Timing model at SS (0.63 V, 100 C)
+``srspm_ff.lib``           Timing model at FF (0.77 V, 0 C)
+``srspm.v``                Final netlist, with the scan chains stitched
+``srspm.spef``             Parasitics extracted from the routed layout
+``srspm.gds``              Layout
+``srspm_func.sdc``         Constraints of the functional mode
+``srspm_shift.sdc``        Constraints of the scan shift mode
+``srspm_pass_pins.txt``    Pass-through pin order (section 6)
+``reports/``               Read-back check of the abstract and the models
+=========================  ==================================================
+
+2.2 How the Views Are Made
+--------------------------
+
+Each timing model is written in a session that holds only its own corner's
+libraries, because with both corners loaded the fast model takes the slow
+corner's clock-to-output. The models are written from a copy of
+``srspm_func.sdc`` without its ``set_driving_cell`` line, which make
+derives at build time. With the driving cell in place, the clock port's
+driver would be counted into every arc of the model. The kit has one set of
+extraction rules, so one SPEF serves both corners.
+
+The read-back check loads the abstract with the technology LEF and both
+models into OpenROAD. It requires the supply pins VDD and VSS on M9 alone,
+the same signal pins in the abstract and in both models, and a smaller
+clock-to-output at FF than at SS. The pass-through pin order is written
+from the final DEF and checked in the same run (section 6). ``make views``
+fails if any of these checks fails.
+
+3 Outline and Pins
+==================
+
+The macro is a 271.08 x 135.54 um rectangle with its long side east-west.
+It is placed R0 only, because the edges of this section and the pin order
+of section 6 hold in that orientation. The abstract obstructs M1 to M9 over
+the whole outline, so the SoC routes no signal over the macro. Its own
+signals use M1 to M7, and M8 and M9 carry its power grid.
+
+The signal pins are grouped by edge as in the following table. The exact
+positions are those of the abstract.
+
+=======  =====  ==========================================================
+Edge     Layer  Pins
+=======  =====  ==========================================================
+West     M6     pt_in_valid, pt_in_data[511:0]
+East     M6     pt_out_valid, pt_out_data[511:0]
+North    M5     s_axis_tdata, s_axis_tuser, s_axis_tlast, s_axis_tvalid,
+                s_axis_tready
+South    M5     m_axis_tdata, m_axis_tlast, m_axis_tvalid, m_axis_tready,
+                ring_in_data, ring_in_valid, ring_out_data,
+                ring_out_valid, ring_node_id, scan_en, scan_in,
+                scan_out, clk_core, clk_ring, rst_core_n, rst_ring_n
+=======  =====  ==========================================================
+
+The abstract holds 1,206 signal pins and the two supply pins.
+
+4 Power
+=======
+
+4.1 Supply Pins
+---------------
+
+The macro has one supply, VDD, and one ground, VSS. Both are brought out as
+vertical M9 straps over the full height of the core, as given in the
+following table.
+
+==============  ==========================================================
+Item            Value
+==============  ==========================================================
+Straps          25 for VSS and 25 for VDD, 0.48 um wide
+VSS straps      x = 7.32 + 10.8 k um (left edge), k = 0 to 24
+VDD straps      x = 8.12 + 10.8 k um (left edge), k = 0 to 24
+Extent          y = 2.151 to 133.389 um
+==============  ==========================================================
+
+The SoC grid must connect to every strap of both nets. The macro's M9
+straps reach its M1 and M2 rails through M8, M7, M6 and M5, and its SRAMs
+through M5 straps over their supply pins.
+
+4.2 Static IR Drop
+------------------
+
+The static drop is limited to 3% of the supply on each rail, from the SoC's
+supply to the cells inside the macro. The macro's drop from its M9 pins to
+its cells and the SoC grid's drop to those pins add, so the two share that
+limit, and the SoC grid may use only what the macro leaves. The macro's
+share has not yet been measured. It is given by the macro's sign-off run of
+the routed layout, and until then the SoC grid has no stated budget.
+
+The power behind the drop is an estimate of 58 to 78 mW at the typical
+corner, of which 18 mW are the SRAMs at full activity, as derived in the
+specification (section 11).
+
+5 Clocks and Port Timing
+========================
+
+5.1 Clocks
+----------
+
+The macro has two clocks with no relation in phase or frequency, as given
+in the following table. In scan shift both run at 100 MHz.
+
+==========  ==========  ====================  =================================
+Clock       Period      Uncertainty           Serves
+==========  ==========  ====================  =================================
+clk_core    709.2 ps    21.3 ps setup, 8 ps   Datapath, SRAMs, s_axis, m_axis,
+                        hold                  pass-through
+clk_ring    10 ns       300 ps setup, 8 ps    Ring node and registers
+                        hold
+==========  ==========  ====================  =================================
+
+Each clock has its own tree inside the macro, which the timing models
+carry as clock tree paths. The SoC balances its own registers against the
+macro's clock pins with the insertion delays in the following table, which
+are the earliest and latest arrivals at the macro's registers for a rising
+edge with zero slew at the pin, with the 5% derates of the constraints.
+
+==========  ==============  ==============
+Clock       SS (ps)         FF (ps)
+==========  ==============  ==============
+clk_core    235 to 303      147 to 187
+clk_ring    83 to 92        52 to 58
+==========  ==============  ==============
+
+5.2 Port Budgets
+----------------
+
+Every input goes to a register and every output comes from a register. The
+budgets of the macro's constraints are the SoC's share of each path. They
+are counted from the mean clock arrival at the macro's registers, and are
+given in the following table.
+
+=================================  ==========  =================  ==========
+Ports                              Clock       SoC share (max)    Min
+=================================  ==========  =================  ==========
+s_axis\_ in and s_axis_tready      clk_core    280 ps             0 ps
+m_axis\_ out and m_axis_tready     clk_core    320 ps             0 ps
+pt_in\_ and pt_out\_               clk_core    390 ps             0 ps
+ring\_                             clk_ring    4 ns               0 ps
+scan\_ (shift mode)                both        4 ns               0 ps
+=================================  ==========  =================  ==========
+
+The macro's constraints assume that every input is driven by a
+BUFx4_ASAP7_75t_R and that every output drives 5 fF, or 10 fF on pt_out\_.
+rst_core_n and rst_ring_n are asynchronous, and each enters only its own
+reset synchronizer.
+
+5.3 Timing Models
+-----------------
+
+The models time every port against its clock pin, with the macro's clock
+tree inside the arc. The arcs in the following table were read back in
+OpenSTA from both models, with the clock propagated through the model's
+tree, no input slew and no output load. They are the worst bit of each bus.
+A negative setup time means that data may arrive after the edge at the
+clock pin.
+
+========================================  ========  ========
+Arc (ps)                                  SS        FF
+========================================  ========  ========
+clk_core to m_axis_tvalid                 418.6     238.2
+clk_core to pt_out_data                   419.0     235.1
+s_axis_tdata setup                        -78.2     -74.5
+s_axis_tdata hold                         206.7     141.9
+pt_in_data setup                          -83.4     -74.2
+========================================  ========  ========
+
+The hold times are large because the input registers are clocked late by
+the macro's tree. The SoC meets them by balancing its own registers to the
+insertion delays of section 5.1, so that its data leaves after the macro's
+registers have sampled.
+
+6 Pass-through
+==============
+
+The pass-through is a delay of exactly two clk_core cycles from pt_in to
+pt_out, through two register stages without reset. A beat on pt_in in
+cycle c appears on pt_out in cycle c + 2, through either reset of the
+macro. After power-up pt_out_valid is unknown until pt_in_valid has been
+known for two edges, so the SoC must hold pt_in_valid low during its own
+reset. In shift mode the stages are part of the scan chains, and the bus
+does not pass data.
+
+The pins lie in the same order from south to north on both edges, each
+input exactly opposite its output on M6, at a pitch of 0.128 um. The order
+is pt_in_valid, pt_in_data[0], pt_in_data[1] and so on up to
+pt_in_data[511] on the west edge, and the same with pt_out on the east
+edge. ``srspm_pass_pins.txt`` gives every pin's name, edge, layer and
+centre, from south to north. The neighbouring blocks must place their pins
+in the same order, so that the bus runs straight and each neighbour's wire
+stays within its 390 ps budget.
+
+7 Register Ring Node ID
+=======================
+
+Each instance answers only the ring frames whose node ID equals its
+ring_node_id strap, as specified in the interface specification
+(section 4). The strap must be tied to a constant at integration, and the
+two instances must get different values. The value must be stable before
+rst_ring_n rises and must not change while it is high. Frames for any
+other node ID pass through unchanged, with one clk_ring cycle of latency.
+
+8 Resets at Power-up
+====================
+
+Both reset ports are active low and asynchronous at the pins. Each is
+synchronized in its own domain by three register stages, and a clock must
+run for at least five rising edges while its reset is low. At power-up the
+SoC must therefore hold rst_core_n and rst_ring_n low together from the
+moment the supply is stable, start both clocks, and release each reset
+only after its own clock has run at least five rising edges with that
+reset low. The two resets may be released in either order.
+
+After the core reset is released, s_axis_tready stays low until the first
+configuration set has arrived from the ring, so no element is taken before
+the ring is out of reset. Every register that has no reset, such as the
+pass-through and the ring forwarding path, runs from the first clock edge.
+A reset of either domain alone later on is specified in the specification
+(section 7.3). In scan shift both resets are held high.
+
+9 Known Limitations
+===================
+
+The views have the following limitations.
+
+- The SRAM macros of the kit have a typical view only, which both corners
+  use with a 10% derate. Every figure of a path that starts or ends at an
+  SRAM is therefore an estimate. The port arcs of section 5.3 pass through
+  no SRAM.
+- The SRAMs in the GDS are their LEF views, because the kit has no layout
+  for them. The layout is complete only once the SoC merges real SRAM
+  layouts.
+- The timing models cover the functional mode only. Scan shift is timed
+  with the netlist, the SPEF and ``srspm_shift.sdc``.
+- The models leave out exceptions that name a -through or -to point. In
+  the functional mode this drops the one-period bound to scan_out, so the
+  models time scan_out more tightly than the macro's constraints do.
+- The power figures and the IR-drop share of section 4 are estimates or
+  not yet measured.
+- The views are written from the latest routed layout. Until the macro's
+  sign-off passes, as the README states, they can change with the layout.
