@@ -23,7 +23,7 @@ CHECK_CELLS := $(CHECK_DIR)/asap7_cells.v
 CHECK_LIBS   = $(foreach vt,LVT RVT SLVT,$(call kit_libs,$(vt),SS))
 CHECK_FILES  = $(CHECK_CELLS) $(BENCH_MODELS) $(CHECK_NETLIST) tb/scan/netlist_tb.sv
 
-.PHONY: netcheck scan-shift xprop pass-latency port-skew netcheck-faults
+.PHONY: netcheck scan-shift xprop pass-latency port-skew port-skew-trial netcheck-faults
 
 netcheck: scan-shift xprop pass-latency
 
@@ -108,15 +108,30 @@ pass-latency: $(check_sim_deps)
 # Port register skew
 # ----------------------------------------------------------------------------
 
-# Needs a clock tree. PORT_SKEW_FLAGS can add --ideal, --corners or an SDC of
-# extra latencies for a trial.
+# Needs a clock tree. CHECK_SPEF takes FILE or CORNER=FILE words, and
+# PORT_SKEW_FLAGS can add --ideal, --corners or --extra-sdc for a trial.
 PORT_SKEW_FLAGS ?=
+port_skew = $(PYTHON) scripts/port_skew.py --def $(CHECK_DEF) --sdc $(CHECK_SDC) \
+              $(addprefix --spef ,$(CHECK_SPEF)) --lib-dir $(LIB_DIR) --platform $(PLATFORM_DIR)
 
 port-skew: $(CHECK_DEF)
 	@mkdir -p $(CHECK_RUN)
-	$(PYTHON) scripts/port_skew.py --def $(CHECK_DEF) --sdc $(CHECK_SDC) \
-	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --lib-dir $(LIB_DIR) \
-	  --platform $(PLATFORM_DIR) --work $(CHECK_RUN)/port_skew $(PORT_SKEW_FLAGS)
+	$(port_skew) --work $(CHECK_RUN)/port_skew $(PORT_SKEW_FLAGS)
+
+# Before the tree: ideal clocks must pass, and two pin latencies of 45 and
+# 60 ps must fail.
+port-skew-trial: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)/faults
+	@$(port_skew) --ideal --corners SS --work $(CHECK_DIR)/faults/skew_ideal \
+	  > $(CHECK_DIR)/faults/port-skew-ideal.log 2>&1 \
+	  && echo "port-skew passes ideal clocks" \
+	  || { echo "port-skew failed ideal clocks (log $(CHECK_DIR)/faults/port-skew-ideal.log)"; exit 1; }
+	@if $(port_skew) --ideal --corners SS --extra-sdc tb/scan/skewed_latency.sdc \
+	     --work $(CHECK_DIR)/faults/skew_late > $(CHECK_DIR)/faults/port-skew-late.log 2>&1; then \
+	  echo "port-skew did not reject the late registers"; exit 1; \
+	else \
+	  echo "port-skew rejects the late registers: $$(grep -m1 '^ERROR' $(CHECK_DIR)/faults/port-skew-late.log)"; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Faults
@@ -142,4 +157,5 @@ netcheck-faults: $(FAULT_DIR)/chain.v $(FAULT_DIR)/xloop.v $(FAULT_DIR)/delay.v 
 	    echo "$$target did not reject the $$fault fault (log $(FAULT_DIR)/$$target.log)"; failed=1; \
 	  fi; \
 	done; \
+	$(MAKE) --no-print-directory port-skew-trial || failed=1; \
 	test $$failed -eq 0
