@@ -43,7 +43,8 @@ $(CHECK_CELLS): scripts/liberty_cells.py $(CHECK_LIBS)
 $(CHECK_RUN)/chains.txt: $(CHECK_NETLIST) scripts/scan_chains.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/scan_chains.py $(CHECK_NETLIST) --table $@ \
-	  --order $(CHECK_RUN)/chain_order.txt > $(CHECK_RUN)/chains.log || true
+	  --order $(CHECK_RUN)/chain_order.txt --ones $(CHECK_RUN)/chain_ones.txt \
+	  > $(CHECK_RUN)/chains.log || true
 	@cat $(CHECK_RUN)/chains.log
 
 $(CHECK_RUN)/files.f: $(CHECK_FILES)
@@ -72,7 +73,7 @@ check_sim = $(CHECK_RUN)/verilator/netlist_tb +verilator+seed+$(CHECK_SEED) \
 check_sim_deps = $(CHECK_RUN)/verilator/netlist_tb
 else
 check_sim = $(call four_state_sim,$(CHECK_RUN)/files.f,$(CHECK_RUN)/cache) \
-              +test=$(1) +chains=$(CHECK_RUN)/chains.txt > $(2) 2>&1
+              +test=$(1) +chains=$(CHECK_RUN)/chains.txt +ones=$(CHECK_RUN)/chain_ones.txt > $(2) 2>&1
 check_sim_deps = $(CHECK_RUN)/files.f
 endif
 
@@ -139,17 +140,19 @@ port-skew-trial: $(CHECK_DEF)
 
 # Each check must reject a netlist with a fault of its kind: a chain that
 # skips a flop, a flop that stays unknown, a pass-through one cycle late.
-FAULT_DIR := $(CHECK_DIR)/faults
+FAULT_DIR    := $(CHECK_DIR)/faults
+FAULT_SOURCE ?= $(CHECK_NETLIST)
 
-$(FAULT_DIR)/%.v: $(CHECK_NETLIST) scripts/netlist_faults.py scripts/scan_chains.py
+$(FAULT_DIR)/%.v: $(FAULT_SOURCE) scripts/netlist_faults.py scripts/scan_chains.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/netlist_faults.py $* $(CHECK_NETLIST) -o $@
+	$(PYTHON) scripts/netlist_faults.py $* $(FAULT_SOURCE) -o $@
 
 netcheck-faults: $(FAULT_DIR)/chain.v $(FAULT_DIR)/xloop.v $(FAULT_DIR)/delay.v $(CHECK_RUN)/chains.txt
 	@failed=0; \
 	for pair in scan-shift:chain xprop:xloop pass-latency:delay; do \
 	  target=$${pair%%:*}; fault=$${pair##*:}; \
 	  $(MAKE) --no-print-directory $$target CHECK_NETLIST=$(FAULT_DIR)/$$fault.v \
+	    FAULT_SOURCE=$(FAULT_SOURCE) \
 	    > $(FAULT_DIR)/$$target.log 2>&1; \
 	  if grep -q "^$$target FAIL" $(FAULT_DIR)/$$target.log; then \
 	    echo "$$target rejects the $$fault fault: $$(grep -m1 '^ERROR' $(FAULT_DIR)/$$target.log)"; \

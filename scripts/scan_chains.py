@@ -179,6 +179,7 @@ def trace(design):
     for chain in range(CHAINS):
         net = port_net(design, f"scan_in[{chain}]")
         flops = []
+        si_parity = []
         parity = 0
         end = None
         while True:
@@ -199,6 +200,7 @@ def trace(design):
                 errors.append(f"chain {chain}: loops back to {name}")
                 break
             flops.append(name)
+            si_parity.append(parity)
             parity ^= 1
             net = design.pins[name].get("QN") or design.pins[name].get("Q")
         if end is not None and end != f"scan_out[{chain}]":
@@ -207,9 +209,9 @@ def trace(design):
         want = "clk_core" if chain < CORE_CHAINS else "clk_ring"
         if clocks != {want}:
             errors.append(f"chain {chain}: clocks {sorted(map(str, clocks))}, expected {want}")
-        chains.append((chain, flops, parity, want))
+        chains.append((chain, flops, parity, want, si_parity))
 
-    on_chain = {flop for _, flops, _, _ in chains for flop in flops}
+    on_chain = {flop for _, flops, *_ in chains for flop in flops}
     scan_flops = {inst for inst, master in design.master.items() if SCAN_FLOP.match(master)}
     missing = sorted(scan_flops - on_chain)
     if missing:
@@ -226,26 +228,36 @@ def main():
     parser.add_argument("layout", help="netlist (.v) or DEF (.def)")
     parser.add_argument("--table", help="chain table for the shift testbench")
     parser.add_argument("--order", help="every chain's flops in shift order")
+    parser.add_argument("--ones", help="per chain, the bits that load every register with 1")
     args = parser.parse_args()
 
     design = read_def(args.layout) if args.layout.endswith(".def") else read_verilog(args.layout)
     chains, errors, scan_flops = trace(design)
 
     print(f"{'chain':>5}  {'clock':<8}  {'flops':>5}  {'parity':>6}  first / last")
-    for chain, flops, parity, clock in chains:
+    for chain, flops, parity, clock, _ in chains:
         ends = f"{flops[0]} / {flops[-1]}" if flops else "-"
         print(f"{chain:>5}  {clock:<8}  {len(flops):>5}  {parity:>6}  {ends}")
     print(f"scan flops {scan_flops}, on chains {sum(len(c[1]) for c in chains)}")
 
     if args.table:
         with open(args.table, "w") as out:
-            for chain, flops, parity, clock in chains:
+            for chain, flops, parity, clock, _ in chains:
                 out.write(f"{chain} {len(flops)} {parity} {int(clock == 'clk_ring')}\n")
     if args.order:
         with open(args.order, "w") as out:
-            for chain, flops, _, _ in chains:
+            for chain, flops, *_ in chains:
                 for position, flop in enumerate(flops):
                     out.write(f"{chain} {position} {flop}\n")
+    if args.ones:
+        # A scan flop takes the value at its SI as its register value, so
+        # the bit shifted in for position p is 1 through the chain's
+        # inversions up to that SI. The first bit in goes furthest.
+        with open(args.ones, "w") as out:
+            for chain, flops, _, _, si_parity in chains:
+                bits = "".join(str(1 ^ si_parity[position])
+                               for position in reversed(range(len(flops))))
+                out.write(f"{chain} {len(flops)} {bits or '-'}\n")
 
     for error in errors:
         print("ERROR " + error)

@@ -351,23 +351,69 @@ module netlist_tb;
     summarize(label);
   endtask
 
+  // Every register is loaded with 1 through the chains, from the bits that
+  // the chain trace writes, and the resets follow at once.
+  string ones [CHAINS];
+
+  task automatic read_ones();
+    string path;
+    int    file;
+    int    chain, length;
+    string bits;
+    if (!$value$plusargs("ones=%s", path))
+      $fatal(1, "no +ones=FILE given");
+    file = $fopen(path, "r");
+    if (file == 0)
+      $fatal(1, "cannot open %s", path);
+    while ($fscanf(file, "%d %d %s", chain, length, bits) == 3)
+      ones[chain] = bits;
+    $fclose(file);
+  endtask
+
+  task automatic load_ones(input bit ring);
+    int first = ring ? CORE_CHAINS : 0;
+    int last  = ring ? CHAINS - 1 : CORE_CHAINS - 1;
+    int cycles = 0;
+    for (int chain = first; chain <= last; chain++)
+      if (chain_length[chain] > cycles)
+        cycles = chain_length[chain];
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      if (ring) @(negedge clk_ring);
+      else      @(negedge clk_core);
+      for (int chain = first; chain <= last; chain++) begin
+        int index = cycle - (cycles - chain_length[chain]);
+        scan_in[chain] = index >= 0 && ones[chain][index] == 8'h31;
+      end
+    end
+    if (ring) @(negedge clk_ring);
+    else      @(negedge clk_core);
+
+    // The first bit in has reached the last flop of its chain.
+    for (int chain = first; chain <= last; chain++)
+      if (scan_out[chain] !== ((ones[chain][0] == 8'h31) ^ chain_parity[chain][0])) begin
+        $display("ERROR chain %0d: scan_out %b after loading ones", chain, scan_out[chain]);
+        failures++;
+      end
+  endtask
+
   task automatic test_xprop();
     read_chains();
+    read_ones();
     reset_and_watch("from power-up");
 
-    // Chains loaded by holding every scan_in at 1, then a reset at once.
     core_half = SHIFT_HALF;
     ring_half = SHIFT_HALF;
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
     @(negedge clk_core);
     scan_en = 1'b1;
-    scan_in = '1;
     fork
-      repeat (longest + 8) @(negedge clk_core);
-      repeat (longest + 8) @(negedge clk_ring);
+      load_ones(1'b0);
+      load_ones(1'b1);
     join
     scan_en = 1'b0;
     scan_in = '0;
-    reset_and_watch("after a scan shift");
+    reset_and_watch("after loading ones");
     failures += unknown_count;
   endtask
 
