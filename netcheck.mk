@@ -23,9 +23,9 @@ CHECK_CELLS := $(CHECK_DIR)/asap7_cells.v
 CHECK_LIBS   = $(foreach vt,LVT RVT SLVT,$(call kit_libs,$(vt),SS))
 CHECK_FILES  = $(CHECK_CELLS) $(BENCH_MODELS) $(CHECK_NETLIST) tb/scan/netlist_tb.sv
 
-.PHONY: netcheck scan-shift xprop pass-latency port-skew port-skew-trial netcheck-faults
+.PHONY: netcheck cell-models scan-shift xprop pass-latency port-skew port-skew-trial netcheck-faults
 
-netcheck: scan-shift xprop pass-latency
+netcheck: cell-models scan-shift xprop pass-latency
 
 # ----------------------------------------------------------------------------
 # Cell models and chains
@@ -46,6 +46,14 @@ $(CHECK_RUN)/chains.txt: $(CHECK_NETLIST) scripts/scan_chains.py
 	  --order $(CHECK_RUN)/chain_order.txt --ones $(CHECK_RUN)/chain_ones.txt \
 	  > $(CHECK_RUN)/chains.log || true
 	@cat $(CHECK_RUN)/chains.log
+
+# The combinational models are held to the platform's RVT Verilog.
+KIT_MODELS = $(foreach group,AO INVBUF OA SIMPLE, \
+               $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_*.v))
+
+cell-models: $(CHECK_CELLS) $(CHECK_NETLIST)
+	@$(PYTHON) scripts/check_cell_models.py $(CHECK_CELLS) $(CHECK_NETLIST) \
+	  --kit $(KIT_MODELS) --work $(CHECK_DIR)/models
 
 $(CHECK_RUN)/files.f: $(CHECK_FILES)
 	@mkdir -p $(@D)
