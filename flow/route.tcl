@@ -25,20 +25,6 @@ proc slack_summary {file_name title} {
 }
 
 # ----------------------------------------------------------------------------
-# Scan enable tree
-# ----------------------------------------------------------------------------
-
-# scan_en is held constant in both modes, so earlier repairs left one
-# inverter driving 345 scan enables in the west strip (473 ps of slew once
-# extracted). The case analysis is lifted for one electrical repair.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 

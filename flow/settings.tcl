@@ -248,5 +248,10 @@ set rcx_rules          $platform_dir/rcx_patterns.rules
 # Finishing
 # ----------------------------------------------------------------------------
 
-set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Filler of every Vt, because each row segment takes the implant of the
+# cells beside it
+set fill_cells         {}
+foreach tag {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
 
