@@ -82,7 +82,8 @@ foreach corner {ss ff} {
   }
 }
 
-set wrapper $view_dir/check_wrapper.v
+file mkdir $view_dir/reports
+set wrapper $view_dir/reports/check_wrapper.v
 set out [open $wrapper w]
 puts $out "module views_top (clk_core, s_axis_tdata, m_axis_tvalid, pt_in_data, pt_out_data);
   input clk_core;
