@@ -42,6 +42,8 @@ File                       Contents
 ``srspm.gds``              Layout
 ``srspm_func.sdc``         Constraints of the functional mode
 ``srspm_shift.sdc``        Constraints of the scan shift mode
+``srspm_views.sdc``        Functional constraints without the driving
+                           cell, from which the models are written
 ``srspm_pass_pins.txt``    Pass-through pin order (section 6)
 ``reports/``               Read-back check of the abstract and the models
 =========================  ==================================================
@@ -53,9 +55,9 @@ Each timing model is written in a session that holds only its own corner's
 libraries, because with both corners loaded the fast model takes the slow
 corner's clock-to-output. The models are written from a copy of
 ``srspm_func.sdc`` without its ``set_driving_cell`` line, which make
-derives at build time. With the driving cell in place, the clock port's
-driver would be counted into every arc of the model. The kit has one set of
-extraction rules, so one SPEF serves both corners.
+derives at build time, so that no assumed driver is built into the arcs.
+The SoC's own drivers are then timed against the models' input tables. The
+kit has one set of extraction rules, so one SPEF serves both corners.
 
 The read-back check loads the abstract with the technology LEF and both
 models into OpenROAD. It requires the supply pins VDD and VSS on M9 alone,
@@ -155,7 +157,7 @@ edge with zero slew at the pin, with the 5% derates of the constraints.
 ==========  ==============  ==============
 Clock       SS (ps)         FF (ps)
 ==========  ==============  ==============
-clk_core    235 to 303      147 to 187
+clk_core    229 to 298      143 to 183
 clk_ring    83 to 92        52 to 58
 ==========  ==============  ==============
 
@@ -195,11 +197,11 @@ clock pin.
 ========================================  ========  ========
 Arc (ps)                                  SS        FF
 ========================================  ========  ========
-clk_core to m_axis_tvalid                 418.6     238.2
-clk_core to pt_out_data                   419.0     235.1
-s_axis_tdata setup                        -78.2     -74.5
-s_axis_tdata hold                         206.7     141.9
-pt_in_data setup                          -83.4     -74.2
+clk_core to m_axis_tvalid                 411.1     233.6
+clk_core to pt_out_data                   411.8     230.2
+s_axis_tdata setup                        -71.9     -70.3
+s_axis_tdata hold                         199.7     137.2
+pt_in_data setup                          -93.2     -77.4
 ========================================  ========  ========
 
 The hold times are large because the input registers are clocked late by
