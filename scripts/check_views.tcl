@@ -53,9 +53,23 @@ foreach box [$master getObstructions] {
     lappend obstructed [$layer getName]
   }
 }
+set obstructed [lsort -unique $obstructed]
 puts [format "abstract: %.2f x %.2f um, %d signal pins, obstructions on %s" \
   [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}] \
-  [llength $lef_signals] [lsort -unique $obstructed]]
+  [llength $lef_signals] $obstructed]
+
+# Every routing layer under the supply pins is the macro's own and must be
+# obstructed. The supply pins' layer holds the pins alone.
+set pin_level [[[ord::get_db_tech] findLayer M9] getRoutingLevel]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $pin_level} continue
+  if {[$layer getName] ni $obstructed} {
+    lappend failures "routing layer [$layer getName] is not obstructed"
+  }
+}
+if {"M9" in $obstructed} {
+  lappend failures "M9 is obstructed over the supply pins"
+}
 
 # ----------------------------------------------------------------------------
 # Timing models
