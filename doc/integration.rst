@@ -61,8 +61,10 @@ kit has one set of extraction rules, so one SPEF serves both corners.
 
 The read-back check loads the abstract with the technology LEF and both
 models into OpenROAD. It requires the supply pins VDD and VSS on M9 alone,
-the same signal pins in the abstract and in both models, and a smaller
-clock-to-output at FF than at SS. The pass-through pin order is written
+obstructions on M1 to M8 and none on M9, the same signal pins in the
+abstract and in both models, and a smaller clock-to-output at FF than at
+SS. Before the abstract is written, every M9 shape of the grid is checked
+to lie inside a supply pin of its own net. The pass-through pin order is written
 from the final DEF and checked in the same run (section 6). ``make views``
 fails if any of these checks fails.
 
@@ -71,9 +73,11 @@ fails if any of these checks fails.
 
 The macro is a 271.08 x 135.54 um rectangle with its long side east-west.
 It is placed R0 only, because the edges of this section and the pin order
-of section 6 hold in that orientation. The abstract obstructs M1 to M9 over
-the whole outline, so the SoC routes no signal over the macro. Its own
-signals use M1 to M7, and M8 and M9 carry its power grid.
+of section 6 hold in that orientation. The macro's signals use M1 to M7,
+and M8 and M9 carry its power grid. The abstract obstructs M1 to M8 over
+the whole outline, so the SoC routes no signal over the macro. On M9 the
+macro has no metal but its supply straps, so the abstract gives them as the
+supply pins and obstructs nothing else there (section 4.1).
 
 The signal pins are grouped by edge as in the following table. The exact
 positions are those of the abstract.
@@ -112,9 +116,11 @@ VDD straps      x = 8.12 + 10.8 k um (left edge), k = 0 to 24
 Extent          y = 2.151 to 133.389 um
 ==============  ==========================================================
 
-The SoC grid must connect to every strap of both nets. The macro's M9
-straps reach its M1 and M2 rails through M8, M7, M6 and M5, and its SRAMs
-through M5 straps over their supply pins.
+The SoC grid must connect to every strap of both nets, either with M9
+straps of its own on the same tracks and nets, or from above. Between the
+straps M9 is free for the SoC. The macro's
+M9 straps reach its M1 and M2 rails through M8, M7, M6 and M5, and its
+SRAMs through M5 straps over their supply pins.
 
 4.2 Static IR Drop
 ------------------
