@@ -64,9 +64,9 @@ models into OpenROAD. It requires the supply pins VDD and VSS on M9 alone,
 obstructions on M1 to M8 and none on M9, the same signal pins in the
 abstract and in both models, and a smaller clock-to-output at FF than at
 SS. Before the abstract is written, every M9 shape of the grid is checked
-to lie inside a supply pin of its own net. The pass-through pin order is written
-from the final DEF and checked in the same run (section 6). ``make views``
-fails if any of these checks fails.
+to lie inside a supply pin of its own net. The pass-through pin order is
+written from the final DEF and checked in the same run (section 6).
+``make views`` fails if any of these checks fails.
 
 3 Outline and Pins
 ==================
@@ -118,9 +118,9 @@ Extent          y = 2.151 to 133.389 um
 
 The SoC grid must connect to every strap of both nets, either with M9
 straps of its own on the same tracks and nets, or from above. Between the
-straps M9 is free for the SoC. The macro's
-M9 straps reach its M1 and M2 rails through M8, M7, M6 and M5, and its
-SRAMs through M5 straps over their supply pins.
+straps M9 is free for the SoC. The macro's M9 straps reach its M1 and M2
+rails through M8, M7, M6 and M5, and its SRAMs through M5 straps over their
+supply pins.
 
 4.2 Static IR Drop
 ------------------
@@ -156,9 +156,10 @@ clk_ring    10 ns       300 ps setup, 8 ps    Ring node and registers
 
 Each clock has its own tree inside the macro, which the timing models
 carry as clock tree paths. The SoC balances its own registers against the
-macro's clock pins with the insertion delays in the following table, which
-are the earliest and latest arrivals at the macro's registers for a rising
-edge with zero slew at the pin, with the 5% derates of the constraints.
+macro's clock pins with the insertion delays in the following table. They
+are the earliest and latest arrivals of a rising edge with zero slew at the
+pin, over the macro's registers and SRAM clock pins, without the 5% derates
+of the constraints.
 
 ==========  ==============  ==============
 Clock       SS (ps)         FF (ps)
