@@ -32,11 +32,12 @@ netcheck: cell-models scan-shift xprop pass-latency
 # ----------------------------------------------------------------------------
 
 # The platform's Verilog covers RVT cells only, so every Vt is modelled from
-# its Liberty functions. Taps have no Liberty view.
+# its Liberty functions. Taps and fillers have no Liberty view.
+CHECK_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
 $(CHECK_CELLS): scripts/liberty_cells.py $(CHECK_LIBS)
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/liberty_cells.py $(CHECK_LIBS) \
-	  --empty TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL -o $@
+	$(PYTHON) scripts/liberty_cells.py $(CHECK_LIBS) --lef $(CHECK_LEFS) -o $@
 
 # The table is written even for a broken chain, so the simulation still
 # runs and shows where the stream is lost.

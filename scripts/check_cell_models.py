@@ -45,6 +45,8 @@ def main():
         ports, body = generated[cell]
         inputs = re.findall(r"input (\w+)", ports)
         outputs = re.findall(r"output (\w+)", ports)
+        if not inputs or not outputs:
+            continue
         index = len(compared)
         copies.append(f"module {cell}_generated ({ports});{body}endmodule")
         bench.append(f"  reg [{len(inputs) - 1}:0] in{index};")
@@ -84,8 +86,12 @@ def main():
     with open(bench_file, "w") as out:
         out.write("\n".join(bench) + "\n")
     binary = os.path.join(args.work, "models_tb")
-    subprocess.run(["iverilog", "-g2012", "-o", binary, bench_file, copy_file] + args.kit,
-                   check=True, stderr=subprocess.DEVNULL)
+    build = subprocess.run(["iverilog", "-g2012", "-o", binary, bench_file, copy_file] + args.kit,
+                           capture_output=True, text=True)
+    if build.returncode != 0:
+        print("\n".join(build.stderr.splitlines()[-10:]))
+        print("CELL MODELS FAIL (the comparison did not build)")
+        return 1
     result = subprocess.run(["vvp", "-n", binary], capture_output=True, text=True).stdout
     errors = [line for line in result.splitlines() if line.startswith("ERROR")]
     for line in errors[:20]:

@@ -240,8 +240,9 @@ def cell_module(cell):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("liberty", nargs="+")
-    parser.add_argument("--empty", nargs="*", default=[],
-                        help="physical-only cells to write as empty modules")
+    parser.add_argument("--lef", nargs="*", default=[],
+                        help="cell LEFs, whose cells without a Liberty view (taps, "
+                             "fillers) become empty modules")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -268,9 +269,11 @@ def main():
         out.write("`timescale 1ps/1ps\n\n")
         for name in sorted(written):
             out.write(written[name] + "\n")
-        for name in args.empty:
-            if name not in written:
-                out.write(f"module {name} ();\nendmodule\n\n")
+        physical = []
+        for path in args.lef:
+            physical += re.findall(r"^MACRO\s+(\S+)", open(path).read(), re.M)
+        for name in sorted(set(physical) - set(written)):
+            out.write(f"module {name} ();\nendmodule\n\n")
     print(f"liberty_cells: {len(written)} cells written, {len(skipped)} without "
           f"functions skipped ({' '.join(skipped[:6])})")
     return 0

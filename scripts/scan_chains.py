@@ -105,7 +105,8 @@ def read_def(path):
             design.master[words[1].replace("\\", "")] = words[2]
         else:
             net = words[1].replace("\\", "")
-            for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words[2:])):
+            connections = " ".join(words[2:]).split(" + ")[0]
+            for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections):
                 inst = inst.replace("\\", "")
                 if inst == "PIN":
                     design.ports[pin.replace("\\", "")] = net
