@@ -9,8 +9,9 @@ CI_THREADS  ?= 4
 CI_CONFIG   ?= signoff/srspm.toml
 CI_FUNCTION ?= lock,design,bench,mutants
 CI_LAYOUT   ?= $(FLOW_DIR)/3_place
+CI_FINAL    ?= $(FLOW_DIR)/6_final
 CI_LEFS      = $(wildcard $(PLATFORM_DIR)/lef/*.lef)
-CI_STEPS    := model function flow stages early floorplan equiv
+CI_STEPS    := model function flow stages route early floorplan equiv
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -50,11 +51,15 @@ ci-function:
 	signoff run $(CI_CONFIG) -j $(CI_THREADS) --only $(CI_FUNCTION) --out $(CI_DIR)/function
 
 ci-flow:
-	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory gds
 
 ci-stages:
-	$(PYTHON) scripts/check_stage_reports.py --def $(CI_LAYOUT).def --lef $(CI_LEFS) \
+	$(PYTHON) scripts/check_stage_reports.py --def $(CI_FINAL).def --lef $(CI_LEFS) \
 	  --log $(wildcard $(FLOW_DIR)/log/[2-9]_*.log)
+
+ci-route:
+	$(PYTHON) scripts/check_route.py --def $(CI_FINAL).def --drc $(FLOW_DIR)/reports/5_route_drc.rpt \
+	  --summary $(FLOW_DIR)/reports/5_route_summary.txt
 
 ci-early:
 	signoff run $(CI_CONFIG) -j $(CI_THREADS) --early $(CI_LAYOUT).def --out $(CI_DIR)/early
