@@ -135,6 +135,16 @@ estimate_parasitics -placement
 write_clock_reports $report_dir/4_cts_tree_before_repair.txt
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every switching port meets a buffer of its own. Sign-off found 31 ports
+# wired straight into logic, and the buffer also pads the scan inputs,
+# which missed shift hold by up to 14 ps against a reference register that
+# sign-off picks one corner at a time.
+buffer_ports -inputs -outputs
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 

@@ -25,6 +25,57 @@ proc slack_summary {file_name title} {
 }
 
 # ----------------------------------------------------------------------------
+# High-fanout nets
+# ----------------------------------------------------------------------------
+
+# The scan enable reaches each pass-through strip as one net of about 345
+# loads (500 ps of slew at the far flops), which repair leaves alone
+# because scan_en is constant in both modes. Such nets are cut here into
+# groups of loads by height, each group behind a buffer at its centre.
+set split_master [[ord::get_db] findMaster $split_buffer]
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+  set loads {}
+  set driven 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driven 1
+    } else {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {!$driven || [llength $loads] <= $split_fanout} continue
+
+  set groups [expr {int(ceil([llength $loads] / double($split_fanout)))}]
+  set size   [expr {int(ceil([llength $loads] / double($groups)))}]
+  set ranked [lsort -integer -index 2 $loads]
+  for {set first 0} {$first < [llength $ranked]} {incr first $size} {
+    set members [lrange $ranked $first [expr {$first + $size - 1}]]
+    set buffer  [odb::dbInst_create $block $split_master "fanout_split_$split_count"]
+    set group   [odb::dbNet_create $block "fanout_split_$split_count"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $group
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member iterm x y
+      $iterm disconnect
+      $iterm connect $group
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    incr split_count
+  }
+  puts "route: [$net getName] cut into $groups groups of up to $size loads"
+}
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 

@@ -242,6 +242,11 @@ set grt_layer_adjustments {
   M7 0.25
 }
 
+# Signal nets with more loads than this are cut into groups behind buffers
+# before global routing
+set split_fanout       40
+set split_buffer       BUFx4_ASAP7_75t_R
+
 set rcx_rules          $platform_dir/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
