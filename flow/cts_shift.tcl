@@ -23,6 +23,14 @@ set block [ord::get_db_block]
 # Hold at the fast corner
 # ----------------------------------------------------------------------------
 
+# Sign-off times each corner in a session of its own and takes that
+# corner's reference register, which lay up to 25 ps ahead of the one
+# chosen here over both corners. The scan inputs are therefore repaired
+# against that much more hold.
+set core_scan_in [get_ports [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} { string cat "scan_in\[" $bit "\]" }]]
+set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$scan_in_hold_margin}] $core_scan_in
+set_input_delay {*}[at_mean_arrival clk_ring] -min [expr {-$scan_in_hold_margin}] [get_ports {scan_in[15]}]
+
 estimate_parasitics -placement
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin

@@ -93,18 +93,20 @@ slack_summary $report_dir/5_route_summary.txt "global route, estimated from the 
 # Repair on the global routes
 # ----------------------------------------------------------------------------
 
-# Repair runs only where the routes cost slack, and the routes of the
-# changed cells are then redone.
+# Repair runs only where the routes cost slack, and only the routes of the
+# changed cells are then redone, which keeps the first route's clean
+# congestion map (a second full route left one M6 edge one track over).
 set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
 puts [format "route: after global route setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 if {$setup_slack < 0 || $hold_slack < 0} {
+  global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   check_placement -verbose
-  global_route -congestion_report_file $report_dir/5_1_congestion_repaired.rpt -verbose
+  global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repaired.rpt -verbose
   estimate_parasitics -global_routing
   slack_summary $report_dir/5_route_summary.txt "global route after repair"
 }

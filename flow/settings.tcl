@@ -219,6 +219,10 @@ set sram_buffer_offset 2.5
 # fast-corner hold by up to 6 ps against the placement estimate.
 set hold_margin        10
 
+# Extra hold repaired at the scan inputs in the shift session only, for the
+# reference register that sign-off picks one corner at a time
+set scan_in_hold_margin 25
+
 # Scan shift constraints, for hold repair of the chains
 set shift_sdc_file     [flow_env SHIFT_SDC_FILE constraints/srspm_shift.sdc]
 
