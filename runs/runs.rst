@@ -12,13 +12,16 @@ srspm: Flow Run Table
 Every run that decided something is listed in the following table. Slack is
 setup at SS in the functional mode, in ps, with ideal clocks before the clock
 tree. Hold, overflow and router DRC are given once the stage that makes them
-has run. Area is the standard-cell area reported by synthesis or placement.
+has run. Area is the standard-cell area reported by synthesis, placement or
+sign-off. From r03 on, slack is the sign-off command's, with extracted
+parasitics, and hold is the worst of both modes at every corner.
 
 =====  ==========  =========  ======  =====  ======  ========  =====  =========  ===============================
 Run    RTL commit  Stage      WNS     TNS    Hold    Overflow  DRC    Cell area  Record
 =====  ==========  =========  ======  =====  ======  ========  =====  =========  ===============================
 r01    8b72dcf     synthesis  -202    -27.6  n/a     n/a       n/a    11,098     `r01 <r01_first_synthesis.rst>`_
 r02    67a0013     placement  +28.4   0      n/a     n/a       n/a    11,151     `r02 <r02_four_lanes.rst>`_
+r03    67a0013     sign-off   +26.4   0      -14.1   0         0      11,696     `r03 <r03_first_signoff.rst>`_
 =====  ==========  =========  ======  =====  ======  ========  =====  =========  ===============================
 
 The TNS of r01 is in ns. Its slack is the synthesis estimate before any
