@@ -80,7 +80,7 @@ dict for {name entry} $sram_clocks {
   set parent_net [[$leaf_driver findITerm A] getNet]
 
   set tap [odb::dbInst_create $block $tap_master "${name}_clktap"]
-  set tap_net [odb::dbNet_create $block "${name}_clktap"]
+  set tap_net [odb::dbNet_create $block "${name}_clock_tap"]
   $tap_net setSigType CLOCK
   [$tap findITerm A] connect $parent_net
   [$tap findITerm Y] connect $tap_net

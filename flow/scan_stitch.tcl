@@ -55,6 +55,67 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Reset flops
+# ----------------------------------------------------------------------------
+
+# The nets that carry a domain's synchronous reset, from the last
+# synchronizer stage through buffers and inverters.
+proc reset_nets {root} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $root]
+  if {$inst eq "NULL"} { error "scan_stitch: no reset register $root" }
+  set pending [list [[$inst findITerm QN] getNet]]
+  set nets [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {![regexp {^(BUF|HB|INV)} [[$load getMaster] getName]]} continue
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# A flop whose D cone reads the reset within three gates is taken as one
+# that the reset sets. The four-state check of the netlist confirms it.
+proc is_reset_flop {inst nets} {
+  set frontier [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[dict exists $nets [$net getName]]} { return 1 }
+      set output [$net getFirstOutput]
+      if {$output eq "NULL" || $output eq ""} continue
+      set driver [$output getInst]
+      if {[[$driver getMaster] isSequential]} continue
+      foreach input [$driver getITerms] {
+        if {![$input isOutputSignal] && [$input getNet] ne "NULL"} {
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  foreach net $frontier {
+    if {$net ne "NULL" && [dict exists $nets [$net getName]]} { return 1 }
+  }
+  return 0
+}
+
+set core_reset_nets [reset_nets {u_rst_core.stage3$_DFF_P_}]
+set ring_reset_nets [reset_nets {u_rst_ring.stage3$_DFF_P_}]
+
+# ----------------------------------------------------------------------------
 # Order
 # ----------------------------------------------------------------------------
 
@@ -78,6 +139,7 @@ proc loop_order {flops} {
     set order [lreplace $order $keep $keep]
     lappend order $moved
   }
+
   return $order
 }
 
@@ -91,6 +153,65 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   lappend chains [loop_order [lrange $by_x $first $last]]
 }
 lappend chains [loop_order $ring_flops]
+
+# The last flop drives scan_out in functional mode too, so it must be one
+# that the reset sets: a datapath flop there leaves scan_out unknown after
+# reset in four-state simulation. It is the latest such flop of the chain,
+# or, where the chain's slab holds none, the nearest one of another chain.
+proc end_on_reset_flop {chains index reset_flops peers} {
+  set order [lindex $chains $index]
+  for {set keep [expr {[llength $order] - 1}]} {$keep >= 0} {incr keep -1} {
+    set inst [lindex $order $keep]
+    if {![string match *sync_meta* [$inst getName]] && [dict exists $reset_flops $inst]} break
+  }
+  if {$keep >= 0} {
+    set order [lreplace $order $keep $keep]
+    lappend order $inst
+    return [lreplace $chains $index $index $order]
+  }
+
+  lassign [centre [lindex $order end]] x y
+  set best ""
+  foreach other $peers {
+    if {$other == $index} continue
+    set candidates [lindex $chains $other]
+    for {set position 0} {$position < [llength $candidates] - 1} {incr position} {
+      set inst [lindex $candidates $position]
+      if {[string match *sync_meta* [$inst getName]] || ![dict exists $reset_flops $inst]} continue
+      lassign [centre $inst] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $other $position $inst]
+      }
+    }
+  }
+  if {$best eq ""} { error "scan_stitch: no flop that the reset sets for chain $index" }
+  lassign $best distance other position inst
+  set chains [lreplace $chains $other $other [lreplace [lindex $chains $other] $position $position]]
+  lappend order $inst
+  return [lreplace $chains $index $index $order]
+}
+
+# Each flop is judged once, since the search below visits them many times.
+set core_reset_flops [dict create]
+set ring_reset_flops [dict create]
+foreach entry $core_flops {
+  set inst [lindex $entry 0]
+  if {[is_reset_flop $inst $core_reset_nets]} { dict set core_reset_flops $inst 1 }
+}
+foreach entry $ring_flops {
+  set inst [lindex $entry 0]
+  if {[is_reset_flop $inst $ring_reset_nets]} { dict set ring_reset_flops $inst 1 }
+}
+
+set core_peers {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  lappend core_peers $chain
+}
+foreach chain $core_peers {
+  set chains [end_on_reset_flop $chains $chain $core_reset_flops $core_peers]
+}
+set chains [end_on_reset_flop $chains $core_chains $ring_reset_flops [list $core_chains]]
 
 # Chains go to the scan pins in the order of the pins along the edge.
 set core_pins {}

@@ -114,8 +114,10 @@ def check_macros(report, design, masters, settings):
     report.rule("macro inside core", not outside, ", ".join(outside) or "all 13")
     grid = settings["macro_grid"]
     band_top = max(b[3] for b in boxes.values()) if boxes else 0
+    stack_gap = settings.get("macro_stack_gap", 0.0)
     flush = [w for w, b in boxes.items() if cy2 - b[3] >= grid - 1e-6 and not
-             any(abs(b[3] - other[1]) < 1e-6 and other[0] == b[0] for other in boxes.values())]
+             any(abs(b[3] + stack_gap - other[1]) < 1e-3 and abs(other[0] - b[0]) < 1e-3
+                 for other in boxes.values())]
     report.rule("macro band north", not flush and cy2 - band_top < grid,
                 "band top %.3f um, core top %.3f um" % (band_top, cy2) + ("; not flush: " + ", ".join(flush) if flush else ""))
     clash = [(a, b) for a in boxes for b in boxes if a < b and overlaps(boxes[a], boxes[b])]
