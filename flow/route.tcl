@@ -54,7 +54,7 @@ foreach net [$block getNets] {
   for {set first 0} {$first < [llength $ranked]} {incr first $size} {
     set members [lrange $ranked $first [expr {$first + $size - 1}]]
     set buffer  [odb::dbInst_create $block $split_master "fanout_split_$split_count"]
-    set group   [odb::dbNet_create $block "fanout_split_$split_count"]
+    set group   [odb::dbNet_create $block "fanout_split_net_$split_count"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $group
     set sum_x 0

@@ -85,11 +85,13 @@ proc reset_nets {root} {
   return $nets
 }
 
-# A flop whose D cone reads the reset within three gates is taken as one
-# that the reset sets. The four-state check of the netlist confirms it.
+# A flop whose D gate reads the reset directly is taken as one that the
+# reset sets. Deeper in the cone the reset can be a load enable alone, as
+# in the crossing words, which stay unknown after reset. The four-state
+# check of the netlist confirms the choice.
 proc is_reset_flop {inst nets} {
   set frontier [list [[$inst findITerm D] getNet]]
-  for {set depth 0} {$depth < 3} {incr depth} {
+  for {set depth 0} {$depth < 1} {incr depth} {
     set next {}
     foreach net $frontier {
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
