@@ -13,6 +13,8 @@ import sys
 
 import layout_db
 
+# Fill and decap cells are physical only and leave a region free for logic.
+PHYSICAL = re.compile(r"^(FILLER|DECAP)")
 MACRO = re.compile(r"^(u_bank_[ab][0-3]|u_pow_mem|u_ant_mem[0-3])[./]u_macro$")
 
 
@@ -67,6 +69,8 @@ def main():
     counted = 0
     for comp in design.components.values():
         if comp.x is None or masters[comp.master].cls.startswith("BLOCK"):
+            continue
+        if PHYSICAL.match(comp.master):
             continue
         box = layout_db.box_of(comp, masters)
         cx = (box[0] + box[2]) / 2
