@@ -69,3 +69,12 @@ reason = "request and acknowledge of the two four-phase word handshakes"
 scheme = "qualified"
 from   = ["u_cfg_xfer.word_q", "u_res_xfer.word_q"]
 reason = "the configuration and result words, held from load until the acknowledge returns and captured only on the synchronized request"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tlast"]
+reason = "every report is one 64-bit beat, so tlast is 1 in every transfer as the interface specifies"
