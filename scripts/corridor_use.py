@@ -17,6 +17,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--layer", default="M6")
+    parser.add_argument("--max-other", type=float, default=None,
+                        help="largest share of other nets' wire, in percent, that passes")
     args = parser.parse_args()
 
     text = open(args.def_file).read()
@@ -68,7 +70,13 @@ def main():
         len(others), total_other, 100.0 * total_other / max(total_other + pass_length, 1e-9)))
     for name, length in sorted(others.items(), key=lambda item: -item[1])[:20]:
         print("    %-40s %8.1f um" % (name, length))
-    return 0
+    if args.max_other is None:
+        return 0
+    share = 100.0 * total_other / max(total_other + pass_length, 1e-9)
+    verdict = "PASS" if share <= args.max_other else "FAIL"
+    print("corridor_use: %s, other nets %.1f%% of the corridor wire, at most %.1f%%" % (
+        verdict, share, args.max_other))
+    return 0 if verdict == "PASS" else 1
 
 if __name__ == "__main__":
     sys.exit(main())
