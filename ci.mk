@@ -7,7 +7,7 @@ include tools/equiv.mk
 CI_DIR      ?= build/ci
 CI_THREADS  ?= 4
 CI_CONFIG   ?= signoff/srspm.toml
-CI_FUNCTION ?= lock,design,bench,mutants
+CI_FUNCTION ?= lock,design,bench,mutants,coverage
 CI_LAYOUT   ?= $(FLOW_DIR)/3_place
 CI_FINAL    ?= $(FLOW_DIR)/6_final
 CI_LEFS      = $(wildcard $(PLATFORM_DIR)/lef/*.lef)
