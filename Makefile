@@ -18,7 +18,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all model test synth floorplan place image cts route final gds early clean FORCE
+.PHONY: all model test synth floorplan place image cts route final gds early signoff clean FORCE
 all: place
 
 include $(wildcard tb/bench.mk)
@@ -168,6 +168,29 @@ $(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.odb flow/image.tcl
 
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/srspm.toml --early $(FLOW_DIR)/3_place.def --out $(FLOW_DIR)/early
+
+# The whole sign-off run, then the project's own checks of what it does not
+# measure. Every check runs, and the target fails if any of them failed.
+SIGNOFF_DIR ?= build/signoff/srspm
+OWN_CHECKS  := \
+  "$(PYTHON) scripts/check_floorplan.py --stage place $(FLOW_DIR)/3_place.def" \
+  "$(PYTHON) scripts/slvt_share.py $(FLOW_DIR)/6_final.def" \
+  "$(PYTHON) scripts/region_density.py $(FLOW_DIR)/6_final.def" \
+  "$(PYTHON) scripts/corridor_use.py --max-other 0 $(FLOW_DIR)/6_final.def" \
+  "$(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(FLOW_DIR)/6_final.v" \
+  "$(MAKE) --no-print-directory xprop CHECK_NETLIST=$(FLOW_DIR)/6_final.v" \
+  "$(MAKE) --no-print-directory pass-latency CHECK_NETLIST=$(FLOW_DIR)/6_final.v" \
+  "$(MAKE) --no-print-directory port-skew CHECK_NETLIST=$(FLOW_DIR)/6_final.v CHECK_SPEF=$(FLOW_DIR)/5_route.spef"
+
+signoff: gds views
+	@failed=0; \
+	signoff run signoff/srspm.toml -j $(THREADS) --out $(SIGNOFF_DIR) || failed=$$((failed + 1)); \
+	for check in $(OWN_CHECKS); do \
+	  echo "==== $$check"; \
+	  sh -c "$$check" || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed sign-off steps failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(FLOW_DIR)
