@@ -721,6 +721,24 @@ Macro band (north)                  84 um tall
 South band                          44.25 um tall
 ==================================  ==========================================
 
+The outline was fixed at RTL freeze (RTL at commit 67a0013) from the
+measured area, as the following table gives. The synthesized standard-cell
+area was 9,595 um², and the flow sized the core for it with the scan swap's
+growth and 10% for repair and the clock tree. The routed layout then reached
+62.05% utilization.
+
+==================================  ==========================================
+Item                                Measured value
+==================================  ==========================================
+Standard cells, synthesized         9,595 um² (71,183 cells)
+Standard cells, routed              11,696 um² (81,009 cells and taps)
+Core                                266.76 x 131.22 um (35,004 um²)
+Die                                 271.08 x 135.54 um (36,742 um²), 2:1
+Utilization, routed                 62.05%
+Macro band (north)                  84 um, 85.0 um at the stacked banks
+South band                          46.2 to 47.2 um tall
+==================================  ==========================================
+
 The macros are 84 um and 42 um tall with all their pins on the west edge on
 M4. They are placed R0 (pins west) or MY (pins east) and are never rotated.
 They stand in a band flush with the north core edge. The south band alone
