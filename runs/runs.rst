@@ -28,3 +28,13 @@ r04    67a0013     sign-off   +24.4   0      +9.8    0         0      11,799    
 The TNS of r01 is in ns. Its slack is the synthesis estimate before any
 repair, with wires by fan-out alone, and is not comparable with a placed
 figure.
+
+2 RTL Freeze
+============
+
+The RTL is frozen at commit 67a0013. r03 and r04 ran the whole sign-off
+command on it, and none of their failures called for an RTL change: gate
+simulation, equivalence, the RTL match and the crossings passed in r04. The
+outline fixed at freeze is given in section 9.1 of the specification. From
+here on, an RTL change needs a reason from a report, a review or a failing
+test, and coverage runs on every landing.
