@@ -28,19 +28,11 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
   -pitch $m5_pitch -offset $m5_offset
 
-# The M6 straps stop short of the pass-through corridor on both sides, so
-# its tracks carry neither straps nor via stacks. M5 spans the corridor.
-set m6_clearance [expr {$m6_width + $m6_spacing}]
-set south_offset [expr {$m6_pitch / 2.0}]
-set south_count  [expr {int(floor(($pass_bottom - $m6_clearance - $core_bottom_um - $south_offset - $m6_width - $m6_spacing) / $m6_pitch)) + 1}]
-set north_offset [expr {$pass_top + $m6_clearance - $core_bottom_um}]
-set north_count  [expr {int(floor(($core_top_um - $core_bottom_um - $north_offset - $m6_width - $m6_spacing) / $m6_pitch)) + 1}]
+# The M6 straps cross the pass-through corridor at the grid pitch. Without
+# them the rails in the corridor were fed only along the M5 straps from its
+# edges, and the static drop reached 6.5% against the 3% limit.
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
-  -pitch $m6_pitch -offset $south_offset -number_of_straps $south_count
-if {$north_count > 0} {
-  add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
-    -pitch $m6_pitch -offset $north_offset -number_of_straps $north_count
-}
+  -pitch $m6_pitch -offset [expr {$m6_pitch / 2.0}]
 
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
   -pitch $m7_pitch -offset [expr {$m7_pitch / 2.0}]
@@ -61,7 +53,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 # ----------------------------------------------------------------------------
 
 # Each SRAM gets M5 straps across its M4 supply pins, which reach the core
-# grid through the M6 straps north and south of the corridor.
+# grid through the M6 straps above it.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeram_256x128 fakeram7_256x32} -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing $m5_spacing \

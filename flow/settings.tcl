@@ -159,6 +159,12 @@ set m5_offset          0.3
 set m6_width           0.288
 set m6_spacing         0.096
 set m6_pitch           5.4
+
+# Share of the pass-through corridor's height that the M6 supply straps may
+# take, each with its spacing on both sides. A VDD and a VSS strap every
+# 5.4 um give 24 straps of 0.48 um in 65.5 um, or 17.6%, which leaves about
+# 840 of the corridor's 1,023 M6 tracks for the 513 pass-through bits.
+set corridor_supply_share 0.20
 set sram_m5_pitch      2.7
 set sram_m5_offset     0.6
 set m7_width           0.288

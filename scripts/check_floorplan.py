@@ -209,20 +209,24 @@ def check_layers(report, design, settings, limits, corridor):
     report.rule("supply pins", supply_pins == {top_supply}, "on %s" % " ".join(sorted(supply_pins)))
     if corridor is None:
         return
-    # A supply shape on M6, or a via with M6 metal, must clear the outer bits
-    # by one bit pitch. Via metal is taken at the widest M6 strap.
+    # The grid's M6 straps cross the corridor, because the static drop limit
+    # needs them there. Each strap with its spacing on both sides takes
+    # tracks from the pass-through, and their share of the corridor's
+    # height is bounded by the settings.
     low, high_y = corridor
-    margin = (high_y - low) / 512
-    blocked = []
+    spacing = settings["m6_spacing"]
+    straps = set()
     for net, layer, width, x1, y1, x2, y2, via in design.special:
-        touches_m6 = layer == "M6" if via is None else bool(re.match(r"via(5_6|6_7)_", via))
-        if not touches_m6:
+        if via is not None or layer != "M6" or y1 != y2:
             continue
-        half = width / 2 if via is None else settings["m6_width"] / 2
-        if min(y1, y2) - half < high_y + margin and max(y1, y2) + half > low - margin:
-            blocked.append("%s %s at y %.3f" % (net, via or layer, y1))
-    report.rule("pass-through corridor", not blocked,
-                "no supply M6 or M6 via from %.3f to %.3f um%s" % (low, high_y, ("; " + ", ".join(blocked[:4])) if blocked else ""))
+        if low <= y1 <= high_y:
+            straps.add((net, round(y1, 4), width))
+    taken = sum(width + 2 * spacing for _, _, width in straps)
+    share = taken / max(high_y - low, 1e-9)
+    limit = settings["corridor_supply_share"]
+    report.rule("pass-through corridor", share <= limit,
+                "supply M6 straps take %.1f%% of %.3f to %.3f um, at most %.0f%%" % (
+                    100 * share, low, high_y, 100 * limit))
 
 
 def check_scan(report, design):
