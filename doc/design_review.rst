@@ -53,11 +53,11 @@ from random starts and from all ones are run by the sign-off command.
 |        | cells at 93% density while the macro |          | every region is planned at 65% at    | the early sign-off run on  |
 |        | band was 18% full.                   |          | most (specification, section 9.2).   | the placed design          |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+
-| DR-06  | Only M6 runs east-west over the      | serious  | Repair buffers each stage 1 bit, and | Sign-off electrical and    |
-|        | macros (513 of 1,312 tracks), and a  |          | the grid keeps its M6 straps and     | slack checks (passed);     |
-|        | scan flop driving 240 um of M6 (42   |          | vias out of the corridor. The        | scripts/corridor_use.py,   |
-|        | fF) has about 500 ps of slew against |          | corridor is not held free of other   | which shows the corridor   |
-|        | the 320 ps limit.                    |          | nets yet (open, 61% of its M6 wire). | still shared               |
+| DR-06  | Only M6 runs east-west over the      | serious  | Repair buffers each stage 1 bit. The | Sign-off electrical and    |
+|        | macros (513 of 1,312 tracks), and a  |          | grid's M6 straps cross the corridor  | slack checks (passed);     |
+|        | scan flop driving 240 um of M6 (42   |          | (17.6% of it), since the IR limit    | scripts/corridor_use.py,   |
+|        | fF) has about 500 ps of slew against |          | needs them. Other nets still share   | which shows the corridor   |
+|        | the 320 ps limit.                    |          | the corridor (open).                 | still shared               |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+
 | DR-07  | With m_axis_tready registered behind | serious  | m_axis_tready drives the hold enable | test=backpressure with     |
 |        | its pin, a tready pattern of 0, 1, 1 |          | of the report register directly (368 | random tready and          |

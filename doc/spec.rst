@@ -804,8 +804,12 @@ of its 1,312 tracks (84 um at a 64 nm pitch), with M4 and M6 over the south
 band as overflow. About 240 um of M6 is 42 fF, which gives a scan flop about
 500 ps of output slew against the 320 ps limit. Each stage 1 bit therefore
 drives the wire through a strong buffer (BUFx12f class) at the inner edge of
-the west strip. The M6 tracks used over the macro band are kept free of
-other nets and of the power grid's via stacks.
+the west strip. The plan kept the corridor's M6 tracks free of other nets
+and of the power grid. The grid's M6 straps cross it at their 5.4 um pitch,
+because without them the static drop reached 6.5% against 3% (run record
+r05). They take 17.6% of the corridor's height, which leaves about 840 of
+its 1,023 M6 tracks. Other nets are not kept off the corridor yet, which is
+an open item.
 
 9.5 Clock Structure
 -------------------
@@ -919,9 +923,9 @@ the core on average and more in the lane channels. The static drop must be
 at most 3% of the supply on each rail, measured from the macro's power pins
 (21 mV at 0.7 V). The SoC's own grid above those pins has its own share.
 M1 to M7 carry signals, and M8 and M9 carry the power mesh, with the
-block's power pins on M9. The via stacks to the rails are placed at the
-pitch that the drop budget sets, and never on the M6 tracks of the
-pass-through.
+block's power pins on M9. The straps and via stacks to the rails are
+placed at the pitch that the drop budget sets, 5.4 um on M5 and M6 and
+10.8 um on M7 to M9, across the pass-through corridor too.
 
 12 Detector Limitation
 ======================
