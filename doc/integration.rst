@@ -128,13 +128,16 @@ supply pins.
 The static drop is limited to 3% of the supply on each rail, from the SoC's
 supply to the cells inside the macro. The macro's drop from its M9 pins to
 its cells and the SoC grid's drop to those pins add, so the two share that
-limit, and the SoC grid may use only what the macro leaves. The macro's
-share has not yet been measured. It is given by the macro's sign-off run of
-the routed layout, and until then the SoC grid has no stated budget.
+limit, and the SoC grid may use only what the macro leaves. The sign-off
+command measured the macro's own drop at 1.05% (7.3 mV) on each rail,
+with the supply fed at its 25 M9 pin shapes per net (run record r05), so
+the SoC grid may drop at most 1.95% up to those pins.
 
-The power behind the drop is an estimate of 58 to 78 mW at the typical
-corner, of which 18 mW are the SRAMs at full activity, as derived in the
-specification (section 11).
+The power behind that drop is 97.4 mW at the typical corner on the
+sustained workload, of which 69.1 mW is in the SRAMs (their Liberty power
+and the specification's 2 mW and 1 mW per macro at full activity). It is an
+estimate, because the SRAM views are typical-only and glitch power is left
+out.
 
 5 Clocks and Port Timing
 ========================
