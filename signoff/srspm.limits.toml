@@ -112,3 +112,12 @@ load_ff   = 5
 [[goal]]
 figure = "bench_measurement_cycles"
 max    = 47000
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# Fixed at RTL freeze: die 271.08 x 135.54 um, 2:1, from 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 36743
