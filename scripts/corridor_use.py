@@ -3,7 +3,11 @@
 # corridor_use.py  Nets on the pass-through corridor's M6 tracks
 # ============================================================================
 """Report which nets have M6 wire inside the pass-through corridor, taken
-as the span of the pt_in_ pins in height, across the die."""
+as the span of the pt_in_ pins in height, across the die. A net belongs to
+the pass-through if its chain of flow-added buffers ends on a pass-through
+port or stage. With --guides, the global routes are judged instead of the
+wires: each guide box counts with the share of its height inside the
+corridor."""
 
 import argparse
 import re
@@ -13,12 +17,43 @@ import layout_db
 
 SEGMENT = re.compile(r"(?:NEW|ROUTED)\s+(\w+)\s+(?:\d+\s+)?\(\s*(-?\d+)\s+(-?\d+)\s*(?:-?\d+\s*)?\)\s*\(\s*(\*|-?\d+)\s+(\*|-?\d+)")
 
+def read_guides(path):
+    """Global route guides by net: lists of (x1, y1, x2, y2, layer) in DBU."""
+    guides = {}
+    name = None
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) == 1 and words[0] not in ("(", ")"):
+            name = words[0]
+            guides[name] = []
+        elif len(words) == 5 and name is not None:
+            guides[name].append((int(words[0]), int(words[1]), int(words[2]), int(words[3]), words[4]))
+    return guides
+
+
+def guide_length(boxes, layer, bottom, top, left, right, units):
+    """Track length that a net's guides claim inside the corridor: each box's
+    width, times the share of its height that lies in the corridor."""
+    length = 0.0
+    for x1, y1, x2, y2, box_layer in boxes:
+        if box_layer != layer or y2 <= y1:
+            continue
+        share = max(0, min(y2, top) - max(y1, bottom)) / float(y2 - y1)
+        width = max(0, min(x2, right) - max(x1, left))
+        length += share * width / units
+    return length
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--layer", default="M6")
     parser.add_argument("--max-other", type=float, default=None,
                         help="largest share of other nets' wire, in percent, that passes")
+    parser.add_argument("--guides", default=None,
+                        help="judge the global routes in this guide file instead of the DEF's wires")
     args = parser.parse_args()
 
     text = open(args.def_file).read()
@@ -33,15 +68,32 @@ def main():
     bottom, top = min(pin_heights), max(pin_heights)
     left, right = int(die.group(1)), int(die.group(2))
 
-    nets = text[text.index("\nNETS "):text.index("END NETS")]
+    guides = None
+    if args.guides:
+        guides = read_guides(args.guides)
+        if not guides:
+            print("corridor_use: no guides in %s" % args.guides, file=sys.stderr)
+            return 1
+    ends = layout_db.chain_ends(text)
     pass_length = 0.0
     others = {}
     pass_nets = 0
-    for block in re.split(r"\n\s*- ", nets)[1:]:
-        name = block.split(None, 1)[0]
-        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", block.split("+ ROUTED")[0])
+    for name, block in layout_db.def_net_blocks(text):
+        # A net is the pass-through's if its buffer chain ends on a
+        # pass-through port or stage; repair buffers on the bus are looked
+        # through
         is_pass = any(inst == "PIN" and pin.startswith(("pt_in_", "pt_out_")) or
-                      inst.startswith(("u_pt_west.", "u_pt_east.")) for inst, pin in pins)
+                      inst.startswith(("u_pt_west.", "u_pt_east.")) for inst, pin in ends[name])
+        if guides is not None:
+            length = guide_length(guides.get(name, ()), args.layer, bottom, top, left, right, units)
+            if length == 0.0:
+                continue
+            if is_pass:
+                pass_nets += 1
+                pass_length += length
+            else:
+                others[name] = length
+            continue
         length = 0.0
         for layer, x1, y1, x2, y2 in SEGMENT.findall(block):
             if layer != args.layer:

@@ -197,3 +197,53 @@ def box_of(comp, masters):
     if DEF_ORIENTS.get(comp.orient, "R0") in ("R90", "R270", "MXR90", "MYR90"):
         return comp.x, comp.y, comp.x + master.height, comp.y + master.width
     return comp.x, comp.y, comp.x + master.width, comp.y + master.height
+
+
+# Buffers and inverters that the flow adds (repair, hold, fan-out cuts) carry
+# no hierarchy in their names, unlike every cell of the synthesized netlist.
+FLOW_BUFFER = re.compile(r"(BUF|INV|HB)")
+DEF_COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s", re.M)
+DEF_NET_PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
+def def_net_blocks(text):
+    """Each net statement of a DEF's NETS section, and its name."""
+    body = text[text.index("\nNETS "):text.index("END NETS")]
+    for block in re.split(r"\n\s*- ", body)[1:]:
+        yield block.split(None, 1)[0], block
+
+
+def chain_ends(text):
+    """For each net of a DEF, the pins at the ends of its buffer chain.
+
+    A buffer or inverter that the flow added is looked through, so every
+    net of a repaired chain gets the cell pins and ports that the chain
+    joins. Returns a dict from net name to a sorted list of (instance, pin),
+    with PIN as the instance of a port."""
+    comps = text[text.index("\nCOMPONENTS "):text.index("END COMPONENTS")]
+    transparent = set(name for name, master in DEF_COMPONENT.findall(comps)
+                      if "." not in name and FLOW_BUFFER.match(master))
+    parent = {}
+
+    def find(item):
+        root = item
+        while parent.get(root, root) != root:
+            root = parent[root]
+        while parent.get(item, item) != root:
+            parent[item], item = root, parent[item]
+        return root
+
+    net_pins = {}
+    for name, block in def_net_blocks(text):
+        pins = DEF_NET_PIN.findall(block.split("+ ROUTED")[0])
+        net_pins[name] = pins
+        for inst, _ in pins:
+            if inst in transparent:
+                a, b = find("net:" + name), find("inst:" + inst)
+                if a != b:
+                    parent[a] = b
+    ends = {}
+    for name, pins in net_pins.items():
+        ends.setdefault(find("net:" + name), set()).update(
+            (inst, pin) for inst, pin in pins if inst not in transparent)
+    return {name: sorted(ends[find("net:" + name)]) for name in net_pins}
