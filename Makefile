@@ -18,12 +18,13 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all model test synth floorplan place image cts route final gds early signoff clean FORCE
+.PHONY: all model test synth floorplan place image cts bus-report route final gds early signoff clean FORCE
 all: place
 
 include $(wildcard tb/bench.mk)
 -include tools/sim.mk
 include tools/flow.mk
+-include tools/reports.mk
 
 # ----------------------------------------------------------------------------
 # Model and tests
@@ -140,6 +141,19 @@ $(FLOW_DIR)/5_route.odb: $(STAMP_DIR)/route.sha
 
 $(FLOW_DIR)/reports/5_route_corridor.txt: $(FLOW_DIR)/5_route.odb scripts/corridor_use.py
 	$(PYTHON) scripts/corridor_use.py $(FLOW_DIR)/5_route.def | tee $@
+
+# Pass-through stage 1 to stage 2 figures at each corner, one corner a
+# session as at sign-off, condensed into reports/bus_summary.txt
+bus-report: $(FLOW_DIR)/6_final.odb flow/bus_report.tcl scripts/worst_paths.py
+	@rm -f $(FLOW_DIR)/reports/bus_summary.txt
+	@for corner in SS TT FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  BUS_CORNER=$$corner $(BUS_REPORT_CMD) > $(FLOW_DIR)/log/bus_$$lower.log 2>&1 || exit 1; \
+	  printf '%s  ' $$corner >> $(FLOW_DIR)/reports/bus_summary.txt; \
+	  $(PYTHON) scripts/worst_paths.py --unit ps --bus $(FLOW_DIR)/reports/bus_$$lower.txt \
+	    >> $(FLOW_DIR)/reports/bus_summary.txt || exit 1; \
+	done
+	cat $(FLOW_DIR)/reports/bus_summary.txt
 
 final: $(FLOW_DIR)/6_final.odb
 $(FLOW_DIR)/6_final.odb: $(STAMP_DIR)/final.sha

@@ -24,6 +24,7 @@ r02    67a0013     placement  +28.4   0      n/a     n/a       n/a    11,151    
 r03    67a0013     sign-off   +26.4   0      -14.1   0         0      11,696     `r03 <r03_first_signoff.rst>`_
 r04    67a0013     sign-off   +24.4   0      +9.8    0         0      11,799     `r04 <r04_second_signoff.rst>`_
 r05    67a0013     route      +14.7   0      +9.2    0         0      n/a        `r05 <r05_grid_across_corridor.rst>`_
+r06    67a0013     sign-off   +19.4   0      +9.0    0         0      11,867     `r06 <r06_clean_checkout_signoff.rst>`_
 =====  ==========  =========  ======  =====  ======  ========  =====  =========  ===============================
 
 The TNS of r01 is in ns. Its slack is the synthesis estimate before any
