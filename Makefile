@@ -18,7 +18,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all model test synth floorplan place image cts bus-report route final gds early signoff clean FORCE
+.PHONY: all model test synth floorplan place image cts bus-report corridor-trial route final gds early signoff clean FORCE
 all: place
 
 include $(wildcard tb/bench.mk)
@@ -154,6 +154,17 @@ bus-report: $(FLOW_DIR)/6_final.odb flow/bus_report.tcl scripts/worst_paths.py
 	    >> $(FLOW_DIR)/reports/bus_summary.txt || exit 1; \
 	done
 	cat $(FLOW_DIR)/reports/bus_summary.txt
+
+# Routing trial of the pass-through corridor (run r07): writes trial_* in
+# the flow folder and leaves the stages' results alone
+TRIAL_TAG    ?= bus_first
+TRIAL_CLOCKS ?= 0
+TRIAL_REPAIR ?= 1
+corridor-trial: $(FLOW_DIR)/5_route.odb flow/trials/corridor_bus_first.tcl scripts/corridor_free_tracks.py
+	TRIAL_TAG=$(TRIAL_TAG) TRIAL_CLOCKS=$(TRIAL_CLOCKS) TRIAL_REPAIR=$(TRIAL_REPAIR) \
+	  $(CORRIDOR_TRIAL_CMD) > $(FLOW_DIR)/log/trial_$(TRIAL_TAG).log 2>&1
+	$(PYTHON) scripts/corridor_use.py $(FLOW_DIR)/trial_$(TRIAL_TAG).def | head -3
+	head -12 $(FLOW_DIR)/trial_$(TRIAL_TAG).timing.txt
 
 final: $(FLOW_DIR)/6_final.odb
 $(FLOW_DIR)/6_final.odb: $(STAMP_DIR)/final.sha

@@ -28,6 +28,9 @@ def unit_of(inst):
     if inst == "PIN":
         return "PIN"
     head = inst.split(".", 1)[0].replace("\\", "")
+    if "." not in inst and head.startswith("_"):
+        # gates of the flat synthesis carry no hierarchy either
+        return "gates"
     if "." not in inst:
         # cells added by the flow carry no hierarchy
         for prefix in ("clkbuf", "CTS", "fanout_split", "hold", "rebuffer", "split", "wire",
