@@ -27,5 +27,8 @@ CTS_SHIFT_CMD = STAGE_INPUT=$(FLOW_DIR)/4_1_cts.odb \
 ROUTE_CMD = STAGE_INPUT=$(FLOW_DIR)/4_cts.odb \
             $(PNR) -threads $(THREADS) -exit flow/route.tcl
 
+DETAIL_ROUTE_CMD = STAGE_INPUT=$(FLOW_DIR)/5_1_grt.odb PYTHON=$(PYTHON) \
+                   $(PNR) -threads $(THREADS) -exit flow/detail_route.tcl
+
 FINAL_CMD = STAGE_INPUT=$(FLOW_DIR)/5_route.odb \
             $(PNR) -threads $(THREADS) -exit flow/finish.tcl
