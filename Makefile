@@ -18,7 +18,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all model test synth floorplan place image cts bus-report corridor-trial route final gds early signoff clean FORCE
+.PHONY: all model test synth floorplan place image cts bus-report route final gds early signoff clean FORCE
 all: place
 
 include $(wildcard tb/bench.mk)
@@ -81,7 +81,8 @@ $(STAMP_DIR)/place.sha: $(FLOW_DIR)/2_floorplan.odb FORCE
 	  flow/scan_stitch.tcl tools/flow.mk
 
 CTS_TCL   := flow/settings.tcl flow/setup.tcl flow/cts.tcl flow/cts_shift.tcl flow/clock_reports.tcl
-ROUTE_TCL := flow/settings.tcl flow/setup.tcl flow/route.tcl
+ROUTE_TCL := flow/settings.tcl flow/setup.tcl flow/route.tcl flow/detail_route.tcl \
+             scripts/corridor_free_tracks.py
 FINAL_TCL := flow/settings.tcl flow/setup.tcl flow/finish.tcl
 
 $(STAMP_DIR)/cts.sha: $(FLOW_DIR)/3_place.odb FORCE
@@ -137,7 +138,8 @@ $(FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
 
 route: $(FLOW_DIR)/reports/5_route_corridor.txt
 $(FLOW_DIR)/5_route.odb: $(STAMP_DIR)/route.sha
-	$(ROUTE_CMD) > $(FLOW_DIR)/log/5_route.log 2>&1
+	$(ROUTE_CMD) > $(FLOW_DIR)/log/5_1_grt.log 2>&1
+	$(DETAIL_ROUTE_CMD) > $(FLOW_DIR)/log/5_route.log 2>&1
 
 $(FLOW_DIR)/reports/5_route_corridor.txt: $(FLOW_DIR)/5_route.odb scripts/corridor_use.py
 	$(PYTHON) scripts/corridor_use.py $(FLOW_DIR)/5_route.def | tee $@
@@ -154,17 +156,6 @@ bus-report: $(FLOW_DIR)/6_final.odb flow/bus_report.tcl scripts/worst_paths.py
 	    >> $(FLOW_DIR)/reports/bus_summary.txt || exit 1; \
 	done
 	cat $(FLOW_DIR)/reports/bus_summary.txt
-
-# Routing trial of the pass-through corridor (run r07): writes trial_* in
-# the flow folder and leaves the stages' results alone
-TRIAL_TAG    ?= bus_first
-TRIAL_CLOCKS ?= 0
-TRIAL_REPAIR ?= 1
-corridor-trial: $(FLOW_DIR)/5_route.odb flow/trials/corridor_bus_first.tcl scripts/corridor_free_tracks.py
-	TRIAL_TAG=$(TRIAL_TAG) TRIAL_CLOCKS=$(TRIAL_CLOCKS) TRIAL_REPAIR=$(TRIAL_REPAIR) \
-	  $(CORRIDOR_TRIAL_CMD) > $(FLOW_DIR)/log/trial_$(TRIAL_TAG).log 2>&1
-	$(PYTHON) scripts/corridor_use.py $(FLOW_DIR)/trial_$(TRIAL_TAG).def | head -3
-	head -12 $(FLOW_DIR)/trial_$(TRIAL_TAG).timing.txt
 
 final: $(FLOW_DIR)/6_final.odb
 $(FLOW_DIR)/6_final.odb: $(STAMP_DIR)/final.sha

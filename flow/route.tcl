@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl  Global and detailed routing
+# route.tcl  Global routing and repair on the global routes
 # ============================================================================
 
 set flow_lib [file dirname [info script]]
@@ -14,15 +14,6 @@ set_propagated_clock [all_clocks]
 
 set report_dir $flow_dir/reports
 set block [ord::get_db_block]
-
-proc slack_summary {file_name title} {
-  set out [open $file_name a]
-  puts $out $title
-  close $out
-  foreach {corner delay} {ss max ff min} {
-    report_checks -path_delay $delay -corner $corner -format slack_only -digits 1 >> $file_name
-  }
-}
 
 # ----------------------------------------------------------------------------
 # High-fanout nets
@@ -111,31 +102,8 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   slack_summary $report_dir/5_route_summary.txt "global route after repair"
 }
 
+# detail_route.tcl starts a new session from this database: it routes the
+# pass-through first, then the rest around the corridor, and repairs that
+# second global route before detailed routing.
 write_db  $flow_dir/5_1_grt.odb
 write_def $flow_dir/5_1_grt.def
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
-
-write_db  $flow_dir/5_route.odb
-write_def $flow_dir/5_route.def
-
-# ----------------------------------------------------------------------------
-# Timing on extracted parasitics
-# ----------------------------------------------------------------------------
-
-# Timing reads the extracted parasitics back from SPEF, because extraction
-# alone leaves the timer on the global-route estimates.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $flow_dir/5_route.spef
-read_spef  $flow_dir/5_route.spef
-slack_summary $report_dir/5_route_summary.txt "detailed route, extracted"
-report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1                 > $report_dir/5_route_setup_paths.txt
-report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1                 > $report_dir/5_route_hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators \
-                                                      > $report_dir/5_route_electrical.txt

@@ -239,10 +239,11 @@ set shift_sdc_file     [flow_env SHIFT_SDC_FILE constraints/srspm_shift.sdc]
 # Share of each layer's global routing capacity held back for the detailed
 # router. M6 is the only layer that runs east-west over the macro band and
 # carries few pins or vias, so it keeps 10% back. Holding back more of M6
-# over the pass-through corridor (50%, 30% and 10% of its tracks were
-# tried) overflowed 22,729, 8,870 and 269 gcell edges at the antenna buffers
-# and the east strip, so the corridor is left to the router and its other
-# users are reported after routing.
+# over the pass-through corridor in one routing of all nets (50%, 30% and
+# 10% of its tracks were tried) overflowed 22,729, 8,870 and 269 gcell
+# edges at the antenna buffers and the east strip. detail_route.tcl keeps
+# the corridor instead by routing the pass-through first and the rest
+# around it (run r07).
 set grt_layer_adjustments {
   M2 0.25
   M3 0.25

@@ -48,3 +48,13 @@ set_dont_use $slvt_cells
 if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
+
+# Slack of both setup at SS and hold at FF, appended to a stage summary
+proc slack_summary {file_name title} {
+  set out [open $file_name a]
+  puts $out $title
+  close $out
+  foreach {corner delay} {ss max ff min} {
+    report_checks -path_delay $delay -corner $corner -format slack_only -digits 1 >> $file_name
+  }
+}
