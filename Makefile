@@ -18,7 +18,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all model test synth floorplan place image cts bus-report route final gds early signoff clean FORCE
+.PHONY: all model test synth floorplan place image corridor-image cts bus-report route final gds early signoff clean FORCE
 all: place
 
 include $(wildcard tb/bench.mk)
@@ -177,6 +177,11 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb scripts/gds_merge.py
 $(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/6_final.def \
 	  openroad -exit flow/image.tcl > $(FLOW_DIR)/log/6_final_image.log 2>&1
+
+# Picture of the M6 wires, pass-through in blue and other nets in red
+corridor-image: $(FLOW_DIR)/6_corridor_m6.png
+$(FLOW_DIR)/6_corridor_m6.png: $(FLOW_DIR)/6_final.odb scripts/corridor_picture.py
+	$(PYTHON) scripts/corridor_picture.py --scale 5 $(FLOW_DIR)/6_final.def $@
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -52,6 +52,8 @@ def main():
     parser.add_argument("--layer", default="M6")
     parser.add_argument("--max-other", type=float, default=None,
                         help="largest share of other nets' wire, in percent, that passes")
+    parser.add_argument("--list", default=None,
+                        help="write the names of the other nets on the corridor to this file")
     parser.add_argument("--guides", default=None,
                         help="judge the global routes in this guide file instead of the DEF's wires")
     args = parser.parse_args()
@@ -115,6 +117,10 @@ def main():
             others[name] = length
 
     total_other = sum(others.values())
+    if args.list:
+        with open(args.list, "w") as out:
+            for name in sorted(others):
+                out.write(name + "\n")
     print("corridor  %s x %.1f to %.1f um, y %.1f to %.1f um" % (
         args.layer, left / units, right / units, bottom / units, top / units))
     print("pass-through nets on it  %5d  %9.1f um" % (pass_nets, pass_length))
