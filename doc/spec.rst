@@ -808,8 +808,16 @@ the west strip. The plan kept the corridor's M6 tracks free of other nets
 and of the power grid. The grid's M6 straps cross it at their 5.4 um pitch,
 because without them the static drop reached 6.5% against 3% (run record
 r05). They take 17.6% of the corridor's height, which leaves about 840 of
-its 1,023 M6 tracks. Other nets are not kept off the corridor yet, which is
-an open item.
+its 1,023 M6 tracks.
+
+The routers cannot hold tracks for some nets only, so the corridor is kept
+by the order of routing (run record r07). The pass-through is routed
+first, alone. The other nets are then routed globally with the corridor's
+M6 shut between the strips, that route is repaired with the bus's cells
+held, and for detailed routing every free stretch of a corridor track is
+shut. A last detailed route with the corridor open mends what the shut one
+leaves, and other nets keep 0.1% of the corridor's M6 wire, in pieces of at
+most 2.4 um. That remainder is an open item.
 
 9.5 Clock Structure
 -------------------
