@@ -13,7 +13,7 @@ VIEW_FILES := $(VIEW_DIR)/srspm.lef $(VIEW_DIR)/srspm_ss.lib $(VIEW_DIR)/srspm_f
               $(VIEW_DIR)/srspm_pass_pins.txt
 
 .PHONY: views
-views: $(VIEW_FILES) $(VIEW_DIR)/reports/check_views.txt
+views: $(VIEW_FILES) $(VIEW_DIR)/reports/check_views.txt $(VIEW_DIR)/reports/clock_insertion.txt
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -72,8 +72,20 @@ $(VIEW_DIR)/srspm_pass_pins.txt: $(VIEW_SOURCE).odb scripts/pin_order.py
 # Read-back check
 # ----------------------------------------------------------------------------
 
-$(VIEW_DIR)/reports/check_views.txt: $(VIEW_DIR)/srspm.lef $(VIEW_DIR)/srspm_ss.lib \
-    $(VIEW_DIR)/srspm_ff.lib scripts/check_views.tcl
-	@mkdir -p $(@D)
-	VIEW_DIR=$(VIEW_DIR) openroad -no_init -threads $(VIEW_THREADS) -exit scripts/check_views.tcl \
-	  2>&1 | grep -v '^\[INFO' | tee $@
+# Port arcs and clock arrivals timed flat on the final database, one corner
+# a session as for the models
+$(VIEW_DIR)/reports/flat_%.txt: $(VIEW_SOURCE).odb $(VIEW_DIR)/srspm.spef $(VIEW_DIR)/srspm_views.sdc \
+    scripts/views_flat.tcl flow/settings.tcl $(ALL_LIBS)
+	@mkdir -p $(@D) $(VIEW_DIR)/log
+	STAGE_INPUT=$(VIEW_SOURCE).odb VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_FLAT_REPORT=$@ \
+	  $(VIEW_PNR) -threads $(VIEW_THREADS) -exit scripts/views_flat.tcl > $(VIEW_DIR)/log/flat_$*.log 2>&1
+
+$(VIEW_DIR)/reports/check_views.txt $(VIEW_DIR)/reports/clock_insertion.txt &: \
+    $(VIEW_DIR)/srspm.lef $(VIEW_DIR)/srspm_ss.lib $(VIEW_DIR)/srspm_ff.lib \
+    $(VIEW_DIR)/srspm_pass_pins.txt $(VIEW_DIR)/srspm_views.sdc \
+    $(VIEW_DIR)/reports/flat_ss.txt $(VIEW_DIR)/reports/flat_ff.txt $(VIEW_SOURCE).def \
+    scripts/check_views.tcl
+	@mkdir -p $(VIEW_DIR)/reports
+	VIEW_DIR=$(VIEW_DIR) VIEW_DEF=$(VIEW_SOURCE).def \
+	  openroad -no_init -threads $(VIEW_THREADS) -exit scripts/check_views.tcl \
+	  2>&1 | grep -v '^\[INFO' | tee $(VIEW_DIR)/reports/check_views.txt
