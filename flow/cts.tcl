@@ -58,6 +58,110 @@ clock_tree_synthesis \
   -apply_ndr                    none
 
 # ----------------------------------------------------------------------------
+# Leaf sinks across a macro
+# ----------------------------------------------------------------------------
+
+# The tree builder clusters sinks by distance alone, so a leaf buffer can
+# serve flops on the far side of an SRAM. Where both ends stand at the
+# pass-through corridor's heights, the wire would have to cross the SRAM on
+# the corridor's M6, which detail_route.tcl keeps for the pass-through, and
+# it detours round the corridor instead (a leaf in run r08 reached 67 ps of
+# clock pin slew at TT, against 60). Each such flop moves to the nearest
+# leaf buffer of the same clock gate that has no SRAM between. Buffers and
+# clock gates below a leaf stay, because moving them shifts the latency of
+# a whole branch (the east pass-through stage lost 22 ps to its output).
+set dbu [$block getDbUnitsPerMicron]
+set corridor_heights {}
+foreach bterm [$block getBTerms] {
+  if {[string match pt_in_* [$bterm getName]]} {
+    lassign [$bterm getFirstPinLocation] found x y
+    lappend corridor_heights $y
+  }
+}
+set corridor_low  [tcl::mathfunc::min {*}$corridor_heights]
+set corridor_high [tcl::mathfunc::max {*}$corridor_heights]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# Whether a wire between two points must cross an SRAM inside the corridor
+proc across_macro {from to} {
+  lassign $from xa ya
+  lassign $to xb yb
+  foreach y [list $ya $yb] {
+    if {$y < $::corridor_low || $y > $::corridor_high} { return 0 }
+  }
+  set low  [expr {min($xa, $xb)}]
+  set high [expr {max($xa, $xb)}]
+  foreach box $::macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x2 > $low && $x1 < $high && $y1 <= min($ya, $yb) && $y2 >= max($ya, $yb)} { return 1 }
+  }
+  return 0
+}
+# The clock gate or port above a leaf buffer, through the tree's buffers
+proc leaf_root {inst} {
+  while {[string match BUF* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm A] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return [$net getName] }
+    set inst $driver
+  }
+  return [$inst getName]
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    dict lappend leaves [leaf_root $inst] $inst
+  }
+}
+set moved 0
+dict for {root buffers} $leaves {
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    set from [inst_centre $buffer]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {![regexp {DFF|SDF} [[[$iterm getInst] getMaster] getName]]} continue
+      set sink [inst_centre [$iterm getInst]]
+      if {![across_macro $from $sink]} continue
+      set best ""
+      set best_distance 1e30
+      foreach other $buffers {
+        if {$other eq $buffer} continue
+        set at [inst_centre $other]
+        if {[across_macro $at $sink]} continue
+        set distance [expr {abs([lindex $at 0] - [lindex $sink 0]) + abs([lindex $at 1] - [lindex $sink 1])}]
+        if {$distance < $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        puts "cts: [[$iterm getInst] getName] stays across a macro from [$buffer getName]"
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      incr moved
+      puts [format "cts: %s moved from %s to %s, %.1f um away" [[$iterm getInst] getName] \
+        [$buffer getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    }
+  }
+}
+puts "cts: $moved flops moved off a leaf across a macro"
+
+# ----------------------------------------------------------------------------
 # SRAM clocks on the register tree
 # ----------------------------------------------------------------------------
 
@@ -70,7 +174,6 @@ clock_tree_synthesis \
 # which lifts hold at the SRAM inputs.
 set tap_master [[ord::get_db] findMaster $sram_tap_buffer]
 set pin_master [[ord::get_db] findMaster $sram_pin_buffer]
-set dbu [$block getDbUnitsPerMicron]
 dict for {name entry} $sram_clocks {
   lassign $entry clock_pin gate
   set leaf_net [[$gate findITerm CLK] getNet]
