@@ -25,11 +25,14 @@ r03    67a0013     sign-off   +26.4   0      -14.1   0         0      11,696    
 r04    67a0013     sign-off   +24.4   0      +9.8    0         0      11,799     `r04 <r04_second_signoff.rst>`_
 r05    67a0013     route      +14.7   0      +9.2    0         0      n/a        `r05 <r05_grid_across_corridor.rst>`_
 r06    67a0013     sign-off   +19.4   0      +9.0    0         0      11,867     `r06 <r06_clean_checkout_signoff.rst>`_
+r07    67a0013     route      +7.7    0      +9.2    0         0      n/a        `r07 <r07_corridor.rst>`_
+r08    67a0013     sign-off   +22.2   0      +10.6   0         0      12,062     `r08 <r08_corridor_signoff.rst>`_
 =====  ==========  =========  ======  =====  ======  ========  =====  =========  ===============================
 
 The TNS of r01 is in ns. Its slack is the synthesis estimate before any
 repair, with wires by fan-out alone, and is not comparable with a placed
-figure.
+figure. The slack of r07 is the flow's, extracted, because its layout was
+judged by the sign-off command only in r08, after a clock tree fix.
 
 2 RTL Freeze
 ============
