@@ -17,7 +17,10 @@ the budgets) and reported only faults that could be shown with a failing
 case. The plan was then fixed. The serious findings, their fixes and the
 runs that cover them are listed in the following table. The bench runs
 (test=NAME) are those of the top-level testbench, and the gate simulations
-from random starts and from all ones are run by the sign-off command.
+from random starts and from all ones are run by the sign-off command. The
+last full run of every bench, gate simulation and sign-off check on the
+frozen RTL is run r08, which passed them all; a run named in the table is
+the one that decided the fix.
 
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+
 | ID     | Failing case                         | Severity | Fix, or reason for none              | Covered by                 |
@@ -49,15 +52,19 @@ from random starts and from all ones are run by the sign-off command.
 |        | rise to 8 only to reach a size.      |          | or removed.                          | specification, section 5.2 |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+
 | DR-05  | With the macros flush north, the 44  | serious  | Lanes 0 to 3 sit in 34 um channels   | Trial global placement     |
-|        | um south band had to hold 57,000     |          | between the antenna buffers, and     | with density per region,   |
-|        | cells at 93% density while the macro |          | every region is planned at 65% at    | the early sign-off run on  |
-|        | band was 18% full.                   |          | most (specification, section 9.2).   | the placed design          |
+|        | um south band had to hold 57,000     |          | between the antenna buffers, and     | with density per region    |
+|        | cells at 93% density while the macro |          | every region is planned at 65% at    | (r02), the early sign-off  |
+|        | band was 18% full.                   |          | most (specification, section 9.2).   | run on the placed design,  |
+|        |                                      |          |                                      | region densities of r08    |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+
-| DR-06  | Only M6 runs east-west over the      | serious  | Repair buffers each stage 1 bit. The | Sign-off electrical and    |
-|        | macros (513 of 1,312 tracks), and a  |          | grid's M6 straps cross the corridor  | slack checks (passed);     |
-|        | scan flop driving 240 um of M6 (42   |          | (17.6% of it), since the IR limit    | scripts/corridor_use.py,   |
-|        | fF) has about 500 ps of slew against |          | needs them. Other nets still share   | which shows the corridor   |
-|        | the 320 ps limit.                    |          | the corridor (open).                 | still shared               |
+| DR-06  | Only M6 runs east-west over the      | serious  | Repair buffers each stage 1 bit. The | r07 (corridor attempts,    |
+|        | macros (513 of 1,312 tracks), and a  |          | grid's M6 straps cross the corridor  | scripts/corridor_use.py);  |
+|        | scan flop driving 240 um of M6 (42   |          | (17.6% of it), since the IR limit    | r08 sign-off electrical    |
+|        | fF) has about 500 ps of slew against |          | needs them. The pass-through is      | and slack checks, and the  |
+|        | the 320 ps limit.                    |          | routed first and the rest around its | bus report at SS, TT and   |
+|        |                                      |          | corridor (r07); 0.1% of the          | FF                         |
+|        |                                      |          | corridor's M6 wire is still other    |                            |
+|        |                                      |          | nets' (open).                        |                            |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+
 | DR-07  | With m_axis_tready registered behind | serious  | m_axis_tready drives the hold enable | test=backpressure with     |
 |        | its pin, a tready pattern of 0, 1, 1 |          | of the report register directly (368 | random tready and          |
@@ -107,11 +114,11 @@ The minor findings are listed in the following table.
 | ID     | Failing case                         | Severity | Fix, or reason for none              | Covered by                 |
 +========+======================================+==========+======================================+============================+
 | DR-M1  | SRAM clock to output was given as    | minor    | Both 218 ps and 240 ps with the 10%  | Sign-off timing at SS      |
-|        | 218 ps, the typical-only figure,     |          | derate are used (specification,      |                            |
+|        | 218 ps, the typical-only figure,     |          | derate are used (specification,      | (r08)                      |
 |        | without its derate.                  |          | section 10.3).                       |                            |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+
 | DR-M2  | The 50 ps SRAM hold on 1,026 input   | minor    | The SRAM clock pins are planned to   | Clock tree run, hold at FF |
-|        | pins costs about five buffers a pin  |          | arrive early by what the read path   |                            |
+|        | pins costs about five buffers a pin  |          | arrive early by what the read path   | (r08)                      |
 |        | with the SRAM clock arriving with    |          | can spare.                           |                            |
 |        | its registers.                       |          |                                      |                            |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+
@@ -128,7 +135,7 @@ The minor findings are listed in the following table.
 |        | read as 511 data bits and a valid.   |          | valid, 513 pins on each side.        |                            |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+
 | DR-M6  | With the power profile at the east   | minor    | The power profile sits beside the    | Trial global placement     |
-|        | end, its read-modify-write data      |          | transform banks and power            |                            |
+|        | end, its read-modify-write data      |          | transform banks and power            | (r02)                      |
 |        | crossed the die.                     |          | accumulation.                        |                            |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+
 

@@ -40,14 +40,14 @@ ring_in_data           in   16     clk_ring   south  Ring beat in
 ring_in_valid          in   1      clk_ring   south  Ring beat valid in
 ring_out_data          out  16     clk_ring   south  Ring beat out
 ring_out_valid         out  1      clk_ring   south  Ring beat valid out
-ring_node_id           in   4                 south  Node address strap, static
+ring_node_id           in   4      clk_ring   south  Node address strap, static
 scan_en                in   1      both       south  Scan shift enable
 scan_in                in   16     both       south  Scan chain inputs
 scan_out               out  16     both       south  Scan chain outputs
 =====================  ===  =====  =========  =====  ==========================================
 
 The top module ``srspm`` has one parameter, ``LANES`` (legal 4 to 8,
-default 6), which changes no port. Every output is driven from a register.
+default 4), which changes no port. Every output is driven from a register.
 Every input goes to a register through at most that register's enable
 logic. ring_node_id is tied at integration, and the two instances of the
 SoC must get different values. It must not change while rst_ring_n is high.
@@ -85,9 +85,9 @@ s_axis_tready is low in the following cases:
 - from edge F2 of a core reset until E3;
 - after a core reset, until the first configuration set has arrived from
   the ring (section 6.2);
-- from the cycle after the last element of a symbol (3,264 elements after
-  its start element) until the antenna buffers are released by the final
-  zoom pass or by the no-detection release;
+- from the cycle after the last element of a symbol (element 3,263, the
+  3,264th counted from its start element) until the antenna buffers are
+  released by the final zoom pass or by the no-detection release;
 - while the four-element input skid buffer is full and its oldest element
   cannot be taken, because the antenna buffers are busy or an input-error
   report waits for the report register. Because s_axis_tready comes from a
@@ -244,7 +244,8 @@ copies all four pending values, at the edge that samples its data beat,
 into the committed set. The ring side offers the committed set to the core
 continuously, and the core keeps the last set that has arrived. A
 measurement uses the set that the core holds when the symbol's start
-element is accepted, so a commit never changes a measurement in progress.
+element leaves the input skid buffer, so a commit never changes a
+measurement in progress.
 
 CFG_STATUS[0] is cleared by a write to COMMIT and by a ring reset. It is set
 when a copy of the committed set taken after that commit (or reset) has been

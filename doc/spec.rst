@@ -27,20 +27,21 @@ Top module             ``srspm``
 Process and corner     ASAP7, SS 0.63 V 100 C (setup), FF (hold)
 clk_core               1.41 GHz, period 709.2 ps
 clk_ring               100 MHz, asynchronous to clk_core
-Placed cells           about 80,000 (estimate until the first synthesis)
+Placed cells           about 80,000 planned, 85,265 in run r08
 Memories               13 single-port SRAMs
 Lane count             ``LANES`` = 4, legal 4 to 8
-Measurement interval   47,000 clk_core cycles at most
+Measurement interval   47,000 clk_core cycles at most, 39,975 measured
+                       (run r08, RTL and routed netlist)
 =====================  ===================================================
 
-``LANES`` is a parameter of ``srspm``, set to 4. The first synthesis, at
-the planned 6 lanes, gave 83,088 cells, about 21% over the estimate below,
-which would have placed about 96,000 to 100,000 cells. A lane takes about
-5,700 cells, so 4 lanes come nearest 80,000 placed cells within the legal
-range of 4 to 8. At 4 lanes synthesis gives 71,183 cells and placement
-75,025 before the clock tree (run records r01 and r02), and the measured
-interval between reports is 39,975 cycles. The planned size of 80,000
-placed cells therefore stands.
+``LANES`` is a parameter of ``srspm``, set to 4. The first synthesis (run
+r01), at the planned 6 lanes, gave 83,088 cells, about 21% over the
+estimate below, which would have placed about 96,000 to 100,000 cells. A
+lane takes about 5,700 cells, so 4 lanes come nearest 80,000 placed cells
+within the legal range of 4 to 8. At 4 lanes synthesis gave 71,183 cells
+and placement 75,025 before the clock tree (run r02), and the testbench's
+workload measured 39,975 cycles between reports (run r08). The planned
+size of 80,000 placed cells therefore stands.
 
 The ports, the report word and the register map are specified in the
 interface description (srspm: Interface). Every result of the unit is
@@ -233,7 +234,7 @@ substituted for its elements.
 
 Power accumulation reads the delay profile from set B in natural bin order,
 four bins an access, and read-modify-writes the power profile
-(``u_pow_mem``). The power of one bin is below 2^31, and the sum saturates
+(``u_pow_mem``). The power of one bin is at most 2^31, and the sum saturates
 at 2^32 - 1, so four full-scale antennas saturate and never wrap.
 
 ::
@@ -373,8 +374,11 @@ tlast. No other element carries either mark.
 While no symbol is in progress, elements without the start mark are accepted
 and discarded, and they give no report. An element with the start mark
 begins a symbol. The configuration used by the symbol is the committed set
-that the core holds when the start element is accepted, and it is captured
-then, before the start element reaches the correlator.
+that the core holds when the framing logic takes the start element from the
+input skid buffer, and it is captured then, before the start element
+reaches the correlator. A start element that waits in the skid buffer (for
+example while an input-error report is pending) therefore uses a set
+committed during the wait.
 
 A symbol is malformed in any of the following cases, and the element at which
 it is found is the offending element:
@@ -396,8 +400,10 @@ A start element that itself carries an antenna mark other than 0, or tlast,
 is a malformed symbol of its own. It gives one input-error report and begins
 no symbol.
 
-While an input-error report waits for the report register, s_axis_tready is
-low, so at most one such report waits at a time.
+While an input-error report waits for the report register, no symbol
+begins. The next start element waits in the four-element skid buffer, and
+s_axis_tready falls once that buffer is full, so at most one such report
+waits at a time.
 
 5 Measurement Sequencing
 ========================
@@ -427,8 +433,9 @@ of the next.
 5.2 Schedule
 ------------
 
-The phases take the cycles of the following table at ``LANES`` = 6. The
-figures are printed by ``model/schedule.py`` from the planned phase lengths.
+The phases take the cycles of the following table at the built
+``LANES`` = 4. The figures are printed by ``model/schedule.py`` from the
+planned phase lengths.
 
 ========================================================  ============
 Phase                                                     Cycles
@@ -437,19 +444,20 @@ Ingest of antenna 0 (antennas 1 to 3 overlap transforms)  816
 IFFT, 4 antennas x 10 passes x (256 + 10 of drain)        10,640
 Power accumulation not hidden behind the next transform   1,028
 Detector, one scan of the window and one of the profile   399
-Zoom rounds and final pass                                20,400
+Zoom rounds and final pass                                26,928
 CORDIC and report                                         100
-Total                                                     33,383
+Total                                                     39,911
 ========================================================  ============
 
 Power accumulation of antenna 0 writes 256 words, and that of antennas 1 to
-3 reads and writes them (512 accesses), each with 8 cycles of latency. All
-but the last hide behind the first pass of the next transform, which takes
-266 cycles. The detector reads at most 129 words of window and 256 words of
-profile, with 14 cycles of latency. The zoom phase takes
-ceil(32/L) x 3,264 + ceil(4/L) x 816 cycles, and the other phases do not
-depend on ``LANES``. Every figure except the zoom phase is an estimate
-until the schedule is measured on the RTL.
+3 reads and writes them (512 accesses), each with 8 cycles of latency. Each
+but the last overlaps the first pass of the next transform, which takes
+266 cycles, and only its accesses beyond those 266 cycles are counted. The
+detector reads at most 129 words of window and 256 words of profile, with
+14 cycles of latency. The zoom phase takes ceil(32/L) x 3,264 +
+ceil(4/L) x 816 cycles, and the other phases do not depend on
+``LANES``. Every figure except the zoom phase is an estimate,
+because only the whole interval is measured on the RTL.
 
 The throughput figure ``measurement_cycles`` is the longest interval, in
 clk_core cycles, between the handshakes of consecutive reports in the
@@ -472,6 +480,9 @@ L      Rounds  Final passes  Zoom (cycles)   Interval (est.)   Margin
 =====  ======  ============  ==============  ================  =========
 
 Below 4 lanes the limit is missed, which is why 4 is the lowest legal value.
+The testbench's workload measured ``measurement_cycles`` of 39,975 at
+4 lanes in run r08, on the RTL and on the routed netlist alike, against the
+estimate of 39,911, and 33,447 at 6 lanes (run r01).
 
 6 Memories
 ==========
@@ -498,8 +509,9 @@ access.
 
 Each unit drives its SRAM inputs to zero while idle, and ``srspm`` combines
 them with an OR. At most one unit issues an access to one SRAM in one cycle,
-and ``srspm`` asserts this for every SRAM. scan_en forces ce and we of every
-SRAM low, so scan shift never reads or writes an array.
+and ``srspm`` asserts this for every SRAM that has more than one user.
+scan_en forces ce and we of every SRAM low, so scan shift never reads or
+writes an array.
 
 6.1 Bank Mapping
 ----------------
@@ -722,22 +734,24 @@ South band                          44.25 um tall
 ==================================  ==========================================
 
 The outline was fixed at RTL freeze (RTL at commit 67a0013) from the
-measured area, as the following table gives. The synthesized standard-cell
-area was 9,595 um², and the flow sized the core for it with the scan swap's
-growth and 10% for repair and the clock tree. The routed layout then reached
-62.05% utilization.
+synthesized standard-cell area of run r02, 9,595 um². The flow sized the
+core for it with the scan swap's growth and 10% for repair and the clock
+tree. The measured figures are given in the following table with the run
+that produced each.
 
-==================================  ==========================================
-Item                                Measured value
-==================================  ==========================================
-Standard cells, synthesized         9,595 um² (71,183 cells)
-Standard cells, routed              11,696 um² (81,009 cells and taps)
-Core                                266.76 x 131.22 um (35,004 um²)
-Die                                 271.08 x 135.54 um (36,742 um²), 2:1
-Utilization, routed                 62.05%
-Macro band (north)                  84 um, 85.0 um at the stacked banks
-South band                          46.2 to 47.2 um tall
-==================================  ==========================================
+==============================  ======================================  =====
+Item                            Measured value                          Run
+==============================  ======================================  =====
+Standard cells, synthesized     9,595 um² (71,183 cells)                r02
+Standard cells, routed          12,062.0 um² (85,265 cells)             r08
+Core                            266.76 x 131.22 um (35,004 um²)         r08
+Die                             271.08 x 135.54 um (36,742 um²), 2:1    r08
+Utilization, routed             63.10% (cells, taps and macros)         r08
+Macro band (north)              84 um, 85.0 um at the stacked banks     r07
+South band                      46.2 to 47.2 um tall
+==============================  ======================================  =====
+
+The south band is the core height less the macro band.
 
 The macros are 84 um and 42 um tall with all their pins on the west edge on
 M4. They are placed R0 (pins west) or MY (pins east) and are never rotated.
@@ -748,8 +762,9 @@ the macro band.
 9.2 Regions
 -----------
 
-The regions are given from west to east in the following table. Planned
-density is held at 65% at most in every region.
+The regions are given from west to east in the following table, with the
+plan's logic estimates, which were made for 6 lanes. Planned density is
+held at 65% at most in every region.
 
 ==================  ======  =====  ====================================  ======  =======
 Region              Band    Width  Contents                              Logic   Density
@@ -780,7 +795,9 @@ The macro band widths add up to 256.0 um, which leaves 4.8 um of the core
 width to widen the channels. The south band regions and the strips take
 259 um, which leaves 1.8 um. The logic column adds up to 10,900 um². The
 densities of the strips and the south band are taken over their full area,
-and those of the macro band over its channels and gap.
+and those of the macro band over its channels and gap. At the built 4 lanes
+the south centre holds no lane. In run r08 the densest region was the west
+strip at 55.2%.
 
 9.3 Pins
 --------
@@ -788,8 +805,9 @@ and those of the macro band over its channels and gap.
 The pass-through inputs are placed on the west edge and its outputs on the
 east edge, both in the same order from south to north: valid, then data[0]
 to data[511]. The pins take every second M6 track (a 128 nm pitch), which
-gives a corridor of 65.5 um centred on the 84 um macro band, so every bit
-runs straight across at one height. The order is written by the flow and handed to integration.
+gives a corridor of 65.5 um centred on the macro band as its SRAMs span it
+(85.0 um with the stacked banks), so every bit runs straight across at one
+height. The order is written by the flow and handed to integration.
 The s_axis pins are placed on the north edge, over the gap between the two
 pairs of antenna buffers. The m_axis and ring pins are placed on the south
 edge below the east part of the antenna block, next to the report and ring
@@ -801,23 +819,25 @@ logic, and the scan, clock and reset pins on the south edge west of them.
 The pass-through crosses the core between the strips in one cycle. M5 and
 M7 run north-south, so the east-west run uses M6 over the macro band, 513
 of its 1,312 tracks (84 um at a 64 nm pitch), with M4 and M6 over the south
-band as overflow. About 240 um of M6 is 42 fF, which gives a scan flop about
-500 ps of output slew against the 320 ps limit. Each stage 1 bit therefore
-drives the wire through a strong buffer (BUFx12f class) at the inner edge of
-the west strip. The plan kept the corridor's M6 tracks free of other nets
-and of the power grid. The grid's M6 straps cross it at their 5.4 um pitch,
-because without them the static drop reached 6.5% against 3% (run record
-r05). They take 17.6% of the corridor's height, which leaves about 840 of
-its 1,023 M6 tracks.
+band as overflow. About 240 um of M6 is 42 fF, which would give a scan
+flop about 500 ps of output slew against the 320 ps limit. Timing repair
+therefore buffers each bit. In run r08 each bit crossed behind its stage 1
+flop and its repair buffers, with a largest load of 24.3 fF, and the
+stage 1 to stage 2 paths at SS had +126.0 ps of setup slack and at most
+165.1 ps of slew. The plan kept the corridor's M6
+tracks free of other nets and of the power grid. The grid's M6 straps
+cross it at their 5.4 um pitch, because without them the static drop
+reached 6.5% against 3% (run r04). They take 17.6% of the corridor's
+height (run r05), which leaves about 840 of its 1,023 M6 tracks.
 
 The routers cannot hold tracks for some nets only, so the corridor is kept
-by the order of routing (run record r07). The pass-through is routed
-first, alone. The other nets are then routed globally with the corridor's
-M6 shut between the strips, that route is repaired with the bus's cells
-held, and for detailed routing every free stretch of a corridor track is
-shut. A last detailed route with the corridor open mends what the shut one
-leaves, and other nets keep 0.1% of the corridor's M6 wire, in pieces of at
-most 2.4 um. That remainder is an open item.
+by the order of routing (run r07). The pass-through is routed first,
+alone. The other nets are then routed globally with the corridor's M6 shut
+between the strips, that route is repaired with the bus's cells held, and
+for detailed routing every free stretch of a corridor track is shut. A
+last detailed route with the corridor open mends what the shut one leaves,
+and in run r08 other nets kept 0.1% of the corridor's M6 wire, at most
+2.8 um in any one net. That remainder is an open item.
 
 9.5 Clock Structure
 -------------------
@@ -828,9 +848,10 @@ so the tree is balanced to the gate inputs, and each gate drives a small
 local tree. The port registers lie at the far ends of the core (s_axis on
 the north edge, m_axis on the south edge, the pass-through stages in the
 west and east strips, about 240 um apart), and they must all lie within
-30 ps of the mean arrival, which sets the balance across the whole die. The
-SRAM clock pins are taken off the same tree and arrive early, as section
-10.3 derives.
+30 ps of the mean arrival, which sets the balance across the whole die. In
+run r08 they lay within 21.7 ps of it at SS and 14.6 ps at FF. The SRAM clock
+pins are taken off the same tree and arrive early, as section 10.3
+derives.
 
 clk_ring serves only the ring node, the ring registers and the ring side of
 the crossings, all in the east region of the south band next to their pins,
@@ -862,11 +883,17 @@ Logic between flops                 about 575
 Hold uncertainty is 8 ps, and hold is checked at the FF corner.
 
 The lane accumulator takes a product every cycle with its sum ready for the
-next, so its 40-bit add with clear stays in one cycle. Under the SLVT cap
-(25% of cells) this loop limits the clock, and it must keep at least 35 ps
-(5% of the period) of slack at placement. Every multiplier is pipelined in
-two stages, and the twiddle and sine tables are registered, so that no
-stage is deeper than the accumulator.
+next, so its 40-bit add with clear stays in one cycle. The plan expects
+this loop to limit the clock under the SLVT cap (25% of cells), and it must
+keep at least 35 ps (5% of the period) of slack at placement. Every
+multiplier is pipelined in two stages, and the twiddle and sine tables are
+registered, so that no stage is deeper than the accumulator.
+
+In run r08 no SLVT cell was used, and the worst setup slack at SS was
++22.2 ps (hold +10.6 ps at FF). The five worst setup paths were the zoom
+lanes' first multiplier stage, the CORDIC's partial product, the
+detector's threshold product and the sequence generator's phase, not the
+accumulator loop.
 
 10.2 Ports
 ----------
@@ -888,11 +915,10 @@ scan\_ (shift)     4 ns        10,000 - 4,000 - 300               5,700
 =================  ==========  =================================  =========
 
 The 10 ns clocks carry 300 ps of setup uncertainty. m_axis_tready uses its
-368 ps to reach the hold enable of the report
-register. Port registers must lie within 30 ps of their clock's mean
-arrival, which the clock tree must meet across the die. Every input is
-driven by BUFx4_ASAP7_75t_R, and every output drives 5 fF (10 fF on pt_out,
-whose receivers are distant).
+368 ps to reach the hold enable of the report register. Port registers
+must lie within 30 ps of their clock's mean arrival, which the clock tree
+must meet across the die. Every input is driven by BUFx4_ASAP7_75t_R, and
+every output drives 5 fF (10 fF on pt_out, whose receivers are distant).
 
 10.3 SRAMs
 ----------
@@ -913,8 +939,8 @@ the input paths keep about 480 ps from their register clock to the pin.
 ====================
 
 The power budget is given in the following table. The SRAM figures are the
-stated full-activity values, and the logic is an estimate at the typical
-corner until the workload's activity is analysed.
+stated full-activity values, and the logic is the plan's estimate at the
+typical corner, made before the workload's activity was analysed.
 
 =====================  ============================  =========
 Item                   Basis                         mW
@@ -930,10 +956,15 @@ At 78 mW and 0.7 V the supply carries about 111 mA, about 2.3 W/mm² over
 the core on average and more in the lane channels. The static drop must be
 at most 3% of the supply on each rail, measured from the macro's power pins
 (21 mV at 0.7 V). The SoC's own grid above those pins has its own share.
-M1 to M7 carry signals, and M8 and M9 carry the power mesh, with the
-block's power pins on M9. The straps and via stacks to the rails are
-placed at the pitch that the drop budget sets, 5.4 um on M5 and M6 and
-10.8 um on M7 to M9, across the pass-through corridor too.
+Signals are routed on M2 to M7 (clocks on M4 to M7). The grid has rails on
+M1 and M2, straps on M5 to M7 and the mesh on M8 and M9, with the block's
+power pins on M9. The straps are placed at the pitch that the drop budget
+sets, 5.4 um on M5 and M6 and 10.8 um on M7 to M9, across the pass-through
+corridor too, and each SRAM gets its own M5 straps at 2.7 um.
+
+In run r08 the sustained workload drew 97.9 mW, of which 69.1 mW was in
+the SRAMs and 6.2 mW in the clock, and the static drop was 1.05% (7.3 mV).
+Both figures are estimates, because the SRAM views are typical only.
 
 12 Detector Limitation
 ======================
