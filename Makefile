@@ -18,7 +18,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all model test synth floorplan place image corridor-image cts bus-report route final gds early signoff clean FORCE
+.PHONY: all model test synth floorplan place image corridor-image doc-image cts bus-report route final gds clock-gating early signoff release-views clean FORCE
 all: place
 
 include $(wildcard tb/bench.mk)
@@ -183,6 +183,27 @@ corridor-image: $(FLOW_DIR)/6_corridor_m6.png
 $(FLOW_DIR)/6_corridor_m6.png: $(FLOW_DIR)/6_final.odb scripts/corridor_picture.py
 	$(PYTHON) scripts/corridor_picture.py --scale 5 $(FLOW_DIR)/6_final.def $@
 
+# The README's picture of the routed layout, committed from the last run
+doc-image:
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/6_final.def IMAGE_WIDTH=900 \
+	  IMAGE_FILE=doc/images/srspm_routed.png openroad -exit flow/image.tcl \
+	  > $(FLOW_DIR)/log/doc_image.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Clock gating and power
+# ----------------------------------------------------------------------------
+
+# The routed design by default; any netlist of the flow can be given
+NETLIST ?= $(FLOW_DIR)/6_final.v
+SPEF    ?= $(FLOW_DIR)/5_route.spef
+DEF     ?= $(FLOW_DIR)/6_final.def
+
+GATING_DIR ?= build/gating
+
+clock-gating:
+	@mkdir -p $(GATING_DIR)
+	$(PYTHON) scripts/clock_gating_share.py $(NETLIST) -o $(GATING_DIR)/clock_gating.txt
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -213,8 +234,17 @@ signoff: gds views
 	echo "$$failed sign-off steps failed"; \
 	test $$failed -eq 0
 
+# The abstract and both timing models are committed in views/ at a release,
+# and sign-off holds them equal to the ones just built.
+RELEASE_VIEWS := srspm.lef srspm_ss.lib srspm_ff.lib
+
+release-views: views
+	@mkdir -p views
+	for view in $(RELEASE_VIEWS); do cp build/views/$$view views/$$view; done
+
 clean:
 	rm -rf $(FLOW_DIR)
 -include ci.mk
 -include netcheck.mk
 -include tools/views.mk
+-include tools/power.mk

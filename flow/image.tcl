@@ -20,4 +20,4 @@ set options {}
 foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 2000 {*}$options $image_file
+save_image -width [flow_env IMAGE_WIDTH 2000] {*}$options $image_file
