@@ -688,6 +688,9 @@ Each gate's test input is scan_en, so every gate is open during shift.
 ==========================  ========================================  ========
 Gated flops                 Enable                                    Forced
 ==========================  ========================================  ========
+Sequence generator          element valid or any stage valid          ``rst``
+Correlator                  reference valid, any stage valid, write   ``rst``
+                            strobe or antenna-written pulse
 IFFT                        start or busy                             ``rst``
 Power accumulation          start or busy                             ``rst``
 Detector                    start, busy, done or flush                ``rst``
@@ -701,6 +704,18 @@ The gates of a domain are forced open while its ``rst`` is high, so gated
 flops see the reset even when their unit is idle. A gate whose enable
 comes from a reset flop comes out of reset closed. The pass-through valid
 flops are never gated and have no reset.
+
+The sequence generator and the correlator work only while a symbol streams
+in. Their gates were added for that reason (run r09), and in the sustained
+workload on the routed netlist each passed 8.2% of the clock edges, about
+3,270 cycles of every 39,975. The units left ungated
+watch their inputs in every cycle, so a gate would be open nearly always.
+These are the measurement control, the ingest framing with its skid buffer,
+the report register, the configuration and result handshakes and the zoom
+control's own sequencing flops (815 of its 3,587). The ring node and ring
+registers run at 100 MHz. In run r09, 10,114 of the 12,662 flops (79.9%)
+were behind a clock gate, as ``make clock-gating`` reports by unit on the
+routed netlist.
 
 9 Floorplan
 ===========

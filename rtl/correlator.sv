@@ -5,6 +5,7 @@
 module correlator (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               flush,
 
   // element and reference from the sequence generator
@@ -26,6 +27,27 @@ module correlator (
   localparam logic [9:0] LAST_INDEX = 10'd815;
 
   // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+
+  // The correlator works only while references arrive. The clock runs while
+  // any stage is valid and until the write strobes and ant_written have
+  // fallen back to zero, after which no register changes.
+  logic n_valid;
+  logic m_valid;
+  logic s_valid;
+  logic y_valid;
+  logic gclk;
+
+  clock_gate u_cg (
+    .clk      (clk),
+    .enable   (ref_valid | n_valid | m_valid | s_valid | y_valid | corr_we | (|ant_written)),
+    .force_on (rst),
+    .scan_en  (scan_en),
+    .gclk     (gclk)
+  );
+
+  // ==========================================================================
   // Stage 1: nibble products
   // ==========================================================================
 
@@ -44,18 +66,17 @@ module correlator (
   assign operand_ref[2]  = ref_cos;
   assign operand_ref[3]  = ref_sin;
 
-  logic               n_valid;
   logic signed [20:0] n_low    [4];
   logic signed [20:0] n_middle [4];
   logic signed [19:0] n_high   [4];
   logic [1:0]         n_antenna;
   logic [9:0]         n_index;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gclk)
     if (rst || flush) n_valid <= 1'b0;
     else              n_valid <= ref_valid;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gclk)
     if (ref_valid) begin
       for (int p = 0; p < 4; p++) begin
         n_low[p]    <= operand_data[p] * $signed({1'b0, operand_ref[p][3:0]});
@@ -70,16 +91,15 @@ module correlator (
   // Stage 2: products
   // ==========================================================================
 
-  logic               m_valid;
   logic signed [27:0] m_product [4];
   logic [1:0]         m_antenna;
   logic [9:0]         m_index;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gclk)
     if (rst || flush) m_valid <= 1'b0;
     else              m_valid <= n_valid;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gclk)
     if (n_valid) begin
       for (int p = 0; p < 4; p++)
         m_product[p] <= (28'(n_high[p]) <<< 8) + (28'(n_middle[p]) <<< 4) + 28'(n_low[p]);
@@ -99,17 +119,16 @@ module correlator (
   assign sum_i = 30'(m_product[0]) + 30'(m_product[1]) + 30'sd1024;
   assign sum_q = 30'(m_product[2]) - 30'(m_product[3]) + 30'sd1024;
 
-  logic               s_valid;
   logic signed [18:0] s_i;
   logic signed [18:0] s_q;
   logic [1:0]         s_antenna;
   logic [9:0]         s_index;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gclk)
     if (rst || flush) s_valid <= 1'b0;
     else              s_valid <= m_valid;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gclk)
     if (m_valid) begin
       s_i       <= sum_i[29:11];
       s_q       <= sum_q[29:11];
@@ -127,16 +146,15 @@ module correlator (
   assign out_i = (s_i > 19'sd32767) ? 16'h7FFF : (s_i < -19'sd32768) ? 16'h8000 : s_i[15:0];
   assign out_q = (s_q > 19'sd32767) ? 16'h7FFF : (s_q < -19'sd32768) ? 16'h8000 : s_q[15:0];
 
-  logic        y_valid;
   logic [31:0] y_element;
   logic [1:0]  y_antenna;
   logic [9:0]  y_index;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gclk)
     if (rst || flush) y_valid <= 1'b0;
     else              y_valid <= s_valid;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gclk)
     if (s_valid) begin
       y_element <= {out_q, out_i};
       y_antenna <= s_antenna;
@@ -156,14 +174,14 @@ module correlator (
 
   // One constant slot per element, because a variable part-select write
   // was simulated wrongly after Yosys's rewrite of it.
-  always_ff @(posedge clk)
+  always_ff @(posedge gclk)
     if (y_valid) begin
       if (y_index[1:0] == 2'd0) pack_q[31:0]  <= y_element;
       if (y_index[1:0] == 2'd1) pack_q[63:32] <= y_element;
       if (y_index[1:0] == 2'd2) pack_q[95:64] <= y_element;
     end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gclk)
     if (rst || flush) begin
       corr_ce     <= 4'd0;
       corr_we     <= 1'b0;
@@ -176,7 +194,7 @@ module correlator (
       ant_written <= (corr_we && corr_addr == LAST_INDEX[9:2]) ? corr_ce : 4'd0;
     end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gclk)
     if (word_ready)
       corr_wdata <= {y_element, pack_q};
 

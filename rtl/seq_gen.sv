@@ -5,6 +5,7 @@
 module seq_gen (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               flush,
 
   // configuration held for the symbol
@@ -28,6 +29,27 @@ module seq_gen (
 );
 
   localparam int ZC_LENGTH = 811;
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+
+  // The generator works only while a symbol streams in. Its registers load
+  // on an element or a valid stage, and the valid flags fall one edge after
+  // the stage before them, so the clock runs while any of them is set.
+  logic s1_valid;
+  logic s2_valid;
+  logic s3_valid;
+  logic s4_valid;
+  logic gclk;
+
+  clock_gate u_cg (
+    .clk      (clk),
+    .enable   (elem_valid | s1_valid | s2_valid | s3_valid | s4_valid | ref_valid),
+    .force_on (rst),
+    .scan_en  (scan_en),
+    .gclk     (gclk)
+  );
 
   // ==========================================================================
   // Root q of the Zadoff-Chu sequence
@@ -130,7 +152,7 @@ module seq_gen (
   assign step_sum    = {1'b0, step_now} + {1'b0, root};
   assign cyclic_sum  = {1'b0, cyclic_now} + {1'b0, shift};
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gclk)
     if (elem_valid) begin
       residue_q <= (residue_sum >= 11'(ZC_LENGTH)) ? 10'(residue_sum - 11'(ZC_LENGTH)) : residue_sum[9:0];
       step_q    <= (step_sum >= 11'(ZC_LENGTH)) ? 10'(step_sum - 11'(ZC_LENGTH)) : step_sum[9:0];
@@ -142,7 +164,6 @@ module seq_gen (
   // ==========================================================================
 
   // stage 1: residue and cyclic shift phase
-  logic        s1_valid;
   logic [9:0]  s1_residue;
   logic [15:0] s1_cyclic;
   logic [31:0] s1_data;
@@ -167,11 +188,11 @@ module seq_gen (
     endcase
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gclk)
     if (rst || flush) s1_valid <= 1'b0;
     else              s1_valid <= elem_valid;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gclk)
     if (elem_valid) begin
       s1_residue <= residue_now;
       s1_cyclic  <= cyclic_phase;
@@ -181,7 +202,6 @@ module seq_gen (
     end
 
   // stage 2: Zadoff-Chu phase, r * 20687 with its rounding constant
-  logic        s2_valid;
   logic [15:0] s2_zc_phase;
   logic [23:0] product;
   logic [15:0] s2_cyclic;
@@ -192,11 +212,11 @@ module seq_gen (
   // r is at most 810, so the rounded product fits 24 bits
   assign product = 24'(s1_residue) * 24'd20687 + 24'd128;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gclk)
     if (rst || flush) s2_valid <= 1'b0;
     else              s2_valid <= s1_valid;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gclk)
     if (s1_valid) begin
       s2_zc_phase <= product[23:8];
       s2_cyclic  <= s1_cyclic;
@@ -206,7 +226,6 @@ module seq_gen (
     end
 
   // stage 3: table index of the combined phase
-  logic        s3_valid;
   logic [9:0]  s3_table;
   logic [31:0] s3_data;
   logic [1:0]  s3_antenna;
@@ -217,11 +236,11 @@ module seq_gen (
   assign phase         = s2_cyclic - s2_zc_phase;
   assign phase_rounded = phase + 16'd32;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gclk)
     if (rst || flush) s3_valid <= 1'b0;
     else              s3_valid <= s2_valid;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gclk)
     if (s2_valid) begin
       s3_table   <= phase_rounded[15:6];
       s3_data    <= s2_data;
@@ -235,7 +254,6 @@ module seq_gen (
   // not share a cycle.
   logic signed [11:0] table_cos;
   logic signed [11:0] table_sin;
-  logic               s4_valid;
   logic [11:0]        s4_near;
   logic [11:0]        s4_far;
   logic [1:0]         s4_quadrant;
@@ -249,11 +267,11 @@ module seq_gen (
     .sin_value (table_sin)
   );
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gclk)
     if (rst || flush) s4_valid <= 1'b0;
     else              s4_valid <= s3_valid;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gclk)
     if (s3_valid) begin
       s4_near     <= table_cos;
       s4_far      <= table_sin;
@@ -264,11 +282,11 @@ module seq_gen (
     end
 
   // stage 5: quadrant
-  always_ff @(posedge clk)
+  always_ff @(posedge gclk)
     if (rst || flush) ref_valid <= 1'b0;
     else              ref_valid <= s4_valid;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gclk)
     if (s4_valid) begin
       case (s4_quadrant)
         2'd0: begin

@@ -243,6 +243,7 @@ module srspm #(
   seq_gen u_seq (
     .clk          (clk_core),
     .rst          (rst_core),
+    .scan_en      (scan_en),
     .flush        (flush),
     .group        (seq_group),
     .base         (seq_base),
@@ -268,6 +269,7 @@ module srspm #(
   correlator u_corr (
     .clk         (clk_core),
     .rst         (rst_core),
+    .scan_en     (scan_en),
     .flush       (flush),
     .ref_valid   (ref_valid),
     .ref_cos     (ref_cos),

@@ -43,6 +43,7 @@ module seq_corr_tb;
   seq_gen u_seq (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (1'b0),
     .flush        (flush),
     .group        (group),
     .base         (base),
@@ -62,6 +63,7 @@ module seq_corr_tb;
   correlator u_corr (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (1'b0),
     .flush       (flush),
     .ref_valid   (ref_valid),
     .ref_cos     (ref_cos),
@@ -140,6 +142,8 @@ module seq_corr_tb;
   // Stimulus
   // ==========================================================================
 
+  // Inputs change on the falling edge, because the units' registers are
+  // clocked by gated clocks that a rising-edge stimulus would race.
   // Elements arrive with random gaps. Before every fifth symbol a partial
   // symbol of junk is flushed after a delay that walks through the pipeline
   // stages, and none of its words may be written after the flush.
@@ -151,31 +155,31 @@ module seq_corr_tb;
     elem_index   <= vector[41:32];
     elem_data    <= vector[31:0];
     elem_valid   <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     elem_valid   <= 1'b0;
     if ($urandom_range(0, 9) == 0)
-      repeat ($urandom_range(1, 3)) @(posedge clk);
+      repeat ($urandom_range(1, 3)) @(negedge clk);
   endtask
 
   initial begin
-    repeat (5) @(posedge clk);
+    repeat (5) @(negedge clk);
     rst <= 1'b0;
-    @(posedge clk);
+    @(negedge clk);
     for (int e = 0; e < ELEMENTS; e++) begin
       if (e > 0 && e % (5 * 3264) == 0) begin
-        repeat (12) @(posedge clk);
+        repeat (12) @(negedge clk);
         checking <= 1'b0;
         for (int k = 0; k < JUNK; k++)
           drive({in_vectors[e][63:44], 12'(k), $urandom});
-        repeat (e / (5 * 3264) % 8) @(posedge clk);
+        repeat (e / (5 * 3264) % 8) @(negedge clk);
         flush <= 1'b1;
-        @(posedge clk);
+        @(negedge clk);
         flush <= 1'b0;
         checking <= 1'b1;
       end
       drive(in_vectors[e]);
     end
-    repeat (20) @(posedge clk);
+    repeat (20) @(negedge clk);
     if (words_seen != WORDS) begin
       errors++;
       $display("ERROR: %0d words written, expected %0d", words_seen, WORDS);
