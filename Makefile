@@ -82,7 +82,7 @@ $(STAMP_DIR)/place.sha: $(FLOW_DIR)/2_floorplan.odb FORCE
 
 CTS_TCL   := flow/settings.tcl flow/setup.tcl flow/cts.tcl flow/cts_shift.tcl flow/clock_reports.tcl
 ROUTE_TCL := flow/settings.tcl flow/setup.tcl flow/route.tcl flow/detail_route.tcl \
-             scripts/corridor_free_tracks.py
+             flow/eco.tcl scripts/corridor_free_tracks.py
 FINAL_TCL := flow/settings.tcl flow/setup.tcl flow/finish.tcl
 
 $(STAMP_DIR)/cts.sha: $(FLOW_DIR)/3_place.odb FORCE
@@ -139,7 +139,8 @@ $(FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
 route: $(FLOW_DIR)/reports/5_route_corridor.txt
 $(FLOW_DIR)/5_route.odb: $(STAMP_DIR)/route.sha
 	$(ROUTE_CMD) > $(FLOW_DIR)/log/5_1_grt.log 2>&1
-	$(DETAIL_ROUTE_CMD) > $(FLOW_DIR)/log/5_route.log 2>&1
+	$(DETAIL_ROUTE_CMD) > $(FLOW_DIR)/log/5_2_route.log 2>&1
+	$(ECO_CMD) > $(FLOW_DIR)/log/5_3_eco.log 2>&1
 
 $(FLOW_DIR)/reports/5_route_corridor.txt: $(FLOW_DIR)/5_route.odb scripts/corridor_use.py
 	$(PYTHON) scripts/corridor_use.py $(FLOW_DIR)/5_route.def | tee $@

@@ -38,44 +38,7 @@ foreach {layer adjustment} $grt_layer_adjustments {
 # The pass-through's nets
 # ----------------------------------------------------------------------------
 
-proc flow_buffer {inst} {
-  set name [$inst getName]
-  return [expr {[string first . $name] < 0 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]}]
-}
-
-set bus_nets [dict create]
-set queue {}
-foreach bterm [$block getBTerms] {
-  if {[string match pt_in_* [$bterm getName]] || [string match pt_out_* [$bterm getName]]} {
-    lappend queue [$bterm getNet]
-  }
-}
-foreach inst [$block getInsts] {
-  if {![string match "${pass_west_stage}.*" [$inst getName]] && ![string match "${pass_east_stage}.*" [$inst getName]]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ne "SIGNAL"} continue
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [[$iterm getMTerm] getName] in {D QN Q}} { lappend queue $net }
-  }
-}
-while {[llength $queue]} {
-  set net   [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  if {[dict exists $bus_nets [$net getName]] || [$net getSigType] ne "SIGNAL"} continue
-  dict set bus_nets [$net getName] $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![flow_buffer $inst]} continue
-    foreach other [$inst getITerms] {
-      if {[$other getSigType] ne "SIGNAL"} continue
-      set next [$other getNet]
-      if {$next ne "NULL" && ![dict exists $bus_nets [$next getName]]} { lappend queue $next }
-    }
-  }
-}
-if {[dict size $bus_nets] < 1026} {
-  error "detail_route: [dict size $bus_nets] pass-through nets found, fewer than two for each bit"
-}
+set bus_nets [pass_through_nets $block]
 puts "detail_route: [dict size $bus_nets] pass-through nets"
 
 # ----------------------------------------------------------------------------
@@ -187,24 +150,21 @@ source $flow_dir/5_2_obstructions.tcl
 detailed_route -output_drc $report_dir/5_2_shut_drc.rpt -verbose 1
 foreach obstruction $::corridor_obstructions { odb::dbObstruction_destroy $obstruction }
 puts "detail_route: [llength $::corridor_obstructions] corridor obstructions removed"
-detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt -verbose 1
 
-write_db  $flow_dir/5_route.odb
-write_def $flow_dir/5_route.def
+write_db  $flow_dir/5_2_route.odb
+write_def $flow_dir/5_2_route.def
 
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 
 # Timing reads the extracted parasitics back from SPEF, because extraction
-# alone leaves the timer on the global-route estimates.
+# alone leaves the timer on the global-route estimates. flow/eco.tcl repairs
+# what these parasitics show.
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $flow_dir/5_route.spef
-read_spef  $flow_dir/5_route.spef
+write_spef $flow_dir/5_2_route.spef
+read_spef  $flow_dir/5_2_route.spef
 slack_summary $report_dir/5_route_summary.txt "detailed route, extracted"
-report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1                 > $report_dir/5_route_setup_paths.txt
-report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1                 > $report_dir/5_route_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
-                                                      > $report_dir/5_route_electrical.txt
+                                                      > $report_dir/5_2_route_electrical.txt

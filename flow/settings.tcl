@@ -260,6 +260,11 @@ set split_buffer       BUFx4_ASAP7_75t_R
 
 set rcx_rules          $platform_dir/rcx_patterns.rules
 
+# Slew and load repaired on the extracted routed database, in percent of
+# the limits, as at placement
+set eco_slew_margin    10
+set eco_cap_margin     10
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------

@@ -1,0 +1,117 @@
+# ============================================================================
+# eco.tcl  Electrical repair of the routed database
+# ============================================================================
+
+# The routed wires of nets that cross the macro band can be longer than
+# their global routes, because the corridor was shut for them, and a few
+# weak drivers then exceed the slew limit once extracted (run r09). Those
+# are repaired here on the extracted parasitics, and only the nets that the
+# repair touches are routed again.
+
+set flow_lib [file dirname [info script]]
+set timing_corners {SS FF}
+set ::clock_tree_built 1
+source $flow_lib/settings.tcl
+if {![info exists ::env(STAGE_INPUT)]} {
+  set ::env(STAGE_INPUT) $flow_dir/5_2_route.odb
+}
+source $flow_lib/setup.tcl
+set_propagated_clock [all_clocks]
+
+set report_dir $flow_dir/reports
+set block [ord::get_db_block]
+set spef  [flow_env ECO_SPEF $flow_dir/5_2_route.spef]
+foreach corner {ss ff} {
+  read_spef -corner $corner $spef
+}
+
+foreach {layer adjustment} $grt_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The pass-through's routed nets and cells are left alone.
+set bus_nets [pass_through_nets $block]
+dict for {name net} $bus_nets {
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] { [$iterm getInst] setDoNotTouch 1 }
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y]
+}
+
+# The functional constraints hold scan_en at 0, and the timer then gives
+# the scan enable tree no slew. Its limits hold in every mode, so the case
+# is lifted for the repair.
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators > $report_dir/5_3_eco_before.txt
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+set_case_analysis 0 [get_ports scan_en]
+
+# New and resized cells are legalized, and every other cell stays where it
+# is routed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Nets on a new, resized or moved cell lose their wires and are routed again.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] $x $y]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    dict set changed [$net getName] $net
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $changed] nets routed again"
+global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt -verbose
+detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
+
+dict for {name net} $bus_nets {
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] { [$iterm getInst] setDoNotTouch 0 }
+}
+write_db  $flow_dir/5_route.odb
+write_def $flow_dir/5_route.def
+
+# ----------------------------------------------------------------------------
+# Timing on extracted parasitics
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $flow_dir/5_route.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $flow_dir/5_route.spef
+}
+slack_summary $report_dir/5_route_summary.txt "repaired on extracted parasitics, extracted again"
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1                 > $report_dir/5_route_setup_paths.txt
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1                 > $report_dir/5_route_hold_paths.txt
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+                                                      > $report_dir/5_route_electrical.txt
