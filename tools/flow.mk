@@ -30,5 +30,8 @@ ROUTE_CMD = STAGE_INPUT=$(FLOW_DIR)/4_cts.odb \
 DETAIL_ROUTE_CMD = STAGE_INPUT=$(FLOW_DIR)/5_1_grt.odb PYTHON=$(PYTHON) \
                    $(PNR) -threads $(THREADS) -exit flow/detail_route.tcl
 
+ECO_CMD = STAGE_INPUT=$(FLOW_DIR)/5_2_route.odb \
+          $(PNR) -threads $(THREADS) -exit flow/eco.tcl
+
 FINAL_CMD = STAGE_INPUT=$(FLOW_DIR)/5_route.odb \
             $(PNR) -threads $(THREADS) -exit flow/finish.tcl
