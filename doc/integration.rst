@@ -26,9 +26,11 @@ clocking and resetting the macro.
 ---------
 
 The views are built from the final layout by ``make views``, which writes
-them into ``build/views/``. Nothing in that folder is kept in the
-repository, so the views always match the checked-out flow. The files are
-listed in the following table.
+them into ``build/views/``. At a release the abstract and both timing
+models are also committed in ``views/`` (``make release-views``), and the
+sign-off run holds them equal to the ones just built. The netlist, SPEF and
+GDS are not committed and are rebuilt by make. The files are listed in the
+following table.
 
 =========================  ==================================================
 File                       Contents
@@ -45,7 +47,8 @@ File                       Contents
 ``srspm_views.sdc``        Functional constraints without the driving
                            cell, from which the models are written
 ``srspm_pass_pins.txt``    Pass-through pin order (section 6)
-``reports/``               Read-back check of the abstract and the models
+``reports/``               Read-back check of the views against the final
+                           layout, and the clock insertion table
 =========================  ==================================================
 
 2.2 How the Views Are Made
@@ -63,10 +66,25 @@ The read-back check loads the abstract with the technology LEF and both
 models into OpenROAD. It requires the supply pins VDD and VSS on M9 alone,
 obstructions on M1 to M8 and none on M9, the same signal pins in the
 abstract and in both models, and a smaller clock-to-output at FF than at
-SS. Before the abstract is written, every M9 shape of the grid is checked
-to lie inside a supply pin of its own net. The pass-through pin order is
-written from the final DEF and checked in the same run (section 6).
-``make views`` fails if any of these checks fails.
+SS. Every pin of the abstract must match the final DEF in name, direction,
+side, layer and shape (within 1 nm), and the pass-through pin order file
+must follow the DEF row by row (section 6). Before the abstract is written,
+every M9 shape of the grid is checked to lie inside a supply pin of its own
+net.
+
+The models are then compared with the routed design timed flat, with its
+SPEF and the same constraints, in a session of one corner each. Seven arcs
+at each corner (clock to m_axis_tvalid, early and late, clock to the worst
+pt_out_data bit, s_axis_tdata setup and hold, pt_in_data setup, and
+clk_ring to ring_out_valid) and the clock insertion of every register and
+SRAM clock pin must agree within 2 ps. The largest difference in run r09
+was 0.5 ps, from table interpolation. ``make views`` fails if any of these
+checks fails.
+
+Note that the setup and hold arcs of the models carry the 5% derates of
+the constraints, while the clock-to-output arcs and the clock tree paths
+do not. The SoC applies its own on-chip variation derate to those (about
+5%, or 26 ps at SS on m_axis_tvalid).
 
 3 Outline and Pins
 ==================
@@ -130,7 +148,7 @@ supply to the cells inside the macro. The macro's drop from its M9 pins to
 its cells and the SoC grid's drop to those pins add, so the two share that
 limit, and the SoC grid may use only what the macro leaves. The sign-off
 command measured the macro's own drop at 1.05% (7.3 mV) on each rail,
-with the supply fed at its 25 M9 pin shapes per net (run record r05), so
+with the supply fed at its 25 M9 pin shapes per net (run r09), so
 the SoC grid may drop at most 1.95% up to those pins.
 
 The power behind that drop is 97.4 mW at the typical corner on the
@@ -167,9 +185,13 @@ of the constraints.
 ==========  ==============  ==============
 Clock       SS (ps)         FF (ps)
 ==========  ==============  ==============
-clk_core    229 to 298      143 to 183
-clk_ring    83 to 92        52 to 58
+clk_core    263 to 362      165 to 232
+clk_ring    87 to 95        53 to 59
 ==========  ==============  ==============
+
+The SRAM clock pins lie within these ranges (263 to 331 ps at SS, 165 to
+206 ps at FF). The figures are those of the layout of run r09, from
+``build/views/reports/clock_insertion.txt``.
 
 5.2 Port Budgets
 ----------------
@@ -199,19 +221,20 @@ reset synchronizer.
 
 The models time every port against its clock pin, with the macro's clock
 tree inside the arc. The arcs in the following table were read back in
-OpenSTA from both models, with the clock propagated through the model's
-tree, no input slew and no output load. They are the worst bit of each bus.
-A negative setup time means that data may arrive after the edge at the
-clock pin.
+OpenSTA from both models of run r09, with the clock propagated through the
+model's tree, no input slew, and the loads of the constraints (5 fF, or
+10 fF on pt_out). They are the worst bit of each bus. A negative setup
+time means that data may arrive after the edge at the clock pin.
 
 ========================================  ========  ========
 Arc (ps)                                  SS        FF
 ========================================  ========  ========
-clk_core to m_axis_tvalid                 411.1     233.6
-clk_core to pt_out_data                   411.8     230.2
-s_axis_tdata setup                        -71.9     -70.3
-s_axis_tdata hold                         199.7     137.2
-pt_in_data setup                          -93.2     -77.4
+clk_core to m_axis_tvalid                 525.5     287.5
+clk_core to pt_out_data                   499.4     289.7
+s_axis_tdata setup                        -25.0     -61.6
+s_axis_tdata hold                         157.0     126.5
+pt_in_data setup                          -70.0     -73.1
+clk_ring to ring_out_valid                262.2     133.6
 ========================================  ========  ========
 
 The hold times are large because the input registers are clocked late by

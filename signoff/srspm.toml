@@ -78,3 +78,17 @@ reason = "the configuration and result words, held from load until the acknowled
 what   = "constant_output"
 names  = ["m_axis_tlast"]
 reason = "every report is one 64-bit beat, so tlast is 1 in every transfer as the interface specifies"
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# The abstract and timing models committed at a release, built again by
+# make views from the final layout
+[[rebuilt]]
+committed = "views/srspm.lef"
+built     = "build/views/srspm.lef"
+
+[[rebuilt]]
+committed = "views/srspm_*.lib"
+built     = "build/views/srspm_*.lib"
