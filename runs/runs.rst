@@ -27,19 +27,27 @@ r05    67a0013     route      +14.7   0      +9.2    0         0      n/a       
 r06    67a0013     sign-off   +19.4   0      +9.0    0         0      11,867     `r06 <r06_clean_checkout_signoff.rst>`_
 r07    67a0013     route      +7.7    0      +9.2    0         0      n/a        `r07 <r07_corridor.rst>`_
 r08    67a0013     sign-off   +22.2   0      +10.6   0         0      12,062     `r08 <r08_corridor_signoff.rst>`_
+r09    446bb55     sign-off   +16.6   0      +10.1   0         0      12,024     `r09 <r09_clock_gating.rst>`_
 =====  ==========  =========  ======  =====  ======  ========  =====  =========  ===============================
 
 The TNS of r01 is in ns. Its slack is the synthesis estimate before any
 repair, with wires by fan-out alone, and is not comparable with a placed
 figure. The slack of r07 is the flow's, extracted, because its layout was
-judged by the sign-off command only in r08, after a clock tree fix.
+judged by the sign-off command only in r08, after a clock tree fix. The RTL
+changed once after the freeze, in r09, for the clock gates that the clock
+gating report called for.
 
 2 RTL Freeze
 ============
 
-The RTL is frozen at commit 67a0013. r03 and r04 ran the whole sign-off
+The RTL was frozen at commit 67a0013. r03 and r04 ran the whole sign-off
 command on it, and none of their failures called for an RTL change: gate
 simulation, equivalence, the RTL match and the crossings passed in r04. The
 outline fixed at freeze is given in section 9.1 of the specification. From
 here on, an RTL change needs a reason from a report, a review or a failing
 test, and coverage runs on every landing.
+
+The one change since, commit 446bb55, gates the clocks of the sequence
+generator and the correlator. Its reason is the clock gating report of
+r08, and the bench, the mutants, equivalence and a whole sign-off run
+covered it (run r09).
