@@ -27,11 +27,11 @@ Top module             ``srspm``
 Process and corner     ASAP7, SS 0.63 V 100 C (setup), FF (hold)
 clk_core               1.41 GHz, period 709.2 ps
 clk_ring               100 MHz, asynchronous to clk_core
-Placed cells           about 80,000 planned, 85,265 in run r08
+Placed cells           about 80,000 planned, 84,512 in run r09
 Memories               13 single-port SRAMs
 Lane count             ``LANES`` = 4, legal 4 to 8
 Measurement interval   47,000 clk_core cycles at most, 39,975 measured
-                       (run r08, RTL and routed netlist)
+                       (run r09, RTL and routed netlist)
 =====================  ===================================================
 
 ``LANES`` is a parameter of ``srspm``, set to 4. The first synthesis (run
@@ -40,7 +40,7 @@ estimate below, which would have placed about 96,000 to 100,000 cells. A
 lane takes about 5,700 cells, so 4 lanes come nearest 80,000 placed cells
 within the legal range of 4 to 8. At 4 lanes synthesis gave 71,183 cells
 and placement 75,025 before the clock tree (run r02), and the testbench's
-workload measured 39,975 cycles between reports (run r08). The planned
+workload measured 39,975 cycles between reports (run r09). The planned
 size of 80,000 placed cells therefore stands.
 
 The ports, the report word and the register map are specified in the
@@ -481,7 +481,7 @@ L      Rounds  Final passes  Zoom (cycles)   Interval (est.)   Margin
 
 Below 4 lanes the limit is missed, which is why 4 is the lowest legal value.
 The testbench's workload measured ``measurement_cycles`` of 39,975 at
-4 lanes in run r08, on the RTL and on the routed netlist alike, against the
+4 lanes in run r09, on the RTL and on the routed netlist alike, against the
 estimate of 39,911, and 33,447 at 6 lanes (run r01).
 
 6 Memories
@@ -758,10 +758,10 @@ that produced each.
 Item                            Measured value                          Run
 ==============================  ======================================  =====
 Standard cells, synthesized     9,595 um² (71,183 cells)                r02
-Standard cells, routed          12,062.0 um² (85,265 cells)             r08
-Core                            266.76 x 131.22 um (35,004 um²)         r08
-Die                             271.08 x 135.54 um (36,742 um²), 2:1    r08
-Utilization, routed             63.10% (cells, taps and macros)         r08
+Standard cells, routed          12,023.8 um² (84,512 cells)             r09
+Core                            266.76 x 131.22 um (35,004 um²)         r09
+Die                             271.08 x 135.54 um (36,742 um²), 2:1    r09
+Utilization, routed             62.99% (cells, taps and macros)         r09
 Macro band (north)              84 um, 85.0 um at the stacked banks     r07
 South band                      46.2 to 47.2 um tall
 ==============================  ======================================  =====
@@ -811,7 +811,7 @@ width to widen the channels. The south band regions and the strips take
 259 um, which leaves 1.8 um. The logic column adds up to 10,900 um². The
 densities of the strips and the south band are taken over their full area,
 and those of the macro band over its channels and gap. At the built 4 lanes
-the south centre holds no lane. In run r08 the densest region was the west
+the south centre holds no lane. In run r09 the densest region was the west
 strip at 55.2%.
 
 9.3 Pins
@@ -836,11 +836,10 @@ M7 run north-south, so the east-west run uses M6 over the macro band, 513
 of its 1,312 tracks (84 um at a 64 nm pitch), with M4 and M6 over the south
 band as overflow. About 240 um of M6 is 42 fF, which would give a scan
 flop about 500 ps of output slew against the 320 ps limit. Timing repair
-therefore buffers each bit. In run r08 each bit crossed behind its stage 1
-flop and its repair buffers, with a largest load of 24.3 fF, and the
-stage 1 to stage 2 paths at SS had +126.0 ps of setup slack and at most
-165.1 ps of slew. The plan kept the corridor's M6
-tracks free of other nets and of the power grid. The grid's M6 straps
+therefore buffers each bit. In run r09 each bit crossed behind its stage 1
+flop and its repair buffers, with a largest load of 32.1 fF, and the
+stage 1 to stage 2 paths at SS had +152.8 ps of setup slack and at most
+184.2 ps of slew. The plan kept the corridor's M6 tracks free of other nets and of the power grid. The grid's M6 straps
 cross it at their 5.4 um pitch, because without them the static drop
 reached 6.5% against 3% (run r04). They take 17.6% of the corridor's
 height (run r05), which leaves about 840 of its 1,023 M6 tracks.
@@ -851,8 +850,10 @@ alone. The other nets are then routed globally with the corridor's M6 shut
 between the strips, that route is repaired with the bus's cells held, and
 for detailed routing every free stretch of a corridor track is shut. A
 last detailed route with the corridor open mends what the shut one leaves,
-and in run r08 other nets kept 0.1% of the corridor's M6 wire, at most
-2.8 um in any one net. That remainder is an open item.
+and an ECO after it repairs slew on the extracted parasitics and routes
+the nets that it touches again. In run r09 other nets kept 0.1% of the
+corridor's M6 wire (91.8 um in 469 nets), of which 25.2 um is one net that
+the ECO routed again. That remainder is an open item.
 
 9.5 Clock Structure
 -------------------
@@ -864,7 +865,7 @@ local tree. The port registers lie at the far ends of the core (s_axis on
 the north edge, m_axis on the south edge, the pass-through stages in the
 west and east strips, about 240 um apart), and they must all lie within
 30 ps of the mean arrival, which sets the balance across the whole die. In
-run r08 they lay within 21.7 ps of it at SS and 14.6 ps at FF. The SRAM clock
+run r09 they lay within 26.9 ps of it at SS and 21.3 ps at FF. The SRAM clock
 pins are taken off the same tree and arrive early, as section 10.3
 derives.
 
@@ -904,11 +905,11 @@ keep at least 35 ps (5% of the period) of slack at placement. Every
 multiplier is pipelined in two stages, and the twiddle and sine tables are
 registered, so that no stage is deeper than the accumulator.
 
-In run r08 no SLVT cell was used, and the worst setup slack at SS was
-+22.2 ps (hold +10.6 ps at FF). The five worst setup paths were the zoom
-lanes' first multiplier stage, the CORDIC's partial product, the
-detector's threshold product and the sequence generator's phase, not the
-accumulator loop.
+In run r09 no SLVT cell was used, and the worst setup slack at SS was
++16.6 ps (hold +10.1 ps at FF). The five worst setup paths were the
+pass-through's valid input, the sequence generator's reference into the
+correlator's products, the CORDIC and a zoom lane's first multiplier
+stage, not the accumulator loop.
 
 10.2 Ports
 ----------
@@ -977,8 +978,9 @@ power pins on M9. The straps are placed at the pitch that the drop budget
 sets, 5.4 um on M5 and M6 and 10.8 um on M7 to M9, across the pass-through
 corridor too, and each SRAM gets its own M5 straps at 2.7 um.
 
-In run r08 the sustained workload drew 97.9 mW, of which 69.1 mW was in
-the SRAMs and 6.2 mW in the clock, and the static drop was 1.05% (7.3 mV).
+In run r09 the sustained workload drew 95.2 mW, of which 69.2 mW was in
+the SRAMs and 5.1 mW in the clock, and the static drop was 1.82% (12.8 mV)
+on VDD and 1.16% on VSS.
 Both figures are estimates, because the SRAM views are typical only.
 
 12 Detector Limitation
