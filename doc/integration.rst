@@ -97,21 +97,23 @@ the whole outline, so the SoC routes no signal over the macro. On M9 the
 macro has no metal but its supply straps, so the abstract gives them as the
 supply pins and obstructs nothing else there (section 4.1).
 
-The signal pins are grouped by edge as in the following table. The exact
-positions are those of the abstract.
+The signal pins are grouped as in the following table, with the edge, the
+layer and the clock of each group. The exact positions are those of the
+abstract, which the read-back check compares with the final layout.
 
-=======  =====  ==========================================================
-Edge     Layer  Pins
-=======  =====  ==========================================================
-West     M6     pt_in_valid, pt_in_data[511:0]
-East     M6     pt_out_valid, pt_out_data[511:0]
-North    M5     s_axis_tdata, s_axis_tuser, s_axis_tlast, s_axis_tvalid,
-                s_axis_tready
-South    M5     m_axis_tdata, m_axis_tlast, m_axis_tvalid, m_axis_tready,
-                ring_in_data, ring_in_valid, ring_out_data,
-                ring_out_valid, ring_node_id, scan_en, scan_in,
-                scan_out, clk_core, clk_ring, rst_core_n, rst_ring_n
-=======  =====  ==========================================================
+===========================================  =====  =====  ==========
+Pins                                         Edge   Layer  Clock
+===========================================  =====  =====  ==========
+pt_in_valid, pt_in_data[511:0]               West   M6     clk_core
+pt_out_valid, pt_out_data[511:0]             East   M6     clk_core
+s_axis_tdata, tuser, tlast, tvalid, tready   North  M5     clk_core
+m_axis_tdata, tlast, tvalid, tready          South  M5     clk_core
+ring_in_data, ring_in_valid, ring_node_id    South  M5     clk_ring
+ring_out_data, ring_out_valid                South  M5     clk_ring
+scan_en, scan_in, scan_out                   South  M5     both
+clk_core, rst_core_n                         South  M5     clk_core
+clk_ring, rst_ring_n                         South  M5     clk_ring
+===========================================  =====  =====  ==========
 
 The abstract holds 1,206 signal pins and the two supply pins.
 
@@ -147,12 +149,14 @@ The static drop is limited to 3% of the supply on each rail, from the SoC's
 supply to the cells inside the macro. The macro's drop from its M9 pins to
 its cells and the SoC grid's drop to those pins add, so the two share that
 limit, and the SoC grid may use only what the macro leaves. The sign-off
-command measured the macro's own drop at 1.05% (7.3 mV) on each rail,
-with the supply fed at its 25 M9 pin shapes per net (run r09), so
-the SoC grid may drop at most 1.95% up to those pins.
+command measured the macro's own drop at 1.82% (12.8 mV) on VDD and
+1.16% on VSS, with the supply fed at its 25 M9 pin shapes per net (run
+r09), so the SoC grid may drop at most 1.18% on VDD and 1.84% on VSS up to
+those pins. The worst VDD drop lies at the clock tap buffer of bank A0, at
+the foot of the macro band.
 
-The power behind that drop is 97.4 mW at the typical corner on the
-sustained workload, of which 69.1 mW is in the SRAMs (their Liberty power
+The power behind that drop is 95.2 mW at the typical corner on the
+sustained workload, of which 69.2 mW is in the SRAMs (their Liberty power
 and the specification's 2 mW and 1 mW per macro at full activity). It is an
 estimate, because the SRAM views are typical-only and glitch power is left
 out.
