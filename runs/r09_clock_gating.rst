@@ -175,7 +175,23 @@ Total          80.16       77.38
 The workload does not drive the pass-through, and 12.9% of the net time in
 the window was unknown in the four-state run, which counts no toggles.
 Flops behind a clock gate rose from 9,024 to 10,114 of 12,662 (71.3% to
-79.9%). Both new gates passed 8.2% of the clock edges in the workload.
+79.9%). Both new gates passed 8.2% of the clock edges in the workload. The
+share of each unit in r09, from ``make clock-gating``, is given in the
+following table.
+
+=====================================================  =======  ======  =====
+Units                                                  Flops    Gated   Share
+=====================================================  =======  ======  =====
+u_ifft, u_pacc, u_det, u_cordic, u_seq, u_corr         5,422    5,422   100%
+u_pt_west, u_pt_east (valid flop never gated)          1,026    1,024   99.8%
+SRAM wrappers (13, one access flop each ungated)       909      896     98.6%
+u_zctrl (4 lanes gated, sequencing flops free)         3,587    2,772   77.3%
+u_ctrl, u_ingest, u_report                             938      0       0%
+u_cfg_xfer, u_res_xfer                                 493      0       0%
+u_ring_node, u_ring_regs                               281      0       0%
+u_rst_core, u_rst_ring                                 6        0       0%
+=====================================================  =======  ======  =====
+
 
 7 Pass-through Bus
 ==================
