@@ -2,9 +2,9 @@
 .. r10_release.rst  Release 1.0 sign-off from a clean checkout
 .. ===========================================================================
 
-==============================================
+=================================================
 r10: Release 1.0, Sign-off from a Clean Checkout
-==============================================
+=================================================
 
 1 Run
 =====
