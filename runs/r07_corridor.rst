@@ -116,17 +116,17 @@ the committed form. Variant a started from the tree's database, the others
 from the repaired global route of their floorplan. The timing is the
 flow's, extracted, SS setup and FF hold:
 
-==  ========================  ============  =======  =====  ======  ======  =================================
-#   Floorplan, first pass     Repair of     Other    Route  Setup   Hold    Note
-                              2nd route     share    DRC    (ps)    (ps)
-==  ========================  ============  =======  =====  ======  ======  =================================
-a   packed pins, bus          none          0.1%     0 *    -26.6   -6.1    west strip clock 67 ps late
-b   packed pins, bus + clock  none          0.5%     0      -128.4  +6.4    clock nets take corridor M6
-c   r06, bus                  none          0.1%     0 *    -82.6   -2.4
-d   r06, bus + clock          none          0.7%     0 *    -109.1  -1.3
-e   r06, bus                  yes, bus held 0.1%     0 *    -72.6   +9.5    corridor shut at x 14 to 257 um
-f   r06, bus                  yes, bus held 0.1%     0 *    +7.7    +9.2    committed; the flow from fc8dda6
-==  ========================  ============  =======  =====  ======  ======  =================================
+==  ========================  ==============  =======  =====  ======  ======  =================================
+#   Floorplan, first pass     Repair of       Other    Route  Setup   Hold    Note
+                              2nd route       share    DRC    (ps)    (ps)
+==  ========================  ==============  =======  =====  ======  ======  =================================
+a   packed pins, bus          none            0.1%     0 *    -26.6   -6.1    west strip clock 67 ps late
+b   packed pins, bus + clock  none            0.5%     0      -128.4  +6.4    clock nets take corridor M6
+c   r06, bus                  none            0.1%     0 *    -82.6   -2.4
+d   r06, bus + clock          none            0.7%     0 *    -109.1  -1.3
+e   r06, bus                  yes, bus held   0.1%   0 *    -72.6   +9.5    corridor shut at x 14 to 257 um
+f   r06, bus                  yes, bus held   0.1%   0 *    +7.7    +9.2    committed; the flow from fc8dda6
+==  ========================  ==============  =======  =====  ======  ======  =================================
 
 \* 74 to 195 markers after the detailed route with the corridor shut,
 mended to 0 by a second detailed route with the obstructions removed.
