@@ -124,8 +124,8 @@ a   packed pins, bus          none            0.1%     0 *    -26.6   -6.1    we
 b   packed pins, bus + clock  none            0.5%     0      -128.4  +6.4    clock nets take corridor M6
 c   r06, bus                  none            0.1%     0 *    -82.6   -2.4
 d   r06, bus + clock          none            0.7%     0 *    -109.1  -1.3
-e   r06, bus                  yes, bus held   0.1%   0 *    -72.6   +9.5    corridor shut at x 14 to 257 um
-f   r06, bus                  yes, bus held   0.1%   0 *    +7.7    +9.2    committed; the flow from fc8dda6
+e   r06, bus                  yes, bus held   0.1%     0 *    -72.6   +9.5    corridor shut at x 14 to 257 um
+f   r06, bus                  yes, bus held   0.1%     0 *    +7.7    +9.2    committed; the flow from fc8dda6
 ==  ========================  ==============  =======  =====  ======  ======  =================================
 
 \* 74 to 195 markers after the detailed route with the corridor shut,
