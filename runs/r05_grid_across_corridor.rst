@@ -2,9 +2,9 @@
 .. r05_grid_across_corridor.rst  M6 supply straps across the corridor
 .. ===========================================================================
 
-==================================================
+======================================================
 r05: M6 Supply Straps Across the Pass-through Corridor
-==================================================
+======================================================
 
 1 Change
 ========
