@@ -33,7 +33,9 @@ because its stimulus changed on the rising edge and the gated clocks, one
 delta later, sampled the new values. Driven on the falling edge, as the
 other gated units' testbenches are, it passed bit-exact (51,408 words, 252
 antenna-written pulses). Coverage stayed at 97.2% of lines and 95.6% of
-branches.
+branches. The equivalence run (``make equiv``) proved the routed netlist
+of this run equal to the changed RTL, with scan_en at 0 and the 13 SRAMs
+compared at their pins.
 
 The mutant draw moved with the new expressions. In the sign-off run of
 this section 26 of 30 mutants were killed (86.7%, bar 26) and 15 of 20 in
