@@ -52,3 +52,11 @@ The lock check was not applicable here. The RTL match compared the netlist
 with scan_en at 0, and 1,665 of its 39,622 compare points rest on 20,000
 random cycles rather than a proof. SRAM timing, power and drop rest on the
 typical-only views.
+
+5 Continuous Integration
+========================
+
+``.ci/run`` ran in a fresh clone of commit db55735, which differs from the
+release only in documents, with an empty home folder. All 8 steps passed
+(model, function, flow, stages, route, early, floorplan and equivalence)
+in 20 minutes, with the flow on 4 threads.
