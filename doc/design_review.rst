@@ -18,10 +18,9 @@ case. The plan was then fixed. The serious findings, their fixes and the
 runs that cover them are listed in the following table. The bench runs
 (test=NAME) are those of the top-level testbench, and the gate simulations
 from random starts and from all ones are run by the sign-off command. The
-last full run of every bench, gate simulation and sign-off check on the
-RTL is run r09, in which every check but one passed, and the release run
-from a clean checkout repeats them all; a run named in the table is the
-one that decided the fix.
+last full run of every bench, gate simulation and sign-off check is the
+release run r10 from a clean checkout, in which all of them passed. A run
+named in the table is the one that decided the fix.
 
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+
 | ID     | Failing case                         | Severity | Fix, or reason for none              | Covered by                 |
