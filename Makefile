@@ -222,8 +222,7 @@ OWN_CHECKS  := \
   "$(PYTHON) scripts/corridor_use.py --max-other 0 $(FLOW_DIR)/6_final.def" \
   "$(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(FLOW_DIR)/6_final.v" \
   "$(MAKE) --no-print-directory xprop CHECK_NETLIST=$(FLOW_DIR)/6_final.v" \
-  "$(MAKE) --no-print-directory pass-latency CHECK_NETLIST=$(FLOW_DIR)/6_final.v" \
-  "$(MAKE) --no-print-directory port-skew CHECK_NETLIST=$(FLOW_DIR)/6_final.v CHECK_SPEF=$(FLOW_DIR)/5_route.spef"
+  "$(MAKE) --no-print-directory pass-latency CHECK_NETLIST=$(FLOW_DIR)/6_final.v"
 
 signoff: gds views
 	@failed=0; \

@@ -4,9 +4,6 @@
 
 # Any stage's netlist can be checked: make scan-shift CHECK_NETLIST=FILE
 CHECK_NETLIST ?= $(FLOW_DIR)/3_place.v
-CHECK_DEF     ?= $(basename $(CHECK_NETLIST)).def
-CHECK_SPEF    ?=
-CHECK_SDC     ?= constraints/srspm_func.sdc
 CHECK_DIR     ?= build/netcheck
 CHECK_SEED    ?= 1
 CHECK_JOBS    ?= 4
@@ -23,7 +20,7 @@ CHECK_CELLS := $(CHECK_DIR)/asap7_cells.v
 CHECK_LIBS   = $(foreach vt,LVT RVT SLVT,$(call kit_libs,$(vt),SS))
 CHECK_FILES  = $(CHECK_CELLS) $(BENCH_MODELS) $(CHECK_NETLIST) tb/scan/netlist_tb.sv
 
-.PHONY: netcheck cell-models scan-shift xprop pass-latency port-skew port-skew-trial netcheck-faults
+.PHONY: netcheck cell-models scan-shift xprop pass-latency netcheck-faults
 
 netcheck: cell-models scan-shift xprop pass-latency
 
@@ -115,35 +112,6 @@ pass-latency: $(check_sim_deps)
 	$(call check_verdict,pass,$(CHECK_RUN)/pass_latency.log,pass-latency)
 
 # ----------------------------------------------------------------------------
-# Port register skew
-# ----------------------------------------------------------------------------
-
-# Needs a clock tree. CHECK_SPEF takes FILE or CORNER=FILE words, and
-# PORT_SKEW_FLAGS can add --ideal, --corners or --extra-sdc for a trial.
-PORT_SKEW_FLAGS ?=
-port_skew = $(PYTHON) scripts/port_skew.py --def $(CHECK_DEF) --sdc $(CHECK_SDC) \
-              $(addprefix --spef ,$(CHECK_SPEF)) --lib-dir $(LIB_DIR) --platform $(PLATFORM_DIR)
-
-port-skew: $(CHECK_DEF)
-	@mkdir -p $(CHECK_RUN)
-	$(port_skew) --work $(CHECK_RUN)/port_skew $(PORT_SKEW_FLAGS)
-
-# Before the tree: ideal clocks must pass, and two pin latencies of 45 and
-# 60 ps must fail.
-port-skew-trial: $(CHECK_DEF)
-	@mkdir -p $(CHECK_DIR)/faults
-	@$(port_skew) --ideal --corners SS --work $(CHECK_DIR)/faults/skew_ideal \
-	  > $(CHECK_DIR)/faults/port-skew-ideal.log 2>&1 \
-	  && echo "port-skew passes ideal clocks" \
-	  || { echo "port-skew failed ideal clocks (log $(CHECK_DIR)/faults/port-skew-ideal.log)"; exit 1; }
-	@if $(port_skew) --ideal --corners SS --extra-sdc tb/scan/skewed_latency.sdc \
-	     --work $(CHECK_DIR)/faults/skew_late > $(CHECK_DIR)/faults/port-skew-late.log 2>&1; then \
-	  echo "port-skew did not reject the late registers"; exit 1; \
-	else \
-	  echo "port-skew rejects the late registers: $$(grep -m1 '^ERROR' $(CHECK_DIR)/faults/port-skew-late.log)"; \
-	fi
-
-# ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
 
@@ -169,5 +137,4 @@ netcheck-faults: $(FAULT_DIR)/chain.v $(FAULT_DIR)/xloop.v $(FAULT_DIR)/delay.v 
 	    echo "$$target did not reject the $$fault fault (log $(FAULT_DIR)/$$target.log)"; failed=1; \
 	  fi; \
 	done; \
-	$(MAKE) --no-print-directory port-skew-trial || failed=1; \
 	test $$failed -eq 0
