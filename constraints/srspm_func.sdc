@@ -51,8 +51,8 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Budgets count from the mean clock arrival at the registers, which the
-# helper finds once the clock tree is built.
+# Budgets count from the mean clock arrival at the registers, which
+# at_mean_arrival finds once the clock tree is built.
 source /opt/signoff/sdc.tcl
 
 set core_outside [at_mean_arrival clk_core]
