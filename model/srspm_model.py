@@ -23,7 +23,7 @@ ZoomResult = namedtuple("ZoomResult",
 
 
 # ----------------------------------------------------------------------------
-#  Integer helpers
+#  Integer arithmetic
 # ----------------------------------------------------------------------------
 
 def round_shift(value, shift):
