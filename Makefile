@@ -18,7 +18,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all model test synth floorplan place image corridor-image doc-image cts bus-report route final gds clock-gating early signoff release-views clean FORCE
+.PHONY: all model test synth floorplan place image corridor-image doc-image cts bus-report route final gds clock-gating early signoff release release-views clean FORCE
 all: place
 
 include $(wildcard tb/bench.mk)
@@ -214,7 +214,10 @@ early: $(FLOW_DIR)/3_place.odb
 
 # The whole sign-off run, then the project's own checks of what it does not
 # measure. Every check runs, and the target fails if any of them failed.
-SIGNOFF_DIR ?= build/signoff/srspm
+# make release runs it with the release bars, under which no item may stand
+# open.
+SIGNOFF_DIR   ?= build/signoff/srspm
+SIGNOFF_FLAGS ?=
 OWN_CHECKS  := \
   "$(PYTHON) scripts/check_floorplan.py --stage place $(FLOW_DIR)/3_place.def" \
   "$(PYTHON) scripts/slvt_share.py $(FLOW_DIR)/6_final.def" \
@@ -226,13 +229,16 @@ OWN_CHECKS  := \
 
 signoff: gds views
 	@failed=0; \
-	signoff run signoff/srspm.toml -j $(THREADS) --out $(SIGNOFF_DIR) || failed=$$((failed + 1)); \
+	signoff run signoff/srspm.toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	for check in $(OWN_CHECKS); do \
 	  echo "==== $$check"; \
 	  sh -c "$$check" || failed=$$((failed + 1)); \
 	done; \
 	echo "$$failed sign-off steps failed"; \
 	test $$failed -eq 0
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # The abstract and both timing models are committed in views/ at a release,
 # and sign-off holds them equal to the ones just built.
