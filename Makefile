@@ -81,7 +81,7 @@ $(STAMP_DIR)/place.sha: $(FLOW_DIR)/2_floorplan.odb FORCE
 	  flow/scan_stitch.tcl tools/flow.mk
 
 CTS_TCL   := flow/settings.tcl flow/setup.tcl flow/cts.tcl flow/cts_shift.tcl flow/clock_reports.tcl
-ROUTE_TCL := flow/settings.tcl flow/setup.tcl flow/route.tcl flow/detail_route.tcl \
+ROUTE_TCL := flow/settings.tcl flow/setup.tcl flow/route.tcl flow/detail_route.tcl flow/corridor.tcl \
              flow/eco.tcl scripts/corridor_free_tracks.py
 FINAL_TCL := flow/settings.tcl flow/setup.tcl flow/finish.tcl
 

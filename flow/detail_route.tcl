@@ -3,17 +3,11 @@
 # ============================================================================
 
 # The pass-through keeps the corridor's M6 to itself (design-review finding
-# DR-06), and the routers cannot hold tracks for some nets only. So routing
-# runs in two passes from the repaired global route (5_1_grt.odb):
-#   1. the pass-through alone, global and detailed: every net whose chain of
-#      flow-added buffers ends on a pass-through port or stage
-#   2. every other net, with the corridor's M6 shut between the strips for
-#      global routing; that route is repaired with the bus held in size and
-#      place, and for detailed routing each free stretch of a corridor track
-#      is shut by an obstruction of its own (scripts/corridor_free_tracks.py)
-# The obstructions are then removed and detailed routing runs once more, to
-# mend what they left. Routing the corridor like this gave 0.1% of other-net
-# wire in it where one pass gave 15.4% (run r07).
+# DR-06), and the routers cannot hold tracks for some nets only. So the bus
+# is routed alone first, and the rest around it with the corridor shut
+# (flow/corridor.tcl). This took other nets' share of the corridor wire from
+# 15.4% in one pass to 0.1% in run r07, and to none once the bus was held
+# fixed and every free stretch shut (run r11).
 
 set flow_lib [file dirname [info script]]
 set timing_corners {SS FF}
@@ -23,12 +17,11 @@ if {![info exists ::env(STAGE_INPUT)]} {
   set ::env(STAGE_INPUT) $flow_dir/5_1_grt.odb
 }
 source $flow_lib/setup.tcl
+source $flow_lib/corridor.tcl
 set_propagated_clock [all_clocks]
 
 set report_dir $flow_dir/reports
 set block  [ord::get_db_block]
-set dbu    [$block getDbUnitsPerMicron]
-set python [flow_env PYTHON python3]
 
 foreach {layer adjustment} $grt_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -66,9 +59,6 @@ dict for {name net} $bus_nets {
   dict set saved $name $boxes
 }
 detailed_route -output_drc $report_dir/5_2_bus_drc.rpt -verbose 1
-write_def $flow_dir/5_2_bus.def
-exec $python scripts/corridor_free_tracks.py $flow_dir/5_2_bus.def \
-  > $flow_dir/5_2_obstructions.tcl 2>@ stderr
 
 # ----------------------------------------------------------------------------
 # Pass 2: the rest, around the corridor
@@ -76,25 +66,7 @@ exec $python scripts/corridor_free_tracks.py $flow_dir/5_2_bus.def \
 
 foreach net $others { $net clearSpecial }
 dict for {name net} $bus_nets { $net setSpecial }
-set heights {}
-foreach bterm [$block getBTerms] {
-  if {[string match pt_in_* [$bterm getName]]} {
-    lassign [$bterm getFirstPinLocation] found x y
-    lappend heights $y
-  }
-}
-set pass_layer_db [[ord::get_db_tech] findLayer $pass_layer]
-set half [expr {[$pass_layer_db getWidth] / 2}]
-set band_left  1e30
-set band_right -1e30
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set band_left  [expr {min($band_left, [[$inst getBBox] xMin])}]
-  set band_right [expr {max($band_right, [[$inst getBBox] xMax])}]
-}
-set shut [odb::dbObstruction_create $block $pass_layer_db \
-  [expr {int($band_left - $halo_pin_side * $dbu)}] [expr {[tcl::mathfunc::min {*}$heights] - $half}] \
-  [expr {int($band_right + $halo_pin_side * $dbu)}] [expr {[tcl::mathfunc::max {*}$heights] + $half}]]
+set shut [corridor_global_obstruction]
 global_route -congestion_report_file $report_dir/5_2_congestion.rpt -verbose
 estimate_parasitics -global_routing
 slack_summary $report_dir/5_route_summary.txt "global route around the corridor"
@@ -143,14 +115,7 @@ write_guides $flow_dir/5_2_grt.guide
 # Detailed route
 # ----------------------------------------------------------------------------
 
-set ::corridor_block $block
-set ::corridor_layer $pass_layer_db
-set ::corridor_obstructions {}
-source $flow_dir/5_2_obstructions.tcl
-detailed_route -output_drc $report_dir/5_2_shut_drc.rpt -verbose 1
-foreach obstruction $::corridor_obstructions { odb::dbObstruction_destroy $obstruction }
-puts "detail_route: [llength $::corridor_obstructions] corridor obstructions removed"
-detailed_route -output_drc $report_dir/5_2_route_drc.rpt -verbose 1
+route_clear_of_corridor $bus_nets 5_2_route
 
 write_db  $flow_dir/5_2_route.odb
 write_def $flow_dir/5_2_route.def

@@ -16,6 +16,7 @@ if {![info exists ::env(STAGE_INPUT)]} {
   set ::env(STAGE_INPUT) $flow_dir/5_2_route.odb
 }
 source $flow_lib/setup.tcl
+source $flow_lib/corridor.tcl
 set_propagated_clock [all_clocks]
 
 set report_dir $flow_dir/reports
@@ -88,8 +89,10 @@ dict for {name net} $changed {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco: [dict size $changed] nets routed again"
+set shut [corridor_global_obstruction]
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt -verbose
-detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
+odb::dbObstruction_destroy $shut
+route_clear_of_corridor $bus_nets 5_route
 
 dict for {name net} $bus_nets {
   $net setDoNotTouch 0

@@ -2,21 +2,18 @@
 # ============================================================================
 # corridor_free_tracks.py  Obstructions for the corridor's free M6 tracks
 # ============================================================================
-"""Read a DEF in which only the first routing pass is routed, the
-pass-through's (flow/detail_route.tcl), and write Tcl that puts an M6
-obstruction on every free stretch of every corridor track, so that the
-detailed router of the second pass finds no room there. The corridor runs
-from the lowest to the highest pt_in_ pin; its tracks are the M6 tracks in
-it that the supply straps leave free (wide-wire spacing and half a wire
-from a strap). A stretch is free where no routed wire or via of the DEF
-comes within 0.12 um; stretches under 0.3 um are left open. The Tcl uses
+"""Read a routed DEF and write Tcl that puts an M6 obstruction on every
+free stretch of every corridor track, so that the detailed router finds no
+room there for other nets. The corridor runs from the lowest to the highest
+pt_in_ pin; its tracks are the M6 tracks in it that the supply straps leave
+free (wide-wire spacing and half a wire from a strap). A stretch is free
+where no routed wire or via of the DEF comes within 0.12 um. The Tcl uses
 ::corridor_block, ::corridor_layer and appends to ::corridor_obstructions."""
 
 import re
 import sys
 
 CLEARANCE_UM = 0.12
-SHORTEST_UM = 0.3
 STRAP_SPACING_UM = 0.072
 TRACK_PITCH_UM = 0.064
 WIRE_UM = 0.032
@@ -27,7 +24,7 @@ VIA = re.compile(r"\( (-?\d+) (-?\d+) \) \S*(?:VIA56|VIA67)\S*")
 
 def main():
     if len(sys.argv) != 2:
-        print("usage: corridor_free_tracks.py PASS1_DEF", file=sys.stderr)
+        print("usage: corridor_free_tracks.py ROUTED_DEF", file=sys.stderr)
         return 1
     text = open(sys.argv[1]).read()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
@@ -78,7 +75,6 @@ def main():
         taken[y].append((right - pin_length - clearance, right + clearance))
 
     half = int(WIRE_UM * units) // 2
-    shortest = int(SHORTEST_UM * units)
     lines = []
     free = 0
     for y in tracks:
@@ -90,7 +86,7 @@ def main():
                 merged.append([low, high])
         position = left
         for low, high in merged + [[right, right]]:
-            if low - position > shortest:
+            if low > position:
                 lines.append("lappend ::corridor_obstructions [odb::dbObstruction_create $::corridor_block "
                              "$::corridor_layer %d %d %d %d]" % (position, y - half, low, y + half))
                 free += low - position
