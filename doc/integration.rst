@@ -311,7 +311,7 @@ The views have the following limitations.
 - The models leave out exceptions that name a -through or -to point. In
   the functional mode this drops the one-period bound to scan_out, so the
   models time scan_out more tightly than the macro's constraints do.
-- The power figures and the IR-drop share of section 4 are estimates or
-  not yet measured.
-- The views are written from the latest routed layout. Until the macro's
-  sign-off passes, as the README states, they can change with the layout.
+- The power figures of section 4 are estimates, because the SRAMs have
+  typical-only views.
+- The views are written from the released routed layout and are rebuilt
+  by ``make views`` whenever the layout changes.

@@ -708,12 +708,16 @@ flops are never gated and have no reset.
 The sequence generator and the correlator work only while a symbol streams
 in. Their gates were added for that reason (run r09), and in the sustained
 workload on the routed netlist each passed 8.2% of the clock edges, about
-3,270 cycles of every 39,975. The units left ungated
-watch their inputs in every cycle, so a gate would be open nearly always.
-These are the measurement control, the ingest framing with its skid buffer,
-the report register, the configuration and result handshakes and the zoom
-control's own sequencing flops (815 of its 3,587). The ring node and ring
-registers run at 100 MHz. In run r09, 10,114 of the 12,662 flops (79.9%)
+3,270 cycles of every 39,975. The units left ungated watch their inputs in
+every cycle, so a gate would be open nearly always. These are the
+measurement control, the ingest framing with its skid buffer, the report
+register, the configuration and result handshakes and the zoom control's
+own sequencing flops (815 of its 3,587). The ring node and ring registers
+run at 100 MHz. The reset synchronizers (``u_rst_core``, ``u_rst_ring``)
+are not gated, because a synchronizer must see every edge to pass its
+reset. Each SRAM wrapper keeps its access flop on the free clock, because
+that flop drives the enable of the wrapper's read register gate and must
+sample ce in every cycle. In run r09, 10,114 of the 12,662 flops (79.9%)
 were behind a clock gate, as ``make clock-gating`` reports by unit on the
 routed netlist.
 
@@ -754,17 +758,17 @@ core for it with the scan swap's growth and 10% for repair and the clock
 tree. The measured figures are given in the following table with the run
 that produced each.
 
-==============================  ======================================  =====
+==============================  ======================================  ========
 Item                            Measured value                          Run
-==============================  ======================================  =====
+==============================  ======================================  ========
 Standard cells, synthesized     9,595 um² (71,183 cells)                r02
 Standard cells, routed          12,023.8 um² (84,512 cells)             r09
 Core                            266.76 x 131.22 um (35,004 um²)         r09
 Die                             271.08 x 135.54 um (36,742 um²), 2:1    r09
 Utilization, routed             62.99% (cells, taps and macros)         r09
 Macro band (north)              84 um, 85.0 um at the stacked banks     r07
-South band                      46.2 to 47.2 um tall
-==============================  ======================================  =====
+South band                      46.2 to 47.2 um tall                    r07, r09
+==============================  ======================================  ========
 
 The south band is the core height less the macro band.
 
@@ -839,10 +843,11 @@ flop about 500 ps of output slew against the 320 ps limit. Timing repair
 therefore buffers each bit. In run r09 each bit crossed behind its stage 1
 flop and its repair buffers, with a largest load of 32.1 fF, and the
 stage 1 to stage 2 paths at SS had +152.8 ps of setup slack and at most
-184.2 ps of slew. The plan kept the corridor's M6 tracks free of other nets and of the power grid. The grid's M6 straps
-cross it at their 5.4 um pitch, because without them the static drop
-reached 6.5% against 3% (run r04). They take 17.6% of the corridor's
-height (run r05), which leaves about 840 of its 1,023 M6 tracks.
+184.2 ps of slew. The plan kept the corridor's M6 tracks free of other
+nets and of the power grid. The grid's M6 straps cross it at their 5.4 um
+pitch, because without them the static drop reached 6.5% against 3%
+(run r04). They take 17.6% of the corridor's height (run r05), which
+leaves about 840 of its 1,023 M6 tracks.
 
 The routers cannot hold tracks for some nets only, so the corridor is kept
 by the order of routing (run r07). The pass-through is routed first,
@@ -970,8 +975,11 @@ Total                                                58 to 78
 
 At 78 mW and 0.7 V the supply carries about 111 mA, about 2.3 W/mm² over
 the core on average and more in the lane channels. The static drop must be
-at most 3% of the supply on each rail, measured from the macro's power pins
-(21 mV at 0.7 V). The SoC's own grid above those pins has its own share.
+at most 3% of the supply on each rail (21 mV at 0.7 V), from the SoC's
+supply to the cells. The drops of the macro and of the SoC grid above it
+add, so the two levels share this limit. The sign-off command measures the
+macro's own drop from its M9 power pins, and the integration notes (srspm:
+Integration Notes, section 4.2) give the share left to the SoC grid.
 Signals are routed on M2 to M7 (clocks on M4 to M7). The grid has rails on
 M1 and M2, straps on M5 to M7 and the mesh on M8 and M9, with the block's
 power pins on M9. The straps are placed at the pitch that the drop budget

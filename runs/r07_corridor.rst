@@ -13,7 +13,7 @@ The plan keeps the M6 tracks of the pass-through over the macro band free
 of other nets (design-review finding DR-06), so that the 513 stage 1 to
 stage 2 wires keep their load and neighbours through later changes. In r06
 the corridor check failed. This run finds who needs east-west M6 over the
-macros, tries three ways to keep them off the corridor, and takes the one
+macros, tries four ways to keep them off the corridor, and takes the one
 that routes into the flow.
 
 2 Who Uses M6 over the Macros
@@ -61,8 +61,8 @@ on the r06 layout, not 53.7%.
 3 Attempts
 ==========
 
-All attempts start from the r06 placement and tree unless stated; only the
-third changes the routing of the flow.
+All attempts start from the r06 placement and tree unless stated. Only
+the third changes the routing of the flow.
 
 3.1 Capacity held back at global route (earlier runs)
 ------------------------------------------------------
@@ -80,9 +80,10 @@ The pins were packed on consecutive M6 tracks that the straps leave free,
 513 tracks in 38.7 um (71.5 to 110.2 um) instead of every second track in
 65.5 um, the grid built before the pins, and M6 given its whole capacity.
 The change was made on a branch and judged at global route only (the
-repaired global route of the flow); the patch is not in the flow. In that
-run the grid was built before the taps, so the rails ran past four banks'
-cut rows (PDN-0257); a corrected order was prepared but not run.
+repaired global route of the flow), and the patch is not in the flow. In
+that run the grid was built before the taps, so the grid step warned that
+its rails ran past the cut rows of four banks. A corrected order was
+prepared but not run.
 
 =====================================  ==============  ==============
 Figure, global route                   r06 placement   Packed pins
@@ -144,8 +145,8 @@ this in variant f: from -103.7 ps to +4.0 ps at that global route, and
 +7.7 ps extracted. Variant e differs from f in the span of the
 obstruction for the second global route (x 14 to 257 um, against the macro
 band's extent plus the pin-side keep-out, 11.3 to 259.5 um, in f) and in
-the script's form; its repair took the estimate from -58.4 ps to
--103.1 ps, and why was not found.
+the script's form. Its repair took the estimate from -58.4 ps to
+-103.1 ps, and the cause was not found.
 
 The committed variant is the flow's route stage from commit fc8dda6
 (``flow/route.tcl`` then ``flow/detail_route.tcl``):
@@ -176,7 +177,7 @@ them back. It was not taken into the flow.
 ========
 
 The flow now routes the corridor as in 3.3 f. Other nets' wire in the
-corridor fell from 15.4% to 0.1%; the corridor check at --max-other 0
+corridor fell from 15.4% to 0.1%. The corridor check at --max-other 0
 still fails, and the item stays open in ``signoff/pending`` with that
 figure. The full sign-off of this layout is run r08.
 

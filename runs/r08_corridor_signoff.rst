@@ -81,7 +81,8 @@ The corridor row stays open in ``signoff/pending`` (section 5).
 4 Figures
 =========
 
-From the run's report.json.
+The run's figures are given in the following table, from its
+report.json.
 
 =================================  ==============================================
 Figure                             Value

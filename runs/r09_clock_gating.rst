@@ -56,8 +56,8 @@ Net ``net425`` ran from an INVx1 of the scan enable tree at x 50.6 um,
 y 42.7 um in the south band to flops of the power profile at y 74 to 86 um
 and a BUFx8 at x 121 um, 147 um of wire with 53 um on M6. The flow's
 repair had not seen it, because the functional constraints hold scan_en at
-0 and the timer then gives its tree no slew. The run was stopped there;
-the 13 checks that had ended by then, slack among them, had passed.
+0 and the timer then gives its tree no slew. The run was stopped there.
+The 13 checks that had ended by then, slack among them, had passed.
 
 The route stage now ends with an ECO (``flow/eco.tcl``, commit cc61739) on
 the extracted database: the scan enable case is lifted, slew and load are
@@ -110,7 +110,8 @@ port-skew on 6_final.v and SPEF        PASS     +26.9 ps SS, +21.3 ps FF (limit 
 5 Figures
 =========
 
-From the run's report.json, with r08 for comparison.
+The run's figures are given in the following table, from its
+report.json, with those of r08 for comparison.
 
 =================================  ==========================  ==========================
 Figure                             r08                         r09
@@ -194,9 +195,12 @@ u_ring_node, u_ring_regs                               281      0       0%
 u_rst_core, u_rst_ring                                 6        0       0%
 =====================================================  =======  ======  =====
 
-
 7 Pass-through Bus
 ==================
+
+The stage 1 to stage 2 paths of the bus in the functional mode gave the
+figures in the following table, from ``make bus-report`` on the r09
+layout and its SPEF, one corner a session. The slew limit is 320 ps.
 
 ======  ============  ===========  ==========  ===========
 Corner  Worst setup   Worst hold   Worst slew  Worst load
@@ -215,5 +219,5 @@ corridor open.
 
 The gate simulation and the sign-off power read the SRAMs through their
 typical-only views. The whole sign-off command has not passed on this
-build in one run; the release run from a clean checkout is the one that
+build in one run. The release run from a clean checkout is the one that
 does.

@@ -56,7 +56,13 @@ typical-only views.
 5 Continuous Integration
 ========================
 
-``.ci/run`` ran in a fresh clone of commit db55735, which differs from the
-release only in documents, with an empty home folder. All 8 steps passed
-(model, function, flow, stages, route, early, floorplan and equivalence)
-in 20 minutes, with the flow on 4 threads.
+``.ci/run`` ran in a fresh clone of commit db55735 with an empty home
+folder. All 8 steps passed (model, function, flow, stages, route, early,
+floorplan and equivalence) in 20 minutes, with the flow on 4 threads.
+
+Commit db55735 differs from the release in the README, the specification,
+the integration notes, the design review and the run records. It also
+rewrites the text of the corridor item in ``signoff/pending`` for the r09
+layout, under the same key, and adds the ECO stage to the route step of
+the tools' description (srspm: Tools, section 2). No RTL, constraint or
+flow script differs.

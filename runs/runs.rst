@@ -33,10 +33,11 @@ r10    446bb55     sign-off   +16.6   0      +10.1   0         0      12,024    
 
 The TNS of r01 is in ns. Its slack is the synthesis estimate before any
 repair, with wires by fan-out alone, and is not comparable with a placed
-figure. The slack of r07 is the flow's, extracted, because its layout was
-judged by the sign-off command only in r08, after a clock tree fix. The RTL
-changed once after the freeze, in r09, for the clock gates that the clock
-gating report called for.
+figure. The slack and hold of r05 and r07 are the flow's, extracted,
+because only the power and IR checks of the sign-off command ran on the
+r05 layout, and the r07 layout was judged by the sign-off command only in
+r08, after a clock tree fix. The RTL changed once after the freeze, in
+r09, for the clock gates that the clock gating report called for.
 
 2 RTL Freeze
 ============
