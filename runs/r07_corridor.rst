@@ -83,7 +83,8 @@ The change was made on a branch and judged at global route only (the
 repaired global route of the flow), and the patch is not in the flow. In
 that run the grid was built before the taps, so the grid step warned that
 its rails ran past the cut rows of four banks. A corrected order was
-prepared but not run.
+prepared but not run. The figures of both global routes are given in the
+following table.
 
 =====================================  ==============  ==============
 Figure, global route                   r06 placement   Packed pins

@@ -109,8 +109,9 @@ The netlist figure is the one that the sign-off command's gate simulation
 of the final netlist printed in each of its four runs of the workload (from
 all ones and from three random starts).
 
-The worst setup paths in the functional mode at SS, from the run's
-timing/func/SS/setup.rpt, read by scripts/worst_paths.py:
+The worst setup paths in the functional mode at SS are given in the
+following table, from the run's timing/func/SS/setup.rpt as read by
+scripts/worst_paths.py.
 
 ==  ==================================  ===============================  ======  =====  ======  ======================================
 #   Start                               End                              Slack   Skew   Stages  Largest arc after the launch
@@ -146,9 +147,9 @@ hold_margin).
 5 Pass-through Bus
 ==================
 
-The stage 1 to stage 2 paths of the bus in the functional mode at each
-corner, with that corner's Liberty alone, from ``make bus-report`` on this
-layout and its SPEF:
+The stage 1 to stage 2 paths of the bus in the functional mode gave the
+figures in the following table at each corner, with that corner's Liberty
+alone, from ``make bus-report`` on this layout and its SPEF.
 
 ======  ============  ===========  ==========================  ===========
 Corner  Worst setup   Worst hold   Worst slew                  Worst load

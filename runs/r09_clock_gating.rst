@@ -137,7 +137,9 @@ are the pass-through's valid input (+16.6 ps, 38.7 ps of skew) and the
 sequence generator's reference into the correlator's products (+19.0 ps,
 21.6 ps of skew between the two new gated branches). The worst drop moved
 to the clock tap buffer of bank A0 at x 75.3 um, y 58.1 um, at the foot of
-the macro band, and is 61% of the limit.
+the macro band, and is 61% of the limit. The five worst setup paths in the
+functional mode at SS are given in the following table, from the run's
+timing/func/SS/setup.rpt as read by scripts/worst_paths.py.
 
 ==  ==================================  ===============================  ======  =====  ======  ====================================
 #   Start                               End                              Slack   Skew   Stages  Largest arc after the launch
@@ -156,10 +158,10 @@ within the east pass-through stage, +10.1 and +10.3 ps.
 6 Power and Clock Gating
 ========================
 
-Power by group at TT in the sustained workload, from ``make power-groups``
-on each routed netlist. The netlist ran four-state from X and printed
-BENCH PASS and measurement_cycles 39,975, with reports at the RTL run's
-cycles. The SRAM figures rest on typical-only views, and the
+The power by group at TT in the sustained workload is given in the
+following table, from ``make power-groups`` on each routed netlist. The
+netlist ran four-state from X and printed BENCH PASS and
+measurement_cycles 39,975, with reports at the RTL run's cycles. The SRAM figures rest on typical-only views, and the
 specification's assumed SRAM power at full activity (18 mW over the 13
 macros), which the sign-off command adds, is not in this table.
 
