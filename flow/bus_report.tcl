@@ -1,11 +1,6 @@
 # ============================================================================
-# bus_report.tcl  Pass-through stage 1 to stage 2 timing at one corner
+# bus_report.tcl  Pass-through stage-to-stage timing, one corner
 # ============================================================================
-
-# Reports every bit's path from the west stage to the east stage in the
-# functional mode at one corner: setup paths with slew and load on each
-# pin, and hold paths. Only this corner's Liberty is loaded, as at sign-off.
-# scripts/worst_paths.py --bus condenses the report.
 
 set flow_lib [file dirname [info script]]
 source $flow_lib/settings.tcl
@@ -15,6 +10,7 @@ set bus_input  [flow_env STAGE_INPUT $flow_dir/6_final.odb]
 set bus_spef   [flow_env BUS_SPEF $flow_dir/5_route.spef]
 set bus_out    [flow_env BUS_REPORT $flow_dir/reports/bus_[string tolower $bus_corner].txt]
 
+# Only this corner's Liberty is loaded, as at sign-off
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
@@ -35,6 +31,7 @@ if {[llength $stage1] != 513 || [llength $stage2] != 513} {
 }
 set to_d [get_pins -of_objects $stage2 -filter "name == D"]
 
+# Every bit's setup and hold path, condensed by scripts/worst_paths.py --bus
 set out [open $bus_out w]
 puts $out "bus_report: corner $bus_corner, [llength $stage1] bits, $bus_input, $bus_spef"
 close $out

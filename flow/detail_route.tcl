@@ -2,13 +2,6 @@
 # detail_route.tcl  Pass-through corridor and detailed routing
 # ============================================================================
 
-# The pass-through keeps the corridor's M6 to itself (design-review finding
-# DR-06), and the routers cannot hold tracks for some nets only. So the bus
-# is routed alone first, and the rest around it with the corridor shut
-# (flow/corridor.tcl). This took other nets' share of the corridor wire from
-# 15.4% in one pass to 0.1% in run r07, and to none once the bus was held
-# fixed and every free stretch shut (run r11).
-
 set flow_lib [file dirname [info script]]
 set timing_corners {SS FF}
 set ::clock_tree_built 1
@@ -30,6 +23,13 @@ foreach {layer adjustment} $grt_layer_adjustments {
 # ----------------------------------------------------------------------------
 # The pass-through's nets
 # ----------------------------------------------------------------------------
+
+# The pass-through keeps the corridor's M6 to itself (design-review finding
+# DR-06), and the routers cannot hold tracks for some nets only. So the bus
+# is routed alone first, and the rest around it with the corridor shut
+# (flow/corridor.tcl). This took other nets' share of the corridor wire from
+# 15.4% in one pass to 0.1% in run r07, and to none once the bus was held
+# fixed and every free stretch shut (run r11).
 
 set bus_nets [pass_through_nets $block]
 puts "detail_route: [dict size $bus_nets] pass-through nets"

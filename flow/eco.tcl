@@ -2,12 +2,6 @@
 # eco.tcl  Electrical repair of the routed database
 # ============================================================================
 
-# The routed wires of nets that cross the macro band can be longer than
-# their global routes, because the corridor was shut for them, and a few
-# weak drivers then exceed the slew limit once extracted (run r09). Those
-# are repaired here on the extracted parasitics, and only the nets that the
-# repair touches are routed again.
-
 set flow_lib [file dirname [info script]]
 set timing_corners {SS FF}
 set ::clock_tree_built 1
@@ -34,7 +28,11 @@ foreach {layer adjustment} $grt_layer_adjustments {
 # Repair
 # ----------------------------------------------------------------------------
 
-# The pass-through's routed nets and cells are left alone.
+# The routed wires of nets that cross the macro band can be longer than
+# their global routes, because the corridor was shut for them, and a few
+# weak drivers then exceed the slew limit once extracted (run r09). They
+# are repaired on the extracted parasitics, and the pass-through's routed
+# nets and cells are left alone.
 set bus_nets [pass_through_nets $block]
 dict for {name net} $bus_nets {
   $net setDoNotTouch 1

@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn.tcl  Power grid from the M1 and M2 rails to the M8 and M9 mesh
+# pdn.tcl  Power grid, M1 rails to the M9 mesh
 # ============================================================================
 
 set block [ord::get_db_block]

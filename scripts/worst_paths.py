@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# worst_paths.py  Table of the worst paths in a sign-off timing report
+# worst_paths.py  Worst paths of a sign-off timing report
 # ============================================================================
 """Read a setup.rpt or hold.rpt that the sign-off command's timing check
 writes (full paths with fan-out, capacitance, slew and delay columns) and
