@@ -77,7 +77,7 @@ SPEF and the same constraints, in a session of one corner each. Seven arcs
 at each corner (clock to m_axis_tvalid, early and late, clock to the worst
 pt_out_data bit, s_axis_tdata setup and hold, pt_in_data setup, and
 clk_ring to ring_out_valid) and the clock insertion of every register and
-SRAM clock pin must agree within 2 ps. The largest difference in run r09
+SRAM clock pin must agree within 2 ps. The largest difference in run r11
 was 0.5 ps, from table interpolation. ``make views`` fails if any of these
 checks fails.
 
@@ -149,13 +149,13 @@ The static drop is limited to 3% of the supply on each rail, from the SoC's
 supply to the cells inside the macro. The macro's drop from its M9 pins to
 its cells and the SoC grid's drop to those pins add, so the two share that
 limit, and the SoC grid may use only what the macro leaves. The sign-off
-command measured the macro's own drop at 1.82% (12.8 mV) on VDD and
-1.16% on VSS, with the supply fed at its 25 M9 pin shapes per net (run
-r09), so the SoC grid may drop at most 1.18% on VDD and 1.84% on VSS up to
+command measured the macro's own drop at 1.94% (13.6 mV) on VDD and
+1.26% on VSS, with the supply fed at its 25 M9 pin shapes per net (run
+r11), so the SoC grid may drop at most 1.06% on VDD and 1.74% on VSS up to
 those pins. The worst VDD drop lies at the clock tap buffer of bank A0, at
 the foot of the macro band.
 
-The power behind that drop is 95.2 mW at the typical corner on the
+The power behind that drop is 95.3 mW at the typical corner on the
 sustained workload, of which 69.2 mW is in the SRAMs (their Liberty power
 and the specification's 2 mW and 1 mW per macro at full activity). It is an
 estimate, because the SRAM views are typical-only and glitch power is left
@@ -189,13 +189,13 @@ of the constraints.
 ==========  ==============  ==============
 Clock       SS (ps)         FF (ps)
 ==========  ==============  ==============
-clk_core    263 to 362      165 to 232
-clk_ring    87 to 95        53 to 59
+clk_core    261.5 to 374.7  165.1 to 243.2
+clk_ring    86.5 to 95.0    53.2 to 58.5
 ==========  ==============  ==============
 
-The SRAM clock pins lie within these ranges (263 to 331 ps at SS, 165 to
-206 ps at FF). The figures are those of the layout of run r09, from
-``build/views/reports/clock_insertion.txt``.
+The SRAM clock pins lie within these ranges (261.5 to 337.2 ps at SS,
+165.1 to 212.8 ps at FF). The figures are those of the layout of run r11,
+from ``build/views/reports/clock_insertion.txt``.
 
 5.2 Port Budgets
 ----------------
@@ -225,7 +225,7 @@ reset synchronizer.
 
 The models time every port against its clock pin, with the macro's clock
 tree inside the arc. The arcs in the following table were read back in
-OpenSTA from both models of run r09, with the clock propagated through the
+OpenSTA from both models of run r11, with the clock propagated through the
 model's tree, no input slew, and the loads of the constraints (5 fF, or
 10 fF on pt_out). They are the worst bit of each bus. A negative setup
 time means that data may arrive after the edge at the clock pin.
@@ -233,12 +233,12 @@ time means that data may arrive after the edge at the clock pin.
 ========================================  ========  ========
 Arc (ps)                                  SS        FF
 ========================================  ========  ========
-clk_core to m_axis_tvalid                 525.5     287.5
-clk_core to pt_out_data                   499.4     289.7
-s_axis_tdata setup                        -25.0     -61.6
-s_axis_tdata hold                         157.0     126.5
-pt_in_data setup                          -70.0     -73.1
-clk_ring to ring_out_valid                262.2     133.6
+clk_core to m_axis_tvalid                 527.2     288.9
+clk_core to pt_out_data                   506.8     296.3
+s_axis_tdata setup                        -35.0     -70.3
+s_axis_tdata hold                         168.1     135.6
+pt_in_data setup                          -73.8     -76.8
+clk_ring to ring_out_valid                261.8     133.4
 ========================================  ========  ========
 
 The hold times are large because the input registers are clocked late by

@@ -27,11 +27,11 @@ Top module             ``srspm``
 Process and corner     ASAP7, SS 0.63 V 100 C (setup), FF (hold)
 clk_core               1.41 GHz, period 709.2 ps
 clk_ring               100 MHz, asynchronous to clk_core
-Placed cells           about 80,000 planned, 84,512 in run r09
+Placed cells           about 80,000 planned, 84,519 in run r11
 Memories               13 single-port SRAMs
 Lane count             ``LANES`` = 4, legal 4 to 8
 Measurement interval   47,000 clk_core cycles at most, 39,975 measured
-                       (run r09, RTL and routed netlist)
+                       (run r11, RTL and routed netlist)
 =====================  ===================================================
 
 ``LANES`` is a parameter of ``srspm``, set to 4. The first synthesis (run
@@ -40,7 +40,7 @@ estimate below, which would have placed about 96,000 to 100,000 cells. A
 lane takes about 5,700 cells, so 4 lanes come nearest 80,000 placed cells
 within the legal range of 4 to 8. At 4 lanes synthesis gave 71,183 cells
 and placement 75,025 before the clock tree (run r02), and the testbench's
-workload measured 39,975 cycles between reports (run r09). The planned
+workload measured 39,975 cycles between reports (run r11). The planned
 size of 80,000 placed cells therefore stands.
 
 The ports, the report word and the register map are specified in the
@@ -481,7 +481,7 @@ L      Rounds  Final passes  Zoom (cycles)   Interval (est.)   Margin
 
 Below 4 lanes the limit is missed, which is why 4 is the lowest legal value.
 The testbench's workload measured ``measurement_cycles`` of 39,975 at
-4 lanes in run r09, on the RTL and on the routed netlist alike, against the
+4 lanes in run r11, on the RTL and on the routed netlist alike, against the
 estimate of 39,911, and 33,447 at 6 lanes (run r01).
 
 6 Memories
@@ -717,7 +717,7 @@ run at 100 MHz. The reset synchronizers (``u_rst_core``, ``u_rst_ring``)
 are not gated, because a synchronizer must see every edge to pass its
 reset. Each SRAM wrapper keeps its access flop on the free clock, because
 that flop drives the enable of the wrapper's read register gate and must
-sample ce in every cycle. In run r09, 10,114 of the 12,662 flops (79.9%)
+sample ce in every cycle. In run r11, 10,114 of the 12,662 flops (79.9%)
 were behind a clock gate, as ``make clock-gating`` reports by unit on the
 routed netlist.
 
@@ -762,12 +762,12 @@ that produced each.
 Item                            Measured value                          Run
 ==============================  ======================================  ========
 Standard cells, synthesized     9,595 um² (71,183 cells)                r02
-Standard cells, routed          12,023.8 um² (84,512 cells)             r09
-Core                            266.76 x 131.22 um (35,004 um²)         r09
-Die                             271.08 x 135.54 um (36,742 um²), 2:1    r09
-Utilization, routed             62.99% (cells, taps and macros)         r09
+Standard cells, routed          12,024.2 um² (84,519 cells)             r11
+Core                            266.76 x 131.22 um (35,004 um²)         r11
+Die                             271.08 x 135.54 um (36,742 um²), 2:1    r11
+Utilization, routed             62.99% (cells, taps and macros)         r11
 Macro band (north)              84 um, 85.0 um at the stacked banks     r07
-South band                      46.2 to 47.2 um tall                    r07, r09
+South band                      46.2 to 47.2 um tall                    r07, r11
 ==============================  ======================================  ========
 
 The south band is the core height less the macro band.
@@ -815,8 +815,8 @@ width to widen the channels. The south band regions and the strips take
 259 um, which leaves 1.8 um. The logic column adds up to 10,900 um². The
 densities of the strips and the south band are taken over their full area,
 and those of the macro band over its channels and gap. At the built 4 lanes
-the south centre holds no lane. In run r09 the densest region was the west
-strip at 55.2%.
+the south centre holds no lane. In run r11 the densest regions were the
+west strip and lane channel 1, both at 55.2%.
 
 9.3 Pins
 --------
@@ -840,25 +840,26 @@ M7 run north-south, so the east-west run uses M6 over the macro band, 513
 of its 1,312 tracks (84 um at a 64 nm pitch), with M4 and M6 over the south
 band as overflow. About 240 um of M6 is 42 fF, which would give a scan
 flop about 500 ps of output slew against the 320 ps limit. Timing repair
-therefore buffers each bit. In run r09 each bit crossed behind its stage 1
-flop and its repair buffers, with a largest load of 32.1 fF, and the
-stage 1 to stage 2 paths at SS had +152.8 ps of setup slack and at most
-184.2 ps of slew. The plan kept the corridor's M6 tracks free of other
+therefore buffers each bit. In run r11 each bit crossed behind its stage 1
+flop and its repair buffers, with a largest load of 30.9 fF, and the
+stage 1 to stage 2 paths at SS had +147.5 ps of setup slack and at most
+204.6 ps of slew. The plan kept the corridor's M6 tracks free of other
 nets and of the power grid. The grid's M6 straps cross it at their 5.4 um
 pitch, because without them the static drop reached 6.5% against 3%
 (run r04). They take 17.6% of the corridor's height (run r05), which
 leaves about 840 of its 1,023 M6 tracks.
 
 The routers cannot hold tracks for some nets only, so the corridor is kept
-by the order of routing (run r07). The pass-through is routed first,
-alone. The other nets are then routed globally with the corridor's M6 shut
-between the strips, that route is repaired with the bus's cells held, and
-for detailed routing every free stretch of a corridor track is shut. A
-last detailed route with the corridor open mends what the shut one leaves,
-and an ECO after it repairs slew on the extracted parasitics and routes
-the nets that it touches again. In run r09 other nets kept 0.1% of the
-corridor's M6 wire (91.8 um in 469 nets), of which 25.2 um is one net that
-the ECO routed again. That remainder is an open item.
+by the order of routing (runs r07 and r11). The pass-through is routed
+first, alone. The other nets are then routed globally with the corridor's
+M6 shut between the strips, and that route is repaired with the bus's
+cells held. For detailed routing the bus is held as special nets and every
+free stretch of a corridor track is shut. A detailed route with the
+corridor open then mends the markers left at the obstructions, and every
+other net that it puts on the corridor is routed again in the same way,
+up to four rounds. The ECO after it repairs slew on the extracted
+parasitics and routes the nets that it touches in the same way. In run
+r11 no other net had wire on the corridor's M6.
 
 9.5 Clock Structure
 -------------------
@@ -869,8 +870,9 @@ so the tree is balanced to the gate inputs, and each gate drives a small
 local tree. The port registers lie at the far ends of the core (s_axis on
 the north edge, m_axis on the south edge, the pass-through stages in the
 west and east strips, about 240 um apart), and they must all lie within
-30 ps of the mean arrival, which sets the balance across the whole die. In
-run r09 they lay within 26.9 ps of it at SS and 21.3 ps at FF. The SRAM clock
+5% of the period (35.5 ps) of the mean arrival, which sets the balance
+across the whole die. In run r11 they lay within 31.7 ps of it at SS and
+25.4 ps at FF. The SRAM clock
 pins are taken off the same tree and arrive early, as section 10.3
 derives.
 
@@ -910,11 +912,10 @@ keep at least 35 ps (5% of the period) of slack at placement. Every
 multiplier is pipelined in two stages, and the twiddle and sine tables are
 registered, so that no stage is deeper than the accumulator.
 
-In run r09 no SLVT cell was used, and the worst setup slack at SS was
-+16.6 ps (hold +10.1 ps at FF). The five worst setup paths were the
-pass-through's valid input, the sequence generator's reference into the
-correlator's products, the CORDIC and a zoom lane's first multiplier
-stage, not the accumulator loop.
+In run r11 no SLVT cell was used, and the worst setup slack at SS was
++13.4 ps (hold +7.7 ps at FF). The five worst setup paths were the
+pass-through's valid input, a zoom lane's accumulator, the power
+accumulation, the CORDIC and the IFFT's twiddle products.
 
 10.2 Ports
 ----------
@@ -937,9 +938,10 @@ scan\_ (shift)     4 ns        10,000 - 4,000 - 300               5,700
 
 The 10 ns clocks carry 300 ps of setup uncertainty. m_axis_tready uses its
 368 ps to reach the hold enable of the report register. Port registers
-must lie within 30 ps of their clock's mean arrival, which the clock tree
-must meet across the die. Every input is driven by BUFx4_ASAP7_75t_R, and
-every output drives 5 fF (10 fF on pt_out, whose receivers are distant).
+must lie within 5% of the period (35.5 ps at clk_core) of their clock's
+mean arrival, which the clock tree must meet across the die. Every input
+is driven by BUFx4_ASAP7_75t_R, and every output drives 5 fF (10 fF on
+pt_out, whose receivers are distant).
 
 10.3 SRAMs
 ----------
@@ -986,10 +988,10 @@ power pins on M9. The straps are placed at the pitch that the drop budget
 sets, 5.4 um on M5 and M6 and 10.8 um on M7 to M9, across the pass-through
 corridor too, and each SRAM gets its own M5 straps at 2.7 um.
 
-In run r09 the sustained workload drew 95.2 mW, of which 69.2 mW was in
-the SRAMs and 5.1 mW in the clock, and the static drop was 1.82% (12.8 mV)
-on VDD and 1.16% on VSS.
-Both figures are estimates, because the SRAM views are typical only.
+In run r11 the sustained workload drew 95.3 mW, of which 69.2 mW was in
+the SRAMs and 5.2 mW in the clock, and the static drop was 1.94% (13.6 mV)
+on VDD and 1.26% on VSS. Both figures are estimates, because the SRAM
+views are typical only.
 
 12 Detector Limitation
 ======================

@@ -161,9 +161,10 @@ within the east pass-through stage, +10.1 and +10.3 ps.
 The power by group at TT in the sustained workload is given in the
 following table, from ``make power-groups`` on each routed netlist. The
 netlist ran four-state from X and printed BENCH PASS and
-measurement_cycles 39,975, with reports at the RTL run's cycles. The SRAM figures rest on typical-only views, and the
-specification's assumed SRAM power at full activity (18 mW over the 13
-macros), which the sign-off command adds, is not in this table.
+measurement_cycles 39,975, with reports at the RTL run's cycles. The SRAM
+figures rest on typical-only views, and the specification's assumed SRAM
+power at full activity (18 mW over the 13 macros), which the sign-off
+command adds, is not in this table.
 
 =============  ==========  ==========
 Group (mW)     r08         r09
