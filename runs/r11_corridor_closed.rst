@@ -87,12 +87,20 @@ north up. The red specks inside the corridor in r09 are gone.
 4 Verdict
 =========
 
-``make signoff`` ran in the working build with ``--record``, rebuilding
-from synthesis, since constraint comments had changed (the netlist and the
+``make signoff`` ran in the working build with ``--record``, from commit
+81a20fa (commit f0432a1, which changed only comments of the route
+scripts, landed while it ran), rebuilding from
+synthesis, since constraint comments had changed (the netlist and the
 placed DEF were identical to r09's). It took 36 minutes on 8 threads.
+Among the report's lines are the following.
 
 ::
 
+  PASS  bench        16 of 16 items passed, 102 s
+  PASS  slack        36 of 36 items passed, 347 s
+  PASS  gatesim      24 of 24 items passed, 1456 s
+  PASS  drc          3 of 3 items passed, 1510 s
+  PASS  clocks       16 of 16 items passed, 1724 s
   FAIL  rebuilt      1 of 3 items passed, 2 s
           fail views/srspm_ff.lib: 1 entries differ from build/views/srspm_ff.lib: (its groups)
           fail views/srspm_ss.lib: 1 entries differ from build/views/srspm_ss.lib: (its groups)
@@ -116,6 +124,11 @@ scan-shift on 6_final.v                PASS     16 chains, no mismatch
 xprop on 6_final.v                     PASS
 pass-latency on 6_final.v              PASS
 =====================================  =======  ==========================================
+
+``make views`` read the new abstract and both timing models back against
+the layout and passed. The largest difference between a model arc and
+the flat timing was 0.52 ps, and the models' clock insertion equalled the
+flat one.
 
 The equivalence run of the project (``make equiv``) proved the routed
 netlist of this run equal to the RTL, with scan_en at 0 and the 13 SRAMs
