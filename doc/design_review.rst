@@ -55,14 +55,15 @@ that decided the fix.
 |        | um south band had to hold 57,000     |          | between the antenna buffers, and     | with density per region    |       |
 |        | cells at 93% density while the macro |          | every region is planned at 65% at    | (r02), the early sign-off  |       |
 |        | band was 18% full.                   |          | most (specification, section 9.2).   | run on the placed design,  |       |
-|        |                                      |          |                                      | region densities of r08    |       |
+|        |                                      |          |                                      | the own region density     |       |
+|        |                                      |          |                                      | check                      |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
 | DR-06  | Only M6 runs east-west over the      | serious  | Repair buffers each stage 1 bit. The | Corridor check             | r12   |
 |        | macros (513 of 1,312 tracks), and a  |          | grid's M6 straps cross the corridor  | (scripts/corridor_use.py), |       |
 |        | scan flop driving 240 um of M6 (42   |          | (17.6% of it), since the IR limit    | sign-off electrical and    |       |
 |        | fF) has about 500 ps of slew against |          | needs them. The pass-through is      | slack checks, and the bus  |       |
 |        | the 320 ps limit.                    |          | routed first (r07), and the rest     | report at SS, TT and FF    |       |
-|        |                                      |          | around its corridor with the bus     |                            |       |
+|        |                                      |          | around its corridor with the bus     | (r11)                      |       |
 |        |                                      |          | held and every free track shut       |                            |       |
 |        |                                      |          | (r11), so no other net is left on    |                            |       |
 |        |                                      |          | the corridor.                        |                            |       |

@@ -15,9 +15,7 @@ SoC carries two instances, one per 100 MHz carrier, on one register ring.
 Each instance also passes the 513-bit bus from the uplink FFT to the PUSCH
 equalizer through two register stages. The functions, ports and registers
 are specified in the specification (srspm: SRS Positioning Measurement
-Unit) and the interface specification (srspm: Interface). This document
-gives what the SoC integrator receives and the rules for placing, powering,
-clocking and resetting the macro.
+Unit) and the interface specification (srspm: Interface).
 
 2 Views
 =======

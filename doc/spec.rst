@@ -869,10 +869,14 @@ clock gate and SRAM. The clock gates are placed beside the flops they serve,
 so the tree is balanced to the gate inputs, and each gate drives a small
 local tree. The port registers lie at the far ends of the core (s_axis on
 the north edge, m_axis on the south edge, the pass-through stages in the
-west and east strips, about 240 um apart), and they must all lie within
-5% of the period (35.5 ps) of the mean arrival, which sets the balance
-across the whole die. In run r11 they lay within 31.7 ps of it at SS and
-25.4 ps at FF. The SRAM clock
+west and east strips, about 240 um apart). The plan budgets 30 ps between
+any port register and the mean arrival, which sets the balance across the
+whole die, and the sign-off command's bar is 5% of the period (35.5 ps).
+In run r11 they lay within 31.7 ps of it at SS and 25.4 ps at FF, so the
+layout misses the plan's budget by 1.7 ps at SS while it meets the bar.
+The latest are the east stage's flops, behind that stage's clock gate and
+three levels of its local tree. In run r09 they lay within 28.0 ps, and
+the corridor routing of r11 moved clock wire from M7 to M5. The SRAM clock
 pins are taken off the same tree and arrive early, as section 10.3
 derives.
 
@@ -938,8 +942,8 @@ scan\_ (shift)     4 ns        10,000 - 4,000 - 300               5,700
 
 The 10 ns clocks carry 300 ps of setup uncertainty. m_axis_tready uses its
 368 ps to reach the hold enable of the report register. Port registers
-must lie within 5% of the period (35.5 ps at clk_core) of their clock's
-mean arrival, which the clock tree must meet across the die. Every input
+are budgeted within 30 ps of their clock's mean arrival, which the clock
+tree must meet across the die (section 9.5 gives the figure built). Every input
 is driven by BUFx4_ASAP7_75t_R, and every output drives 5 fF (10 fF on
 pt_out, whose receivers are distant).
 

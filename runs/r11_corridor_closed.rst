@@ -88,8 +88,8 @@ north up. The red specks inside the corridor in r09 are gone.
 =========
 
 ``make signoff`` ran in the working build with ``--record``, from commit
-81a20fa (commit f0432a1, which changed only comments of the route
-scripts, landed while it ran), rebuilding from
+81a20fa (commit f0432a1, which changed only comments and banners of the
+flow and report scripts, landed while it ran), rebuilding from
 synthesis, since constraint comments had changed (the netlist and the
 placed DEF were identical to r09's). It took 36 minutes on 8 threads.
 Among the report's lines are the following.
@@ -128,7 +128,10 @@ pass-latency on 6_final.v              PASS
 ``make views`` read the new abstract and both timing models back against
 the layout and passed. The largest difference between a model arc and
 the flat timing was 0.52 ps, and the models' clock insertion equalled the
-flat one.
+flat one: clk_core 261.5 to 374.7 ps at SS and 165.1 to 243.2 ps at FF,
+clk_ring 86.5 to 95.0 ps and 53.2 to 58.5 ps. ``make doc-image`` drew the
+README's picture of this layout, and it came out the same as r09's, since
+the supply mesh covers the routing at that scale.
 
 The equivalence run of the project (``make equiv``) proved the routed
 netlist of this run equal to the RTL, with scan_en at 0 and the 13 SRAMs
@@ -137,6 +140,9 @@ compared at their pins (EQUIVALENT, 26 s).
 The own port skew check of r09 is no longer run, because it repeated the
 sign-off command's clock check, which holds every port register within
 5% of the period (35.5 ps) of its clock's mean arrival at every corner.
+The own check held the plan's tighter budget of 30 ps, and the note that
+removed it said wrongly that the sign-off bar was 30 ps. This run misses
+that budget by 1.7 ps at SS (31.7 ps), as section 5 explains.
 
 5 Figures
 =========
@@ -162,6 +168,10 @@ Power at the workload              95.2 mW                     95.3 mW
   of it SRAM / clock               69.2 / 5.1 mW               69.2 / 5.2 mW
 Measurement cycles, RTL / netlist  39,975 / 39,975             39,975 / 39,975
 Mutants, all / control             86.7% / 75%                 86.7% / 75%
+Bench runs / gate simulation       12 of 12 / 24 of 24 items   12 of 12 / 24 of 24 items
+Coverage, lines / branches         97.2% / 95.6%               97.2% / 95.6%
+Router markers / deck DRC / LVS    0 / 0 / pass                0 / 0 / pass
+Flow setup at SS after the ECO     +13.0 ps                    +11.8 ps
 Other nets on the corridor         91.8 um in 469 nets         none
 =================================  ==========================  ==========================
 
@@ -174,7 +184,11 @@ layer figures (19.3 against 12.5 ohm/um), so the clock insertion grew
 by 3.8 ps at SS and the skew by 11.7 ps. That cost 3.2 ps of setup, 2.3 ps
 of hold at FF and 3.6 ps of port skew, and the drop at the clock tap
 buffer of bank A0 rose by 0.12 points. Every figure stays inside its
-limit.
+sign-off limit, but port skew now misses the plan's budget of 30 ps. The
+latest port registers are the east stage's flops, behind that stage's
+clock gate and three levels of its local tree, at 382.4 ps against a mean
+of 350.7 ps at SS (375.0 against 346.9 ps in r09). No attempt to win the
+1.7 ps back was made in this run.
 
 The five worst setup paths in the functional mode at SS are given in the
 following table, from the run's timing/func/SS/setup.rpt as read by

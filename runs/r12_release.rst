@@ -10,9 +10,8 @@ r12: Release 1.1, Sign-off from a Clean Checkout
 =====
 
 ``make release`` ran in a fresh clone of tag v1.1 (commit e58e7ac) with
-an empty build folder and the Makefile's default of 8 threads. The clone
-stood beside the project's folder, so the lock check compared the locked
-limits too. The target rebuilt every result from the committed files
+an empty build folder and the Makefile's default of 8 threads. The lock
+check compared the project with the locked limits. The target rebuilt every result from the committed files
 (synthesis, floorplan, placement, tree, route with its ECO, GDS and
 views), ran the whole sign-off command with the release bars, both modes
 and every corner, and then the project's own checks. It took 36 minutes.
@@ -51,6 +50,21 @@ srspm is therefore signed off at release 1.1.
 The routed DEF of the clone equals that of r11 in the working build (the
 same SHA-1), and 90 of the 91 figures of report.json are equal. The one
 that differs is the RTL simulation's run time (8.1 s in r11, 8.3 s here).
+The main figures of both runs are given in the following table.
+
+=================================  ==========================  ==========================
+Figure                             r11                         r12
+=================================  ==========================  ==========================
+Setup slack, func, SS / TT / FF    +13.4 / +110.0 / +151.9 ps  +13.4 / +110.0 / +151.9 ps
+Hold slack at FF                   +7.7 ps                     +7.7 ps
+Clock skew / port skew (func, SS)  75.3 / 31.7 ps              75.3 / 31.7 ps
+Placed cells / wire length         84,519 / 705,340 um         84,519 / 705,340 um
+Static drop, VDD / VSS             1.94% / 1.26%               1.94% / 1.26%
+Power at the workload              95.3 mW                     95.3 mW
+Measurement cycles                 39,975                      39,975
+Verdict                            FAIL (rebuilt)              PASS
+=================================  ==========================  ==========================
+
 The figures of r11, which the project's overview and documents quote, are
 therefore also those of this run. Nothing showed here that r11 did not
 show.

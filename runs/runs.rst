@@ -47,7 +47,8 @@ r09, for the clock gates that the clock gating report called for.
 The RTL was frozen at commit 67a0013. r03 and r04 ran the whole sign-off
 command on it, and none of their failures called for an RTL change: gate
 simulation, equivalence, the RTL match and the crossings passed in r04. The
-outline fixed at freeze is given in section 9.1 of the specification. From
+outline fixed at freeze is given in the specification (srspm: SRS
+Positioning Measurement Unit, section 9.1). From
 here on, an RTL change needs a reason from a report, a review or a failing
 test, and coverage runs on every landing.
 
