@@ -96,6 +96,21 @@ dict for {name net} $bus_nets {
   $net setDoNotTouch 0
   foreach iterm [$net getITerms] { [$iterm getInst] setDoNotTouch 0 }
 }
+
+# ----------------------------------------------------------------------------
+# East stage clock gate
+# ----------------------------------------------------------------------------
+
+# The east pass-through stage's flops are the latest port registers, behind
+# their gate and three levels of its local tree, and with the corridor kept
+# their clock reached 31.7 ps after the mean at SS, over the 30 ps budget.
+# The gate takes the LVT flavour of its cell, whose footprint and pins are
+# the same, so the routing stands and the stage is clocked earlier.
+set gate    [$block findInst "$pass_east_stage.u_cg.u_icg"]
+set flavour [regsub {_R$} [[$gate getMaster] getName] {_L}]
+replace_cell [$gate getName] $flavour
+puts "eco: [$gate getName] is now $flavour"
+
 write_db  $flow_dir/5_route.odb
 write_def $flow_dir/5_route.def
 
