@@ -8,8 +8,8 @@ srspm,exceptions,21
 srspm,hold_slack_ns,0.007736
 srspm,max_delays_ns,10.7092
 srspm,period_ns,0.7092
-srspm,power_mw,95.284
-srspm,setup_slack_ns,0.013355
+srspm,power_mw,95.2842
+srspm,setup_slack_ns,0.013562
 srspm,synth_cells,71126
 srspm,timed_endpoints,53905
 srspm,wire_length_um,705340
