@@ -75,7 +75,7 @@ SPEF and the same constraints, in a session of one corner each. Seven arcs
 at each corner (clock to m_axis_tvalid, early and late, clock to the worst
 pt_out_data bit, s_axis_tdata setup and hold, pt_in_data setup, and
 clk_ring to ring_out_valid) and the clock insertion of every register and
-SRAM clock pin must agree within 2 ps. The largest difference in run r11
+SRAM clock pin must agree within 2 ps. The largest difference in run r13
 was 0.5 ps, from table interpolation. ``make views`` fails if any of these
 checks fails.
 
@@ -149,7 +149,7 @@ its cells and the SoC grid's drop to those pins add, so the two share that
 limit, and the SoC grid may use only what the macro leaves. The sign-off
 command measured the macro's own drop at 1.94% (13.6 mV) on VDD and
 1.26% on VSS, with the supply fed at its 25 M9 pin shapes per net (run
-r11), so the SoC grid may drop at most 1.06% on VDD and 1.74% on VSS up to
+r13), so the SoC grid may drop at most 1.06% on VDD and 1.74% on VSS up to
 those pins. The worst VDD drop lies at the clock tap buffer of bank A0, at
 the foot of the macro band.
 
@@ -192,7 +192,7 @@ clk_ring    86.5 to 95.0    53.2 to 58.5
 ==========  ==============  ==============
 
 The SRAM clock pins lie within these ranges (261.5 to 337.2 ps at SS,
-165.1 to 212.8 ps at FF). The figures are those of the layout of run r11,
+165.1 to 212.8 ps at FF). The figures are those of the layout of run r13,
 from ``build/views/reports/clock_insertion.txt``.
 
 5.2 Port Budgets
@@ -223,7 +223,7 @@ reset synchronizer.
 
 The models time every port against its clock pin, with the macro's clock
 tree inside the arc. The arcs in the following table were read back in
-OpenSTA from both models of run r11, with the clock propagated through the
+OpenSTA from both models of run r13, with the clock propagated through the
 model's tree, no input slew, and the loads of the constraints (5 fF, or
 10 fF on pt_out). They are the worst bit of each bus. A negative setup
 time means that data may arrive after the edge at the clock pin.
@@ -232,7 +232,7 @@ time means that data may arrive after the edge at the clock pin.
 Arc (ps)                                  SS        FF
 ========================================  ========  ========
 clk_core to m_axis_tvalid                 527.2     288.9
-clk_core to pt_out_data                   506.8     296.3
+clk_core to pt_out_data                   493.2     291.4
 s_axis_tdata setup                        -35.0     -70.3
 s_axis_tdata hold                         168.1     135.6
 pt_in_data setup                          -73.8     -76.8

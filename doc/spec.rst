@@ -27,11 +27,11 @@ Top module             ``srspm``
 Process and corner     ASAP7, SS 0.63 V 100 C (setup), FF (hold)
 clk_core               1.41 GHz, period 709.2 ps
 clk_ring               100 MHz, asynchronous to clk_core
-Placed cells           about 80,000 planned, 84,519 in run r11
+Placed cells           about 80,000 planned, 84,519 in run r13
 Memories               13 single-port SRAMs
 Lane count             ``LANES`` = 4, legal 4 to 8
 Measurement interval   47,000 clk_core cycles at most, 39,975 measured
-                       (run r11, RTL and routed netlist)
+                       (run r13, RTL and routed netlist)
 =====================  ===================================================
 
 ``LANES`` is a parameter of ``srspm``, set to 4. The first synthesis (run
@@ -40,7 +40,7 @@ estimate below, which would have placed about 96,000 to 100,000 cells. A
 lane takes about 5,700 cells, so 4 lanes come nearest 80,000 placed cells
 within the legal range of 4 to 8. At 4 lanes synthesis gave 71,183 cells
 and placement 75,025 before the clock tree (run r02), and the testbench's
-workload measured 39,975 cycles between reports (run r11). The planned
+workload measured 39,975 cycles between reports (run r13). The planned
 size of 80,000 placed cells therefore stands.
 
 The ports, the report word and the register map are specified in the
@@ -481,7 +481,7 @@ L      Rounds  Final passes  Zoom (cycles)   Interval (est.)   Margin
 
 Below 4 lanes the limit is missed, which is why 4 is the lowest legal value.
 The testbench's workload measured ``measurement_cycles`` of 39,975 at
-4 lanes in run r11, on the RTL and on the routed netlist alike, against the
+4 lanes in run r13, on the RTL and on the routed netlist alike, against the
 estimate of 39,911, and 33,447 at 6 lanes (run r01).
 
 6 Memories
@@ -717,7 +717,7 @@ run at 100 MHz. The reset synchronizers (``u_rst_core``, ``u_rst_ring``)
 are not gated, because a synchronizer must see every edge to pass its
 reset. Each SRAM wrapper keeps its access flop on the free clock, because
 that flop drives the enable of the wrapper's read register gate and must
-sample ce in every cycle. In run r11, 10,114 of the 12,662 flops (79.9%)
+sample ce in every cycle. In run r13, 10,114 of the 12,662 flops (79.9%)
 were behind a clock gate, as ``make clock-gating`` reports by unit on the
 routed netlist.
 
@@ -762,12 +762,12 @@ that produced each.
 Item                            Measured value                          Run
 ==============================  ======================================  ========
 Standard cells, synthesized     9,595 um² (71,183 cells)                r02
-Standard cells, routed          12,024.2 um² (84,519 cells)             r11
-Core                            266.76 x 131.22 um (35,004 um²)         r11
-Die                             271.08 x 135.54 um (36,742 um²), 2:1    r11
-Utilization, routed             62.99% (cells, taps and macros)         r11
+Standard cells, routed          12,024.2 um² (84,519 cells)             r13
+Core                            266.76 x 131.22 um (35,004 um²)         r13
+Die                             271.08 x 135.54 um (36,742 um²), 2:1    r13
+Utilization, routed             62.99% (cells, taps and macros)         r13
 Macro band (north)              84 um, 85.0 um at the stacked banks     r07
-South band                      46.2 to 47.2 um tall                    r07, r11
+South band                      46.2 to 47.2 um tall                    r07, r13
 ==============================  ======================================  ========
 
 The south band is the core height less the macro band.
@@ -815,7 +815,7 @@ width to widen the channels. The south band regions and the strips take
 259 um, which leaves 1.8 um. The logic column adds up to 10,900 um². The
 densities of the strips and the south band are taken over their full area,
 and those of the macro band over its channels and gap. At the built 4 lanes
-the south centre holds no lane. In run r11 the densest regions were the
+the south centre holds no lane. In run r13 the densest regions were the
 west strip and lane channel 1, both at 55.2%.
 
 9.3 Pins
@@ -840,9 +840,9 @@ M7 run north-south, so the east-west run uses M6 over the macro band, 513
 of its 1,312 tracks (84 um at a 64 nm pitch), with M4 and M6 over the south
 band as overflow. About 240 um of M6 is 42 fF, which would give a scan
 flop about 500 ps of output slew against the 320 ps limit. Timing repair
-therefore buffers each bit. In run r11 each bit crossed behind its stage 1
+therefore buffers each bit. In run r13 each bit crossed behind its stage 1
 flop and its repair buffers, with a largest load of 30.9 fF, and the
-stage 1 to stage 2 paths at SS had +147.5 ps of setup slack and at most
+stage 1 to stage 2 paths at SS had +135.4 ps of setup slack and at most
 204.6 ps of slew. The plan kept the corridor's M6 tracks free of other
 nets and of the power grid. The grid's M6 straps cross it at their 5.4 um
 pitch, because without them the static drop reached 6.5% against 3%
@@ -859,7 +859,7 @@ corridor open then mends the markers left at the obstructions, and every
 other net that it puts on the corridor is routed again in the same way,
 up to four rounds. The ECO after it repairs slew on the extracted
 parasitics and routes the nets that it touches in the same way. In run
-r11 no other net had wire on the corridor's M6.
+r13 no other net had wire on the corridor's M6.
 
 9.5 Clock Structure
 -------------------
@@ -872,13 +872,14 @@ the north edge, m_axis on the south edge, the pass-through stages in the
 west and east strips, about 240 um apart). The plan budgets 30 ps between
 any port register and the mean arrival, which sets the balance across the
 whole die, and the sign-off command's bar is 5% of the period (35.5 ps).
-In run r11 they lay within 31.7 ps of it at SS and 25.4 ps at FF, so the
-layout misses the plan's budget by 1.7 ps at SS while it meets the bar.
-The latest are the east stage's flops, behind that stage's clock gate and
-three levels of its local tree. In run r09 they lay within 28.0 ps, and
-the corridor routing of r11 moved clock wire from M7 to M5. The SRAM clock
-pins are taken off the same tree and arrive early, as section 10.3
-derives.
+The east stage's flops sit behind that stage's clock gate and three
+levels of its local tree, and once the corridor routing of r11 had moved
+clock wire from M7 to M5 they lay 31.7 ps after the mean at SS. Their gate
+is therefore the LVT flavour of its cell, which the ECO stage puts in
+without moving a wire. In run r13 the port registers lay within 27.9 ps
+of the mean at SS and 24.2 ps at FF, the latest being the stream ingest's
+tready register. The SRAM clock pins are taken off the same tree and
+arrive early, as section 10.3 derives.
 
 clk_ring serves only the ring node, the ring registers and the ring side of
 the crossings, all in the east region of the south band next to their pins,
@@ -916,8 +917,8 @@ keep at least 35 ps (5% of the period) of slack at placement. Every
 multiplier is pipelined in two stages, and the twiddle and sine tables are
 registered, so that no stage is deeper than the accumulator.
 
-In run r11 no SLVT cell was used, and the worst setup slack at SS was
-+13.4 ps (hold +7.7 ps at FF). The five worst setup paths were the
+In run r13 no SLVT cell was used, and the worst setup slack at SS was
++13.6 ps (hold +7.7 ps at FF). The five worst setup paths were the
 pass-through's valid input, a zoom lane's accumulator, the power
 accumulation, the CORDIC and the IFFT's twiddle products.
 
@@ -992,7 +993,7 @@ power pins on M9. The straps are placed at the pitch that the drop budget
 sets, 5.4 um on M5 and M6 and 10.8 um on M7 to M9, across the pass-through
 corridor too, and each SRAM gets its own M5 straps at 2.7 um.
 
-In run r11 the sustained workload drew 95.3 mW, of which 69.2 mW was in
+In run r13 the sustained workload drew 95.3 mW, of which 69.2 mW was in
 the SRAMs and 5.2 mW in the clock, and the static drop was 1.94% (13.6 mV)
 on VDD and 1.26% on VSS. Both figures are estimates, because the SRAM
 views are typical only.
