@@ -24,12 +24,9 @@ foreach {layer adjustment} $grt_layer_adjustments {
 # The pass-through's nets
 # ----------------------------------------------------------------------------
 
-# The pass-through keeps the corridor's M6 to itself (design-review finding
-# DR-06), and the routers cannot hold tracks for some nets only. So the bus
-# is routed alone first, and the rest around it with the corridor shut
-# (flow/corridor.tcl). This took other nets' share of the corridor wire from
-# 15.4% in one pass to 0.1% in run r07, and to none once the bus was held
-# fixed and every free stretch shut (run r11).
+# The pass-through keeps the corridor's M6 to itself, and the routers cannot
+# hold tracks for some nets only. So the bus is routed alone first, and the
+# rest around it with the corridor shut (flow/corridor.tcl).
 
 set bus_nets [pass_through_nets $block]
 puts "detail_route: [dict size $bus_nets] pass-through nets"

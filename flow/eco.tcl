@@ -30,8 +30,8 @@ foreach {layer adjustment} $grt_layer_adjustments {
 
 # The routed wires of nets that cross the macro band can be longer than
 # their global routes, because the corridor was shut for them, and a few
-# weak drivers then exceed the slew limit once extracted (run r09). They
-# are repaired on the extracted parasitics, and the pass-through's routed
+# weak drivers then exceed the slew limit once extracted. They are
+# repaired on the extracted parasitics, and the pass-through's routed
 # nets and cells are left alone.
 set bus_nets [pass_through_nets $block]
 dict for {name net} $bus_nets {
