@@ -32,6 +32,7 @@ r10    446bb55     sign-off   +16.6   0      +10.1   0         0      12,024    
 r11    446bb55     sign-off   +13.4   0      +7.7    0         0      12,024     `r11 <r11_corridor_closed.rst>`_
 r12    446bb55     sign-off   +13.4   0      +7.7    0         0      12,024     `r12 <r12_release.rst>`_
 r13    446bb55     sign-off   +13.6   0      +7.7    0         0      12,024     `r13 <r13_port_skew.rst>`_
+r14    446bb55     sign-off   +13.6   0      +7.7    0         0      12,024     `r14 <r14_release.rst>`_
 =====  ==========  =========  ======  =====  ======  ========  =====  =========  ===============================
 
 The TNS of r01 is in ns. Its slack is the synthesis estimate before any
