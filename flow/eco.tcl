@@ -101,9 +101,8 @@ dict for {name net} $bus_nets {
 # East stage clock gate
 # ----------------------------------------------------------------------------
 
-# The east pass-through stage's flops are the latest port registers, behind
-# their gate and three levels of its local tree, and with the corridor kept
-# their clock reached 31.7 ps after the mean at SS, over the 30 ps budget.
+# The east pass-through stage's flops, behind their gate and three levels
+# of its local tree, are the latest port registers and set the port skew.
 # The gate takes the LVT flavour of its cell, whose footprint and pins are
 # the same, so the routing stands and the stage is clocked earlier.
 set gate    [$block findInst "$pass_east_stage.u_cg.u_icg"]
