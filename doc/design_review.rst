@@ -20,15 +20,15 @@ runs that cover them are listed in the following table. The bench runs
 from random starts and from all ones are run by the sign-off command. The
 Run column names the last whole sign-off run in which the tests and checks
 of the row ran and passed. A run named in the Covered by column is the one
-that decided the fix.
+that decided the fix, unless the cell says that the run last made a report.
 
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
 | ID     | Failing case                         | Severity | Fix, or reason for none              | Covered by                 | Run   |
 +========+======================================+==========+======================================+============================+=======+
 | DR-01  | With synchronous resets behind clock | serious  | Every clock gate is forced open      | Gate simulation from       | r14   |
 |        | gates, a gated flop sees no reset    |          | while its domain reset is asserted   | random starts and all ones |       |
-|        | edge while its unit is idle. From an |          | (specification, section 8).          | (sign-off), the four-state |       |
-|        | all-ones start the CORDIC result     |          |                                      | simulation after reset,    |       |
+|        | edge while its unit is idle. From an |          | (srspm: SRS Positioning Measurement  | (sign-off), the four-state |       |
+|        | all-ones start the CORDIC result     |          | Unit, section 8).                    | simulation after reset,    |       |
 |        | flop stays 1 and a report goes out   |          |                                      | the scan shift simulation  |       |
 |        | that no symbol produced, and from X  |          |                                      | followed by a reset        |       |
 |        | m_axis_tvalid stays X.               |          |                                      |                            |       |
@@ -41,29 +41,31 @@ that decided the fix.
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
 | DR-03  | s_axis_tready cleared one cycle      | serious  | Handshake registers are blocked one  | test=core_reset with the   | r14   |
 |        | after the logic behind it entered    |          | edge ahead of the logic and released | handshake monitor and a    |       |
-|        | reset, so beats were accepted and    |          | with it (specification, section      | transfer in the first      |       |
-|        | thrown away. A two-beat report cut   |          | 7.2). The report is one beat.        | allowed cycle              |       |
-|        | by a core reset was spliced into the |          |                                      |                            |       |
+|        | reset, so beats were accepted and    |          | with it (srspm: SRS Positioning      | transfer in the first      |       |
+|        | thrown away. A two-beat report cut   |          | Measurement Unit, section 7.2). The  | allowed cycle              |       |
+|        | by a core reset was spliced into the |          | report is one beat.                  |                            |       |
 |        | next one.                            |          |                                      |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
 | DR-04  | A lane count chosen only by cell     | serious  | LANES is set within 4 to 8. If the   | test=workload (FIGURE      | r14   |
 |        | count could fall to 3 (about 50,900  |          | count is still off, the planned size | measurement_cycles),       |       |
 |        | cycles, over the 47,000 limit) or    |          | is corrected and no logic is added   | schedule table of the      |       |
-|        | rise to 8 only to reach a size.      |          | or removed.                          | specification, section 5.2 |       |
+|        | rise to 8 only to reach a size.      |          | or removed.                          | srspm: SRS Positioning     |       |
+|        |                                      |          |                                      | Measurement Unit, section  |       |
+|        |                                      |          |                                      | 5.2                        |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
 | DR-05  | With the macros flush north, the 44  | serious  | Lanes 0 to 3 sit in 34 um channels   | Trial global placement     | r14   |
 |        | um south band had to hold 57,000     |          | between the antenna buffers, and     | with density per region    |       |
 |        | cells at 93% density while the macro |          | every region is planned at 65% at    | (r02), the early sign-off  |       |
-|        | band was 18% full.                   |          | most (specification, section 9.2).   | run on the placed design,  |       |
-|        |                                      |          |                                      | the own region density     |       |
+|        | band was 18% full.                   |          | most (srspm: SRS Positioning         | run on the placed design,  |       |
+|        |                                      |          | Measurement Unit, section 9.2).      | the own region density     |       |
 |        |                                      |          |                                      | check                      |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
 | DR-06  | Only M6 runs east-west over the      | serious  | Repair buffers each stage 1 bit. The | Corridor check             | r14   |
 |        | macros (513 of 1,312 tracks), and a  |          | grid's M6 straps cross the corridor  | (scripts/corridor_use.py), |       |
 |        | scan flop driving 240 um of M6 (42   |          | (17.6% of it), since the IR limit    | sign-off electrical and    |       |
 |        | fF) has about 500 ps of slew against |          | needs them. The pass-through is      | slack checks, and the bus  |       |
-|        | the 320 ps limit.                    |          | routed first (r07), and the rest     | report at SS, TT and FF    |       |
-|        |                                      |          | around its corridor with the bus     | (r13)                      |       |
+|        | the 320 ps limit.                    |          | routed first (r07), and the rest     | report at SS, TT and FF,   |       |
+|        |                                      |          | around its corridor with the bus     | last made in r13           |       |
 |        |                                      |          | held and every free track shut       |                            |       |
 |        |                                      |          | (r11), so no other net is left on    |                            |       |
 |        |                                      |          | the corridor.                        |                            |       |
@@ -116,8 +118,9 @@ The minor findings are listed in the following table.
 | ID     | Failing case                         | Severity | Fix, or reason for none              | Covered by                 | Run   |
 +========+======================================+==========+======================================+============================+=======+
 | DR-M1  | SRAM clock to output was given as    | minor    | Both 218 ps and 240 ps with the 10%  | Sign-off timing at SS      | r14   |
-|        | 218 ps, the typical-only figure,     |          | derate are used (specification,      |                            |       |
-|        | without its derate.                  |          | section 10.3).                       |                            |       |
+|        | 218 ps, the typical-only figure,     |          | derate are used (srspm: SRS          |                            |       |
+|        | without its derate.                  |          | Positioning Measurement Unit,        |                            |       |
+|        |                                      |          | section 10.3).                       |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
 | DR-M2  | The 50 ps SRAM hold on 1,026 input   | minor    | The SRAM clock pins are planned to   | Clock tree run (r08),      | r14   |
 |        | pins costs about five buffers a pin  |          | arrive early by what the read path   | sign-off hold at FF        |       |
@@ -156,7 +159,8 @@ is handled by the specification as it now stands.
 | DR-14  | The handshake registers were cleared | serious  | Three synchronizer stages, the       | test=core_reset and the    | r14   |
 |        | from a synchronizer stage that can   |          | handshake registers from stage 2,    | handshake monitor          |       |
 |        | itself be metastable.                |          | the logic from stage 3, and at least |                            |       |
-|        |                                      |          | five cycles in reset (specification, |                            |       |
+|        |                                      |          | five cycles in reset (srspm: SRS     |                            |       |
+|        |                                      |          | Positioning Measurement Unit,        |                            |       |
 |        |                                      |          | section 7.2).                        |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
 | DR-15  | A long m_axis stall could lose a     | serious  | The final zoom pass starts only when | test=backpressure, with a  | r14   |
@@ -167,12 +171,13 @@ is handled by the specification as it now stands.
 | DR-16  | After a reset of one domain, the     | serious  | The ring offers its committed set    | test=core_reset,           | r14   |
 |        | core and the ring held different     |          | continuously, and after a core reset | test=ring_reset            |       |
 |        | configurations.                      |          | the core takes no input until a set  |                            |       |
-|        |                                      |          | has arrived (interface, section      |                            |       |
-|        |                                      |          | 6.2).                                |                            |       |
+|        |                                      |          | has arrived (srspm: Interface,       |                            |       |
+|        |                                      |          | section 6.2).                        |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
 | DR-17  | No rule said how the input finds the | serious  | Framing rules for the start mark,    | test=malformed,            | r14   |
-|        | next symbol after a reset or a       |          | the antenna marks and tlast          | test=core_reset            |       |
-|        | truncated symbol.                    |          | (specification, section 4).          |                            |       |
+|        | next symbol after a reset or a       |          | the antenna marks and tlast (srspm:  | test=core_reset            |       |
+|        | truncated symbol.                    |          | SRS Positioning Measurement Unit,    |                            |       |
+|        |                                      |          | section 4).                          |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
 | DR-18  | The configuration was copied after   | serious  | The set is captured when the start   | test=cfgchange             | r14   |
 |        | the first elements had been          |          | element is accepted, before the      |                            |       |
@@ -181,6 +186,6 @@ is handled by the specification as it now stands.
 |        | the previous set.                    |          |                                      |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
 | DR-19  | A status value wider than 16 bits,   | serious  | A read of RES_SEQ takes a snapshot   | test=ring                  | r14   |
-|        | read in several accesses, could mix  |          | of the whole status set (interface,  |                            |       |
-|        | two measurements.                    |          | section 4.5).                        |                            |       |
+|        | read in several accesses, could mix  |          | of the whole status set (srspm:      |                            |       |
+|        | two measurements.                    |          | Interface, section 4.5).             |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+

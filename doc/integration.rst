@@ -268,8 +268,7 @@ stays within its 390 ps budget.
 =======================
 
 Each instance answers only the ring frames whose node ID equals its
-ring_node_id strap, as specified in the interface specification
-(section 4). The strap must be tied to a constant at integration, and the
+ring_node_id strap, as specified in srspm: Interface, section 4. The strap must be tied to a constant at integration, and the
 two instances must get different values. The value must be stable before
 rst_ring_n rises and must not change while it is high. Frames for any
 other node ID pass through unchanged, with one clk_ring cycle of latency.
@@ -289,8 +288,8 @@ After the core reset is released, s_axis_tready stays low until the first
 configuration set has arrived from the ring, so no element is taken before
 the ring is out of reset. Every register that has no reset, such as the
 pass-through and the ring forwarding path, runs from the first clock edge.
-A reset of either domain alone later on is specified in the specification
-(section 7.3). In scan shift both resets are held high.
+A reset of either domain alone later on is specified in srspm: SRS
+Positioning Measurement Unit, section 7.3. In scan shift both resets are held high.
 
 9 Known Limitations
 ===================

@@ -75,7 +75,7 @@ Last       s_axis_tlast    0      Element 3,263 of a symbol
 =========  ==============  =====  ======================================
 
 The framing of a symbol, and what happens to a malformed one, are specified
-in section 4 of the specification.
+in srspm: SRS Positioning Measurement Unit, section 4.
 
 2.2 Ready
 ---------

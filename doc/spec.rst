@@ -713,7 +713,8 @@ every cycle, so a gate would be open nearly always. These are the
 measurement control, the ingest framing with its skid buffer, the report
 register, the configuration and result handshakes and the zoom control's
 own sequencing flops (815 of its 3,587). The ring node and ring registers
-run at 100 MHz. The reset synchronizers (``u_rst_core``, ``u_rst_ring``)
+run at 100 MHz on a small tree of their own, where a gate would save
+little clock power. The reset synchronizers (``u_rst_core``, ``u_rst_ring``)
 are not gated, because a synchronizer must see every edge to pass its
 reset. Each SRAM wrapper keeps its access flop on the free clock, because
 that flop drives the enable of the wrapper's read register gate and must

@@ -11,9 +11,9 @@ r09: Clock Gates for the Sequence Generator and Correlator, and ECO
 
 ``make clock-gating`` on the r08 netlist found 71.3% of the 12,662 flops
 behind a clock gate. The sequence generator (367 flops) and the correlator
-(723 flops) had none, although they work only while a symbol streams in.
-The specification's list of gated units had left them out. The workload's power by
-group (``make power-groups``, TT, activity of the routed netlist's own
+(723 flops) had none, although they work only while a symbol streams in. The
+specification's list of gated units had left them out. The workload's power
+by group (``make power-groups``, TT, activity of the routed netlist's own
 workload run) put 6.3 mW in the clock tree and 5.1 mW in the units outside
 the lanes, transform and pass-through.
 

@@ -41,9 +41,9 @@ The routed DEF of the clone equals that of r09 in the working build (same
 content after the header), and 90 of the 91 figures of report.json are
 equal. The one that differs is the RTL simulation's run time (7.8 s in r09,
 8.6 s here). The figures of the target table in the project's overview at
-that time, which came from r09, are therefore also those of this run. Nothing showed here that r09 did
-not show, apart from the rebuilt check, which failed in r09 only because
-the views were committed while it ran.
+that time, which came from r09, are therefore also those of this run.
+Nothing showed here that r09 did not show, apart from the rebuilt check,
+which failed in r09 only because the views were committed while it ran.
 
 4 Not Checked
 =============

@@ -9,12 +9,13 @@ r12: Release 1.1, Sign-off from a Clean Checkout
 1 Run
 =====
 
-``make release`` ran in a fresh clone of tag v1.1 (commit e58e7ac) with
-an empty build folder and the Makefile's default of 8 threads. The lock
-check compared the project with the locked limits. The target rebuilt every result from the committed files
-(synthesis, floorplan, placement, tree, route with its ECO, GDS and
-views), ran the whole sign-off command with the release bars, both modes
-and every corner, and then the project's own checks. It took 36 minutes.
+``make release`` ran in a fresh clone of tag v1.1 (commit e58e7ac) with an
+empty build folder and the Makefile's default of 8 threads. The lock check
+compared the project with the locked limits. The target rebuilt every result
+from the committed files (synthesis, floorplan, placement, tree, route with
+its ECO, GDS and views), ran the whole sign-off command with the release
+bars, both modes and every corner, and then the project's own checks. It
+took 36 minutes.
 
 2 Verdict
 =========

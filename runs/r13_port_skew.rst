@@ -63,17 +63,46 @@ As in r11, the committed timing models were the previous layout's.
 ``make release-views`` copied the new ones into ``views/``, and the
 rebuilt check alone then passed (3 of 3 items). Every other check and
 every own check passed (check_floorplan.py, slvt_share.py with 0.00% of
-84,519 cells, region_density.py, corridor_use.py with no other net on the
-corridor, scan-shift, xprop and pass-latency). ``make equiv`` proved the
-routed netlist equal to the RTL with scan_en at 0 (EQUIVALENT, 28 s).
+84,519 cells, region_density.py with the west strip and lane channel 1
+densest at 55.2%, corridor_use.py with no other net on the corridor,
+scan-shift, xprop and pass-latency). ``make equiv`` proved the routed
+netlist equal to the RTL with scan_en at 0 (EQUIVALENT, 28 s), and
+``make clock-gating`` found 10,114 of the 12,662 flops (79.9%) behind one
+of 25 clock gates, as in r11.
+
+``make views`` read the new models back against the layout and passed,
+with a largest difference of 0.52 ps between a model arc and the flat
+timing. The models' arcs in the following table are those of the
+committed views. Only the clock to pt_out_data moved against r11.
+
+========================================  ========  ========
+Arc (ps)                                  SS        FF
+========================================  ========  ========
+clk_core to m_axis_tvalid                 527.2     288.9
+clk_core to pt_out_data                   493.2     291.4
+s_axis_tdata setup                        -35.0     -70.3
+s_axis_tdata hold                         168.1     135.6
+pt_in_data setup                          -73.8     -76.8
+clk_ring to ring_out_valid                261.8     133.4
+========================================  ========  ========
+
+The clock insertion of the flat layout is that of r11: clk_core 261.5 to
+374.7 ps at SS and 165.1 to 243.2 ps at FF, of which the SRAM clock pins
+261.5 to 337.2 ps and 165.1 to 212.8 ps, and clk_ring 86.5 to 95.0 ps
+and 53.2 to 58.5 ps. ``make doc-image`` drew the README's picture of
+this layout, and it came out the same as r09's and r11's.
 
 4 Figures
 =========
 
 The figures that moved are given in the following table, from the run's
-report.json and ``make bus-report``. Every other figure of report.json
-equals r11's, apart from the RTL simulation's run time, the power (up by
-0.3 uW) and the mean clock arrival (down by 0.6 ps at SS).
+report.json and ``make bus-report``. Beyond them, the power rose by
+0.3 uW, the mean clock arrival fell by 0.6 ps at SS and by less at TT and
+FF, the shift mode's setup slack moved by under 0.4 ps at each corner
+(+5,362.7 ps at SS), its port skew figure rose from 38.9 to 39.5 ps
+against a bar of 500 ps, and hold at TT rose by 0.006 ps. Every other
+figure of report.json, the static drop among them (1.94%, 13.6 mV, on
+VDD), equals r11's.
 
 ====================================  ============================  ============================
 Figure                                r11                           r13

@@ -88,4 +88,5 @@ The RTL match compared the netlist with scan_en at 0, and 1,665 of its
 39,622 compare points rest on 20,000 random cycles rather than a proof.
 SRAM timing, power and drop rest on the typical-only views. Antennas were
 not judged, because the kit has no antenna rules. Power by group was last
-made on the r11 netlist (record of r13, section 5).
+made on the r11 netlist (r13: East Stage Clock Gate in LVT, Port Skew
+Back Inside 30 ps, section 5).
