@@ -81,6 +81,10 @@ empty home folder. All 8 steps passed (model, function, flow, stages,
 route, early, floorplan and equivalence) in 24 minutes, with the flow on
 4 threads.
 
+It ran once more at commit 3f819a9, which changes only documents and
+comments of the route and ECO scripts against v1.2, and again passed all
+8 steps.
+
 5 Not Checked
 =============
 
