@@ -136,7 +136,7 @@ $(FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
 	$(CTS_CMD) > $(FLOW_DIR)/log/4_1_cts.log 2>&1
 	$(CTS_SHIFT_CMD) > $(FLOW_DIR)/log/4_2_cts_shift.log 2>&1
 
-route: $(FLOW_DIR)/reports/5_route_corridor.txt
+route: $(FLOW_DIR)/reports/5_route_corridor.txt $(FLOW_DIR)/reports/5_route_timing.txt
 $(FLOW_DIR)/5_route.odb: $(STAMP_DIR)/route.sha
 	$(ROUTE_CMD) > $(FLOW_DIR)/log/5_1_grt.log 2>&1
 	$(DETAIL_ROUTE_CMD) > $(FLOW_DIR)/log/5_2_route.log 2>&1
@@ -144,6 +144,16 @@ $(FLOW_DIR)/5_route.odb: $(STAMP_DIR)/route.sha
 
 $(FLOW_DIR)/reports/5_route_corridor.txt: $(FLOW_DIR)/5_route.odb scripts/corridor_use.py
 	$(PYTHON) scripts/corridor_use.py $(FLOW_DIR)/5_route.def | tee $@
+
+# Routed slack at SS and FF, one corner a session as at sign-off
+$(STAMP_DIR)/route_timing.sha: $(FLOW_DIR)/5_route.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef \
+	  constraints/srspm_func.sdc flow/settings.tcl flow/route_timing.tcl tools/reports.mk
+
+$(FLOW_DIR)/reports/5_route_timing.txt: $(STAMP_DIR)/route_timing.sha
+	TIMING_CORNER=SS $(ROUTE_TIMING_CMD) > $(FLOW_DIR)/log/5_4_timing_ss.log 2>&1
+	TIMING_CORNER=FF $(ROUTE_TIMING_CMD) > $(FLOW_DIR)/log/5_4_timing_ff.log 2>&1
+	cat $@
 
 # Pass-through stage 1 to stage 2 figures at each corner, one corner a
 # session as at sign-off, condensed into reports/bus_summary.txt
@@ -169,7 +179,7 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
         $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-gds: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
+gds: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png $(FLOW_DIR)/reports/5_route_timing.txt
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb scripts/gds_merge.py
 	$(PYTHON) scripts/gds_merge.py $(FLOW_DIR)/6_final.def $@ \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(LEFS)) \

@@ -59,7 +59,7 @@ ci-stages:
 
 ci-route:
 	$(PYTHON) scripts/check_route.py --def $(CI_FINAL).def --drc $(FLOW_DIR)/reports/5_route_drc.rpt \
-	  --summary $(FLOW_DIR)/reports/5_route_summary.txt
+	  --summary $(FLOW_DIR)/reports/5_route_timing.txt
 
 ci-early:
 	signoff run $(CI_CONFIG) -j $(CI_THREADS) --early $(CI_LAYOUT).def --out $(CI_DIR)/early

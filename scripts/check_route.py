@@ -134,7 +134,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--drc", required=True)
     parser.add_argument("--summary", required=True)
-    parser.add_argument("--heading", default="repaired on extracted parasitics, extracted again")
+    parser.add_argument("--heading", default="routed and extracted, one corner a session")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--name", default="srspm")
     args = parser.parse_args()

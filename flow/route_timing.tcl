@@ -1,0 +1,61 @@
+# ============================================================================
+# route_timing.tcl  Routed timing, one corner a session
+# ============================================================================
+
+set flow_lib [file dirname [info script]]
+source $flow_lib/settings.tcl
+
+set corner      [string toupper [flow_env TIMING_CORNER SS]]
+set stage_input [flow_env STAGE_INPUT $flow_dir/5_route.odb]
+set spef        [flow_env TIMING_SPEF $flow_dir/5_route.spef]
+set report_dir  $flow_dir/reports
+set summary     $report_dir/5_route_timing.txt
+
+# ----------------------------------------------------------------------------
+# One corner
+# ----------------------------------------------------------------------------
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [corner_liberty $corner] {
+  read_liberty $lib
+}
+read_db $stage_input
+
+# ----------------------------------------------------------------------------
+# Parasitics, then constraints
+# ----------------------------------------------------------------------------
+
+# The port budgets take their reference register when the SDC is read, so
+# the parasitics come first, and one corner is loaded as at sign-off. With
+# the SDC read ahead of them and both corners loaded, the budgets counted
+# from a register 12 ps earlier at FF, and input hold read 11 ps short.
+# The SPEF is read again after the SDC, because a load set after the
+# parasitics is timed wrongly until then.
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+read_spef $spef
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# SS gives setup and FF gives hold, in that order, as one summary block.
+if {$corner eq "SS"} {
+  set out [open $summary w]
+  puts $out "routed and extracted, one corner a session"
+  close $out
+  report_checks -path_delay max -format slack_only -digits 1 >> $summary
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report_dir/5_route_timing_setup.txt
+} else {
+  report_checks -path_delay min -format slack_only -digits 1 >> $summary
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report_dir/5_route_timing_hold.txt
+}
+set reference [lindex [at_mean_arrival clk_core] end]
+puts "route timing: $corner port budgets count from [get_full_name $reference]"
