@@ -9,7 +9,6 @@
 BUS_REPORT_CMD = STAGE_INPUT=$(FLOW_DIR)/6_final.odb \
                  $(PNR) -threads $(THREADS) -exit flow/bus_report.tcl
 
-
 # Routed slack of one corner, given by TIMING_CORNER
 ROUTE_TIMING_CMD = STAGE_INPUT=$(FLOW_DIR)/5_route.odb \
                    $(PNR) -threads $(THREADS) -exit flow/route_timing.tcl
