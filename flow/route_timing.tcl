@@ -7,9 +7,6 @@ source $flow_lib/settings.tcl
 
 set corner      [string toupper [flow_env TIMING_CORNER SS]]
 set stage_input [flow_env STAGE_INPUT $flow_dir/5_route.odb]
-set spef        [flow_env TIMING_SPEF $flow_dir/5_route.spef]
-set report_dir  $flow_dir/reports
-set summary     $report_dir/5_route_timing.txt
 
 # ----------------------------------------------------------------------------
 # One corner
@@ -29,11 +26,11 @@ read_db $stage_input
 # ----------------------------------------------------------------------------
 
 # The port budgets take their reference register when the SDC is read, so
-# the parasitics come first, and one corner is loaded as at sign-off. With
-# the SDC read ahead of them and both corners loaded, the budgets counted
-# from a register 12 ps earlier at FF, and input hold read 11 ps short.
-# The SPEF is read again after the SDC, because a load set after the
+# the parasitics come first, and one corner is loaded as at sign-off. Read
+# ahead of the parasitics, the register lay 11 to 12 ps early at FF. The
+# SPEF is read again after the SDC, because a load set after the
 # parasitics is timed wrongly until then.
+set spef [flow_env TIMING_SPEF $flow_dir/5_route.spef]
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -45,6 +42,8 @@ read_spef $spef
 # ----------------------------------------------------------------------------
 
 # SS gives setup and FF gives hold, in that order, as one summary block.
+set report_dir $flow_dir/reports
+set summary    $report_dir/5_route_timing.txt
 if {$corner eq "SS"} {
   set out [open $summary w]
   puts $out "routed and extracted, one corner a session"
