@@ -9,19 +9,30 @@ r15: Routed Timing by Corner, Power by Group and Mutant Survivors
 1 Routed Timing
 ===============
 
-The route stage's own hold figure was +2.0 ps at FF, against the sign-off
-command's +7.7 ps on the same layout (r11 and r13), and the difference had
-not been traced. Its worst path ran from input pt_in_data[101] to the west
+The route stage's own hold figure was +2.0 ps at FF on the layouts of r11
+and r13, against the sign-off command's +7.7 ps on each, and the
+difference had not been traced. Its report ended as follows on the r13
+layout.
+
+::
+
+  repaired on extracted parasitics, extracted again
+  Group                                 Slack
+  clk_core                               11.8
+  Group                                 Slack
+  clk_core                                2.0
+
+Its worst hold path ran from input pt_in_data[101] to the west
 pass-through stage, through three hold buffers, with an input external
 delay of 180.6 ps.
 
 The port budgets count from the clock arrival of one reference register,
 which the constraints pick when the SDC is read (srspm: SRS Positioning
-Measurement Unit, section 10.2). The route stage reads the SDC before the
-extracted parasitics and with SS and FF loaded together. The sign-off
-command loads one corner and reads its parasitics first. Three sessions on
-the r13 routed database, each with the same SPEF, gave the figures in the
-following table at FF.
+Measurement Unit, section 10.2). The ECO session of the route stage reads
+the SDC on the routed database before its own edits and before the
+extracted parasitics, with SS and FF loaded together. The sign-off command
+loads one corner. Three sessions on the r13 routed database, each with
+the same SPEF, gave the figures in the following table at FF.
 
 =============================  ============  ==========  ================
 Session                        Input delay   Worst hold  pt_in_data[101]
@@ -31,20 +42,36 @@ FF alone, SDC then SPEF        180.5 ps      +1.9 ps     +1.9 ps
 FF alone, SPEF then SDC        191.4 ps      +6.9 ps     +12.8 ps
 =============================  ============  ==========  ================
 
-Read ahead of the parasitics, the constraints take a register whose
-routed arrival lies 11 to 12 ps before the mean, so the input hold paths
-read that much short. With the parasitics first, the worst hold is that of
-the sign-off command, at the scan input of u_ifft chunk_im[1][0][21], and
-0.8 ps from its figure. The ECO after extraction repairs slew and load
-only, so the reference read there moved no cell. The hold buffers at the
-pass-through inputs come from the tree and global-route stages, which time
-estimated parasitics.
+The first row follows the route stage's order but reads the finished
+database, which the ECO session has not yet changed when it reads the
+SDC, and it lies 1.3 ps from the stage's figure. Read ahead of the
+parasitics, the constraints take a register 11 to 12 ps earlier, and the
+input hold paths read that much short. Loading both corners adds 1.2 ps.
+With the parasitics first, the worst hold is the one that the sign-off
+command reports, at the scan input of u_ifft chunk_im[1][0][21], and lies
+0.8 ps from its figure. The ECO repairs slew and load only, so the
+reference read there moved no cell. The hold buffers at the pass-through
+inputs were added before the ECO, by repairs that time estimated
+parasitics.
 
 A report stage (``flow/route_timing.tcl``, commit 9c89f45) now times the
-routed database one corner a session, with the SPEF read ahead of the
-SDC. Its figures are given in the following table, and the routed slack
-check of continuous integration reads them. The layout is unchanged, and
-its DEF has the same SHA-256 as in r13 and r14.
+routed database one corner a session, in the functional mode, with the
+SPEF read ahead of the SDC. Its report reads as follows on the r13 layout.
+
+::
+
+  routed and extracted, one corner a session
+  Group                                 Slack
+  clk_core                               11.0
+  Group                                 Slack
+  clk_core                                6.9
+  route timing: SS port budgets count from u_ifft.operand[3][13]$_DFFE_PP_/CLK
+  route timing: FF port budgets count from u_ifft.im_sin[1][2][3]$_DFF_P_/CLK
+
+Its figures are given in the following table beside the sign-off
+command's, whose hold is the worst of both modes. The routed slack check
+of continuous integration reads this report. The layout is unchanged, and
+its DEF has the SHA-256 that r14's report.json gives for its DEF.
 
 ==================  ====================  ====================  ===========
 Figure              Route stage (before)  One corner a session  Sign-off
@@ -54,11 +81,13 @@ Hold at FF          +2.0 ps               +6.9 ps               +7.7 ps
 ==================  ====================  ====================  ===========
 
 The worst setup path at SS is pt_in_valid to the west stage's valid_q in
-both the report stage and the sign-off command. Its 2.6 ps difference is
-again the reference register, u_ifft operand[3][13] in the report stage
-and u_pacc pw_wdata_q[61] at sign-off, since the layout tool's copy of the
-constraints helper takes the midpoint of one arrival report where the
-sign-off command's takes it over every path. It was not traced further.
+both the report stage and the sign-off command. The report stage's
+reference register is u_ifft operand[3][13] and the sign-off command's is
+u_pacc pw_wdata_q[61]. The constraints' procedure that finds the mean
+arrival has two branches, and the layout tool takes the one that reads the
+midpoint of a single arrival report, while the sign-off command's timer
+takes the one that walks every path. The 2.6 ps difference was not traced
+to the arrivals of the two registers.
 
 2 Power by Group
 ================
@@ -97,10 +126,10 @@ every 233 cycles over a measurement and every 13 cycles over the final
 pass, a core reset at each of 9 offsets around a report load, and a ring
 reset at each of 13 ring cycles after a report. Every output was compared
 with the unchanged design in every cycle. Eight never differed, and the
-RTL gives the reasons in the following table.
+RTL gives a reason for each in the following table.
 
 ========================================  ========================================================
-Survivor                                  Why no output can differ
+Survivor                                  Why no output was seen to differ
 ========================================  ========================================================
 Lane 3 delay loaded in every cycle        The delay base and index base are constant within a
                                           round and change with its first element, when the
@@ -124,8 +153,9 @@ Lane 3 power_last held                    Zoom control reads only lane 0's power
 The ninth, report_load left out of the core reset, can load the aborted
 report's word into m_axis_tdata when a core reset lands on a report load.
 m_axis_tvalid stays low, and the unchanged design shows such a word too at
-two other offsets. The interface defines m_axis_tdata only while
-m_axis_tvalid is high (srspm: Interface, section 3.1), so no check that
+two other offsets. The interface specifies m_axis_tdata for the beats it
+transfers and holds while m_axis_tvalid is high (srspm: Interface, section
+3.1), and gives no value while m_axis_tvalid is low, so no check that
 follows from it can catch the change. The testbench was left as it is.
 
 4 Not Checked
@@ -133,6 +163,7 @@ follows from it can catch the change. The testbench was left as it is.
 
 The whole sign-off command was not run, since no committed input of the
 layout or the bench changed. The survivors' analysis rests on simulation
-and on reading the RTL, not on a proof. The reference registers of the
-layout tool's and the sign-off command's helpers were not compared beyond
-the worst setup path.
+and on reading the RTL, not on a proof. The reference registers that the
+two branches of the mean-arrival procedure pick were compared only on the
+worst setup path. The report stage times the functional mode alone, and
+the shift mode's hold is judged by the sign-off command only.

@@ -34,18 +34,19 @@ r12    446bb55     sign-off   +13.4   0      +7.7    0         0      12,024    
 r13    446bb55     sign-off   +13.6   0      +7.7    0         0      12,024     `r13 <r13_port_skew.rst>`_
 r14    446bb55     sign-off   +13.6   0      +7.7    0         0      12,024     `r14 <r14_release.rst>`_
 r15    446bb55     route      +11.0   0      +6.9    0         0      n/a        `r15 <r15_route_timing.rst>`_
-r16    446bb55     route      -22.3   -22.3  +9.0    0         0      n/a        `r16 <r16_repair_order_trial.rst>`_
+r16    446bb55     route      -22.3   -22.3  +9.0    n/a       0      n/a        `r16 <r16_repair_order_trial.rst>`_
 =====  ==========  =========  ======  =====  ======  ========  =====  =========  ===============================
 
 The TNS of r01 is in ns. Its slack is the synthesis estimate before any
 repair, with wires by fan-out alone, and is not comparable with a placed
-figure. The slack and hold of r05 and r07 are the flow's, extracted,
-because only the power and IR checks of the sign-off command ran on the
-r05 layout, and the r07 layout was judged by the sign-off command only in
-r08, after a clock tree fix. r15 timed the r13 layout again with the
-flow's own report, one corner a session, and r16 was a trial layout timed
-the same way. The sign-off command ran on neither. The RTL changed once after the freeze, in
-r09, for the clock gates that the clock gating report called for.
+figure. The slack and hold of r05 and r07 are the flow's, extracted, because
+only the power and IR checks of the sign-off command ran on the r05 layout,
+and the r07 layout was judged by the sign-off command only in r08, after a
+clock tree fix. r15 timed the r13 layout again with the flow's own report,
+one corner a session, and r16 was a trial layout timed the same way. Their
+hold is that of the functional mode at FF, and the sign-off command ran on
+neither. The RTL changed once after the freeze, in r09, for the clock gates
+that the clock gating report called for.
 
 2 RTL Freeze
 ============
