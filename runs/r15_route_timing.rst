@@ -89,6 +89,17 @@ midpoint of a single arrival report, while the sign-off command's timer
 takes the one that walks every path. The 2.6 ps difference was not traced
 to the arrivals of the two registers.
 
+The sign-off command's second worst hold path at FF, from u_ifft
+a_addr_q[15] to the address of u_bank_a1, has +7.8 ps there and +17.9 ps
+in the report stage. Timed in the same one-corner session with the SPEF
+that the sign-off command extracted from the final database, the path
+reads +7.8 ps, so the gap lies in the parasitics alone. The SRAM's pin
+buffer (u_bank_a1 u_macro_clkbuf) takes 65.2 ps with the sign-off
+command's SPEF and 55.6 ps with the flow's, behind a tap wire of about
+2.1 kOhm that the two extractions load with 24.1 and 22.9 fF. The flow's
+figures for hold at the SRAM pins can therefore read about 10 ps high,
+which is as much as the flow's hold margin.
+
 2 Power by Group
 ================
 
