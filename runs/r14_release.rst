@@ -85,7 +85,47 @@ It ran once more at commit 3f819a9, which changes only documents and
 comments of the route and ECO scripts against v1.2, and again passed all
 8 steps.
 
-5 Not Checked
+5 Worst Paths
+=============
+
+The five worst setup paths in the functional mode at SS are given in the
+following table, from this run's timing/func/SS/setup.rpt as read by
+``scripts/worst_paths.py --period 0.7092``. Slack, skew and the largest
+arc after the launch are in ps; the skew is capture less launch, with the
+reconvergence pessimism given back.
+
+==  ==================================  ===============================  ======  =====  ======  ====================================
+#   Start                               End                              Slack   Skew   Stages  Largest arc after the launch
+==  ==================================  ===============================  ======  =====  ======  ====================================
+1   pt_in_valid                         u_pt_west valid_q                +13.6   -41.9  9       hold buffer BUFx4, 39.7
+2   lane 1 product_im[19]               lane 1 acc_im[37]                +17.6   -39.2  14      OA21x2, 81.0
+3   u_pacc bin[1][25]                   u_pacc im_high_low[1][16]        +18.7   -5.3   17      XOR2x2, 8.6 fF, 67.2
+4   u_cordic product[0]                 u_cordic y[23]                   +20.0   -7.5   17      OA332x1, 61.8
+5   u_ifft twiddle_sin[1][9]            u_ifft re_sin[1][2][19]          +20.0   -15.5  16      AO222x2, 78.3
+==  ==================================  ===============================  ======  =====  ======  ====================================
+
+The three worst hold paths at FF are the same in both modes, in
+timing/func/FF/hold.rpt and timing/shift/FF/hold.rpt of this run, and are
+given in the following table.
+
+==  ==================================  ===============================  ======  =====  ======  ====================================
+#   Start                               End                              Slack   Skew   Stages  Largest arc after the launch
+==  ==================================  ===============================  ======  =====  ======  ====================================
+1   u_pt_west data_q[88]                u_ifft chunk_im[1][0][21] (SI)   +7.7    +22.1  2       wire into SI, 0.3
+2   u_ifft a_addr_q[15]                 u_bank_a1 SRAM                   +7.8    +20.8  5       hold buffer BUFx4, 18.4
+3   u_pt_west data_q[92]                u_ifft chunk_im[1][2][8] (SI)    +7.9    +22.5  2       wire into SI, 0.6
+==  ==================================  ===============================  ======  =====  ======  ====================================
+
+These are the paths of r11, whose layout differs from this one in the
+flavour of the east stage's clock gate only. The worst setup path gained
+0.2 ps (+13.4 ps in r11), and the others are unchanged. The worst setup
+path is a port input that carries six hold buffers, with its capture
+clock 41.9 ps earlier than its launch; the next four are
+logic paths of 14 to 17 stages. The worst hold paths are scan hops from
+the west pass-through stage into the transform's registers, whose
+capture clock is 22 ps later than their launch, and an SRAM address.
+
+6 Not Checked
 =============
 
 The RTL match compared the netlist with scan_en at 0, and 1,665 of its
@@ -93,4 +133,4 @@ The RTL match compared the netlist with scan_en at 0, and 1,665 of its
 SRAM timing, power and drop rest on the typical-only views. Antennas were
 not judged, because the kit has no antenna rules. Power by group was last
 made on the r11 netlist (r13: East Stage Clock Gate in LVT, Port Skew
-Back Inside 30 ps, section 5).
+Back Inside 30 ps, section 5); run r15 made it again on this layout.
