@@ -92,3 +92,92 @@ built     = "build/views/srspm.lef"
 [[rebuilt]]
 committed = "views/srspm_*.lib"
 built     = "build/views/srspm_*.lib"
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# Each of the project's own checks, and two findings of the design review,
+# shown to fail on a copy of the project with one known fault. The faulty
+# layout, report and netlist copies are written by scripts/layout_faults.py
+# and scripts/netlist_faults.py over the built file of the copy.
+
+[[fault]]
+name    = "rtl_set_b_no_wait"
+patch   = "tests/faults/set_b_no_wait.patch"
+fails   = "bench"
+
+[[fault]]
+name    = "rtl_pass_valid_early"
+patch   = "tests/faults/pass_valid_early.patch"
+fails   = "bench"
+
+[[fault]]
+name    = "floorplan_pin_side"
+needs   = ["build/flow/3_place.def"]
+build   = "python3 scripts/layout_faults.py pin_side build/flow/3_place.def -o build/flow/3_place.def"
+command = "python3 scripts/check_floorplan.py --stage place build/flow/3_place.def"
+says    = "FAIL  pin sides"
+
+[[fault]]
+name    = "slvt_over_cap"
+needs   = ["build/flow/6_final.def"]
+build   = "python3 scripts/layout_faults.py slvt build/flow/6_final.def -o build/flow/6_final.def"
+command = "python3 scripts/slvt_share.py build/flow/6_final.def"
+says    = "FAIL  slvt share"
+
+[[fault]]
+name    = "region_crowded"
+needs   = ["build/flow/6_final.def"]
+build   = "python3 scripts/layout_faults.py crowd build/flow/6_final.def -o build/flow/6_final.def"
+command = "python3 scripts/region_density.py build/flow/6_final.def"
+says    = "FAIL  west strip"
+
+[[fault]]
+name    = "corridor_other_net"
+needs   = ["build/flow/6_final.def"]
+build   = "python3 scripts/layout_faults.py corridor build/flow/6_final.def -o build/flow/6_final.def"
+command = "python3 scripts/corridor_use.py --max-other 0 build/flow/6_final.def"
+says    = "corridor_use: FAIL"
+
+[[fault]]
+name    = "supply_pins_off"
+needs   = ["build/flow/6_final.def"]
+build   = "python3 scripts/layout_faults.py supply build/flow/6_final.def -o build/flow/6_final.def"
+command = "make --no-print-directory ci-stages"
+says    = "FAIL  supply pins joined"
+
+[[fault]]
+name    = "constraint_matches_nothing"
+needs   = ["build/flow/6_final.def", "build/flow/log/5_3_eco.log"]
+build   = "python3 scripts/layout_faults.py constraint build/flow/log/5_3_eco.log -o build/flow/log/5_3_eco.log"
+command = "make --no-print-directory ci-stages"
+says    = "FAIL  constraints matched"
+
+[[fault]]
+name    = "routed_hold_negative"
+needs   = ["build/flow/6_final.def", "build/flow/reports/5_route_timing.txt", "build/flow/reports/5_route_drc.rpt"]
+build   = "python3 scripts/layout_faults.py slack build/flow/reports/5_route_timing.txt -o build/flow/reports/5_route_timing.txt"
+command = "make --no-print-directory ci-route"
+says    = "FAIL  hold slack"
+
+[[fault]]
+name    = "scan_chain_skips_flop"
+needs   = ["build/flow/6_final.v"]
+build   = "python3 scripts/netlist_faults.py chain build/flow/6_final.v -o build/flow/6_final.v"
+command = "make --no-print-directory scan-shift CHECK_NETLIST=build/flow/6_final.v"
+says    = "scan-shift FAIL"
+
+[[fault]]
+name    = "xprop_flop_loop"
+needs   = ["build/flow/6_final.v"]
+build   = "python3 scripts/netlist_faults.py xloop build/flow/6_final.v -o build/flow/6_final.v"
+command = "make --no-print-directory xprop CHECK_NETLIST=build/flow/6_final.v"
+says    = "xprop FAIL"
+
+[[fault]]
+name    = "pass_latency_three_cycles"
+needs   = ["build/flow/6_final.v"]
+build   = "python3 scripts/netlist_faults.py delay build/flow/6_final.v -o build/flow/6_final.v"
+command = "make --no-print-directory pass-latency CHECK_NETLIST=build/flow/6_final.v"
+says    = "pass-latency FAIL"
