@@ -12,7 +12,7 @@ VIEW_FILES := $(VIEW_DIR)/srspm.lef $(VIEW_DIR)/srspm_ss.lib $(VIEW_DIR)/srspm_f
               $(VIEW_DIR)/srspm_func.sdc $(VIEW_DIR)/srspm_shift.sdc \
               $(VIEW_DIR)/srspm_pass_pins.txt
 
-.PHONY: views
+.PHONY: views views-check
 views: $(VIEW_FILES) $(VIEW_DIR)/reports/check_views.txt $(VIEW_DIR)/reports/clock_insertion.txt
 
 # ----------------------------------------------------------------------------
@@ -72,6 +72,11 @@ $(VIEW_DIR)/srspm_pass_pins.txt: $(VIEW_SOURCE).odb scripts/pin_order.py
 # Read-back check
 # ----------------------------------------------------------------------------
 
+VIEW_CHECK_CMD = @mkdir -p $(VIEW_DIR)/reports && \
+  VIEW_DIR=$(VIEW_DIR) VIEW_DEF=$(VIEW_SOURCE).def \
+  openroad -no_init -threads $(VIEW_THREADS) -exit scripts/check_views.tcl \
+  2>&1 | grep -v '^\[INFO' | tee $(VIEW_DIR)/reports/check_views.txt
+
 # Port arcs and clock arrivals timed flat on the final database, one corner
 # a session as for the models
 $(VIEW_DIR)/reports/flat_%.txt: $(VIEW_SOURCE).odb $(VIEW_DIR)/srspm.spef $(VIEW_DIR)/srspm_views.sdc \
@@ -85,7 +90,9 @@ $(VIEW_DIR)/reports/check_views.txt $(VIEW_DIR)/reports/clock_insertion.txt &: \
     $(VIEW_DIR)/srspm_pass_pins.txt $(VIEW_DIR)/srspm_views.sdc \
     $(VIEW_DIR)/reports/flat_ss.txt $(VIEW_DIR)/reports/flat_ff.txt $(VIEW_SOURCE).def \
     scripts/check_views.tcl
-	@mkdir -p $(VIEW_DIR)/reports
-	VIEW_DIR=$(VIEW_DIR) VIEW_DEF=$(VIEW_SOURCE).def \
-	  openroad -no_init -threads $(VIEW_THREADS) -exit scripts/check_views.tcl \
-	  2>&1 | grep -v '^\[INFO' | tee $(VIEW_DIR)/reports/check_views.txt
+	$(VIEW_CHECK_CMD)
+
+# The read-back alone, on the views and the layout as they stand, which
+# sign-off's faults check runs on a copy with a damaged view
+views-check:
+	$(VIEW_CHECK_CMD)
