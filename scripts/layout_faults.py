@@ -2,8 +2,8 @@
 # ============================================================================
 # layout_faults.py  Faulty layout and report copies for the layout checks
 # ============================================================================
-"""Write a copy of a DEF, a routed timing summary or a stage log with one
-known fault, which the matching check must reject:
+"""Write a copy of a DEF, a routed timing summary, a stage log or the
+abstract with one known fault, which the matching check must reject:
 
   pin_side    s_axis_tvalid moves from the north edge to the south edge
               (check_floorplan.py, pin sides)
@@ -20,6 +20,8 @@ known fault, which the matching check must reject:
   constraint  a stage log gets the timer's warning for a port that a
               constraint names and the design lacks (check_stage_reports.py,
               constraints matched)
+  lef_pin     pt_in_data[0]'s pin shape in the abstract moves 0.1 um north
+              of the layout's (check_views.tcl, pins)
 
 The input and the output may be the same file."""
 
@@ -135,8 +137,20 @@ def constraint(text):
     return text + ("" if text.endswith("\n") or not text else "\n") + line
 
 
+def lef_pin(text):
+    pattern = re.compile(r"(PIN pt_in_data\[0\]\n.*?RECT\s+)(-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)", re.S)
+    match = pattern.search(text)
+    if not match:
+        raise SystemExit("layout_faults: no pin shape of pt_in_data[0] in the abstract")
+    y1, y2 = float(match.group(3)) + 0.1, float(match.group(5)) + 0.1
+    print(f"layout_faults: pt_in_data[0] from y {match.group(3)} to y {y1:.3f}")
+    return (text[:match.start(2)] + f"{match.group(2)} {y1:.3f} {match.group(4)} {y2:.3f}"
+            + text[match.end(5):])
+
+
 FAULTS = {"pin_side": pin_side, "slvt": slvt, "crowd": crowd, "corridor": corridor,
-          "supply": supply, "slack": slack, "constraint": constraint}
+          "supply": supply, "slack": slack, "constraint": constraint,
+          "lef_pin": lef_pin}
 
 
 def main():

@@ -97,10 +97,14 @@ built     = "build/views/srspm_*.lib"
 # Faults
 # ---------------------------------------------------------------------------
 
-# Each of the project's own checks, and two findings of the design review,
-# shown to fail on a copy of the project with one known fault. The faulty
-# layout, report and netlist copies are written by scripts/layout_faults.py
-# and scripts/netlist_faults.py over the built file of the copy.
+# The own checks of make signoff, the views read-back, the stage, supply
+# and routed slack checks of continuous integration, a finding of the design
+# review (DR-09) and the pass-through latency, each shown to fail on a copy
+# of the project with one known fault. The faulty layout, view, report and
+# netlist copies are written by scripts/layout_faults.py and
+# scripts/netlist_faults.py over the built file of the copy. The equivalence
+# job has no entry: on a faulty netlist its proof took 332 s against 24 s
+# (run r18).
 
 [[fault]]
 name    = "rtl_set_b_no_wait"
@@ -181,3 +185,10 @@ needs   = ["build/flow/6_final.v"]
 build   = "python3 scripts/netlist_faults.py delay build/flow/6_final.v -o build/flow/6_final.v"
 command = "make --no-print-directory pass-latency CHECK_NETLIST=build/flow/6_final.v"
 says    = "pass-latency FAIL"
+
+[[fault]]
+name    = "view_pin_moved"
+needs   = ["build/flow/6_final.def", "build/views/srspm_ss.lib", "build/views/srspm_ff.lib"]
+build   = "python3 scripts/layout_faults.py lef_pin build/views/srspm.lef -o build/views/srspm.lef"
+command = "make --no-print-directory views-check"
+says    = "FAIL: pt_in_data[0]"
