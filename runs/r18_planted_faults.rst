@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. r18_faults_release.rst  Release 1.3: planted faults in the sign-off run
+.. r18_planted_faults.rst  Planted faults in the sign-off run
 .. ===========================================================================
 
-===========================================================
-r18: Release 1.3, Planted Faults in the Sign-off Run
-===========================================================
+=============================================
+r18: Planted Faults in the Sign-off Run
+=============================================
 
 1 Change
 ========
@@ -104,3 +104,6 @@ job's fault was run once outside the sign-off command, as given in
 section 1. The RTL match
 compared the netlist with scan_en at 0, and SRAM timing, power and drop
 rest on the typical-only views.
+
+The views read-back had no fault in this run. It got one in the next,
+which is release 1.3 (run r19).

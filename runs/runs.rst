@@ -36,7 +36,8 @@ r14    446bb55     sign-off   +13.6   0      +7.7    0         0      12,024    
 r15    446bb55     route      +11.0   0      +6.9    0         0      n/a        `r15 <r15_route_timing.rst>`_
 r16    446bb55     route      -22.3   -22.3  +9.0    n/a       0      n/a        `r16 <r16_repair_order_trial.rst>`_
 r17    446bb55     sign-off   +13.6   0      +7.7    0         0      12,024     `r17 <r17_release_repeat.rst>`_
-r18    446bb55     sign-off   +13.6   0      +7.7    0         0      12,024     `r18 <r18_faults_release.rst>`_
+r18    446bb55     sign-off   +13.6   0      +7.7    0         0      12,024     `r18 <r18_planted_faults.rst>`_
+r19    446bb55     sign-off   +13.6   0      +7.7    0         0      12,024     `r19 <r19_release.rst>`_
 =====  ==========  =========  ======  =====  ======  ========  =====  =========  ===============================
 
 The TNS of r01 is in ns. Its slack is the synthesis estimate before any
