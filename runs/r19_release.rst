@@ -64,7 +64,15 @@ of r13. Frozen, antenna and levels stay not applicable: the configuration
 freezes nothing, the kit has no antenna rules, and no macro is a hardened
 block. Commit eae70ba is tag v1.3.
 
-3 Not Checked
+3 Continuous Integration
+========================
+
+``.ci/run`` passed all 8 steps (model, function, flow, stages, route,
+early, floorplan and equivalence) in another fresh clone of eae70ba, with
+an empty home folder, in 16 minutes. It had passed all 8 at 0d1dc2f, the
+commit of r18, and at 4b222a1 before it.
+
+4 Not Checked
 =============
 
 No fault is planted for the model's own tests, the cell model check of the
