@@ -78,7 +78,7 @@ $(STAMP_DIR)/floorplan.sha: $(FLOW_DIR)/synth/srspm.v FORCE
 $(STAMP_DIR)/place.sha: $(FLOW_DIR)/2_floorplan.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FLOW_DIR)/2_floorplan.odb \
 	  constraints/srspm_func.sdc flow/settings.tcl flow/setup.tcl flow/place.tcl \
-	  flow/scan_stitch.tcl tools/flow.mk
+	  flow/spares.tcl flow/scan_stitch.tcl tools/flow.mk
 
 CTS_TCL   := flow/settings.tcl flow/setup.tcl flow/cts.tcl flow/cts_shift.tcl flow/clock_reports.tcl
 ROUTE_TCL := flow/settings.tcl flow/setup.tcl flow/route.tcl flow/detail_route.tcl flow/corridor.tcl \

@@ -888,6 +888,52 @@ so its tree is small. In shift mode both clocks run through the same trees
 at 100 MHz. scan_en gets its own buffer tree to every scan flop, every
 clock gate's test input and every SRAM wrapper.
 
+9.6 Spare Cells
+---------------
+
+The base layout carries groups of spare cells, so that a functional change
+after tape-out can be made in the metal layers alone. Each group holds the
+cells of the following table. The library has no 2:1 mux, so the AO22 with
+one of the inverters serves as one. The gates are LVT, so that a change on
+a clk_core path keeps its speed, and the flops are RVT like most of the
+design's flops.
+
+=================  ========  =====  ============================================
+Cell               Master    Count  Use
+=================  ========  =====  ============================================
+Scan flop          SDFHx1    2      a register of the group's clock, on its chain
+Inverter           INVx1     2      polarity, or the select of the mux
+Buffer             BUFx2     1      a delay or a drive
+NAND2              NAND2x1   2      logic
+NOR2               NOR2x1    2      logic
+AOI21              AOI21x1   1      logic
+OAI21              OAI21x1   1      logic
+AOI22              AOI22x1   1      logic
+AO22               AO22x1    1      a 2:1 mux with an inverter on the select
+Tie high           TIEHIx1   1      a constant 1
+Tie low            TIELOx1   1      ties every spare input, a constant 0
+=================  ========  =====  ============================================
+
+The groups are placed after global placement, before the scan chains are
+stitched. A regular grid of about 30 by 22 um (9 columns and 6 rows over
+the core) puts one group at each grid point that lies on a row. A point on
+a macro moves east or west by up to half a pitch to the nearest free
+place, which is most often a channel of the macro band, and is dropped if
+there is none. Six more groups stand beside the ring node and its
+registers, with clk_ring flops, and one each beside the measurement
+sequencer and the report stage, because a register-map or status change is
+the most common late change. Every point of the standard-cell area must lie
+within 30 um of a complete group.
+
+Every spare input is tied to its group's tie-low cell. The gates and tie
+nets are kept from repair, sizing and removal (dont_touch). The spare
+flops are left free, because the clock tree builder must buffer their
+clocks. Their D pins are tied low, their scan enables join scan_en, and
+they are stitched into the chains of their own clock like every other
+flop, so a flop that a change takes into use is scanned. The spares are
+found by the name pattern spare_GROUP_KIND_INDEX, and the design's size
+figures are given with and without them.
+
 10 Timing Budgets
 =================
 

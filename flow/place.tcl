@@ -20,9 +20,10 @@ global_placement -timing_driven -routability_driven \
   -density $place_density
 
 # ----------------------------------------------------------------------------
-# Scan chains
+# Spare cells and scan chains
 # ----------------------------------------------------------------------------
 
+source $flow_lib/spares.tcl
 source $flow_lib/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------

@@ -192,6 +192,34 @@ set setup_margin       0.0
 set slew_margin        10
 set cap_margin         10
 
+# Spare cells, a group about every 30 by 22 um and groups beside the ring node and
+# its registers, the sequencer and the report path. There is no 2:1 mux in
+# the library, so the group's AO22 and an inverter serve as one. Gates are
+# LVT, for changes on clk_core paths, and flops RVT like most of the
+# design's. The tie-low cell of each group ties every spare input.
+set spare_pitch_x      30.0
+set spare_pitch_y      22.0
+set spare_margin       2.0
+set spare_unit_spacing 6.0
+set spare_tie_low      TIELOx1_ASAP7_75t_L
+set spare_group {
+  {ff     SDFHx1_ASAP7_75t_R  2}
+  {inv    INVx1_ASAP7_75t_L   2}
+  {buf    BUFx2_ASAP7_75t_L   1}
+  {nand2  NAND2x1_ASAP7_75t_L 2}
+  {nor2   NOR2x1_ASAP7_75t_L  2}
+  {aoi21  AOI21x1_ASAP7_75t_L 1}
+  {oai21  OAI21x1_ASAP7_75t_L 1}
+  {aoi22  AOI22x1_ASAP7_75t_L 1}
+  {ao22   AO22x1_ASAP7_75t_L  1}
+  {tiehi  TIEHIx1_ASAP7_75t_L 1}
+}
+set spare_units {
+  r clk_ring {u_ring_node u_ring_regs} 6
+  m clk_core {u_ctrl}                  1
+  p clk_core {u_report}                1
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

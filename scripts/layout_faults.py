@@ -22,6 +22,8 @@ abstract with one known fault, which the matching check must reject:
               constraints matched)
   lef_pin     pt_in_data[0]'s pin shape in the abstract moves 0.1 um north
               of the layout's (check_views.tcl, pins)
+  spare       the first spare group's NAND2 cells are taken out, as a repair
+              step that removed them would (spare_cells.py)
 
 The input and the output may be the same file."""
 
@@ -148,9 +150,22 @@ def lef_pin(text):
             + text[match.end(5):])
 
 
+def spare(text):
+    start, end = components(text)
+    body = text[start:end]
+    first = re.search(r"^\s*- (spare_[a-z]+\d+(?:_\d+)?)_", body, re.M)
+    if not first:
+        raise SystemExit("layout_faults: no spare cell in the DEF")
+    group = first.group(1)
+    pattern = re.compile(r"^\s*- %s_nand2_\d+ .*?;\n" % re.escape(group), re.M | re.S)
+    body, count = pattern.subn("", body)
+    print(f"layout_faults: {count} NAND2 cells of spare group {group} taken out")
+    return text[:start] + body + text[end:]
+
+
 FAULTS = {"pin_side": pin_side, "slvt": slvt, "crowd": crowd, "corridor": corridor,
           "supply": supply, "slack": slack, "constraint": constraint,
-          "lef_pin": lef_pin}
+          "lef_pin": lef_pin, "spare": spare}
 
 
 def main():
