@@ -54,6 +54,35 @@ global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 [get_ports scan_en]
 
+# Hold misses that extraction shows are repaired too, with the corridor's
+# bus held. Its nets with every pin in a strip never reach the corridor,
+# so they are released for this repair: a pass-through input can miss
+# hold against the reference register's clock.
+set band_left  1e30
+set band_right -1e30
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set band_left  [expr {min($band_left, [[$inst getBBox] xMin])}]
+  set band_right [expr {max($band_right, [[$inst getBBox] xMax])}]
+}
+set released {}
+dict for {name net} $bus_nets {
+  set in_strip 1
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    if {[$box xMax] > $band_left && [$box xMin] < $band_right} { set in_strip 0 }
+  }
+  if {!$in_strip} continue
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isSequential]} { [$iterm getInst] setDoNotTouch 0 }
+  }
+  lappend released $net
+}
+puts "eco: [llength $released] pass-through nets in the strips released for hold repair"
+report_worst_slack -min -digits 1 > $report_dir/5_3_eco_hold_before.txt
+repair_timing -hold -hold_margin $eco_hold_margin
+
 # New and resized cells are legalized, and every other cell stays where it
 # is routed.
 set locked {}

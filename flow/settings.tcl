@@ -293,6 +293,10 @@ set rcx_rules          $platform_dir/rcx_patterns.rules
 set eco_slew_margin    10
 set eco_cap_margin     10
 
+# Hold repaired on the extracted parasitics to 5 ps over zero at FF, where
+# spare flops on late leaves missed by up to 8 ps behind the east stage
+set eco_hold_margin    5
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
