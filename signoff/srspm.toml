@@ -1,8 +1,8 @@
 # ---------------------------------------------------------------------------
-# srspm.toml   Sign-off configuration of the srspm hard macro
+# srspm.toml   Sign-off of the base layout with its spare cells
 # ---------------------------------------------------------------------------
 
-include = "signoff/srspm.limits.toml"
+include = ["signoff/srspm.limits.toml", "signoff/srspm.common.toml"]
 design  = "design.json"
 
 # The layout files follow the flow's last stage. Another stage's DEF can be
@@ -15,83 +15,9 @@ synth = "build/flow/synth/srspm.v"
 def   = "$layout.def"
 gds   = "$layout.gds"
 
-# ---------------------------------------------------------------------------
-# Modes
-# ---------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/srspm_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/srspm_shift.sdc"]
-
-# ---------------------------------------------------------------------------
-# Macros
-# ---------------------------------------------------------------------------
-
-# Kit SRAMs, simulated with the project's own models, which write the word
-# as given where the kit's model ORs it into the old one
-[[macro]]
-name  = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
-
-[[macro]]
-name  = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.v"]
-
-# ---------------------------------------------------------------------------
-# Scan
-# ---------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the flops become scan flops after the floorplan and the chains are stitched by place after global placement"
-
-# ---------------------------------------------------------------------------
-# Crossings
-# ---------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n", "rst_ring_n"]
-reason = "asynchronous reset pins, each sampled by its own domain's reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_cfg_xfer.req_q", "u_cfg_xfer.ack_q", "u_res_xfer.req_q", "u_res_xfer.ack_q"]
-reason = "request and acknowledge of the two four-phase word handshakes"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_cfg_xfer.word_q", "u_res_xfer.word_q"]
-reason = "the configuration and result words, held from load until the acknowledge returns and captured only on the synchronized request"
-
-# ---------------------------------------------------------------------------
-# Structure
-# ---------------------------------------------------------------------------
-
-[[allow]]
-what   = "constant_output"
-names  = ["m_axis_tlast"]
-reason = "every report is one 64-bit beat, so tlast is 1 in every transfer as the interface specifies"
-
-# ---------------------------------------------------------------------------
-# Hand-off views
-# ---------------------------------------------------------------------------
-
-# The abstract and timing models committed at a release, built again by
-# make views from the final layout
-[[rebuilt]]
-committed = "views/srspm.lef"
-built     = "build/views/srspm.lef"
-
-[[rebuilt]]
-committed = "views/srspm_*.lib"
-built     = "build/views/srspm_*.lib"
+# The hand-off views are built from the ECO's layout and held in
+# signoff/srspm_eco.toml. make views still builds the base's, which the
+# views read-back fault below damages.
 
 # ---------------------------------------------------------------------------
 # Faults
@@ -192,3 +118,10 @@ needs   = ["build/flow/6_final.def", "build/views/srspm_ss.lib", "build/views/sr
 build   = "python3 scripts/layout_faults.py lef_pin build/views/srspm.lef -o build/views/srspm.lef"
 command = "make --no-print-directory views-check"
 says    = "FAIL: pt_in_data[0]"
+
+[[fault]]
+name    = "spare_group_broken"
+needs   = ["build/flow/6_final.def"]
+build   = "python3 scripts/layout_faults.py spare build/flow/6_final.def -o build/flow/6_final.def"
+command = "python3 scripts/spare_cells.py --max-distance 30 build/flow/6_final.def"
+says    = "FAIL  group"
