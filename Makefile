@@ -226,22 +226,42 @@ early: $(FLOW_DIR)/3_place.odb
 # measure. Every check runs, and the target fails if any of them failed.
 # make release runs it with the release bars, under which no item may stand
 # open.
-SIGNOFF_DIR   ?= build/signoff/srspm
-SIGNOFF_FLAGS ?=
-OWN_CHECKS  := \
-  "$(PYTHON) scripts/check_floorplan.py --stage place $(FLOW_DIR)/3_place.def" \
-  "$(PYTHON) scripts/slvt_share.py $(FLOW_DIR)/6_final.def" \
-  "$(PYTHON) scripts/region_density.py $(FLOW_DIR)/6_final.def" \
-  "$(PYTHON) scripts/corridor_use.py --max-other 0 $(FLOW_DIR)/6_final.def" \
-  "$(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(FLOW_DIR)/6_final.v" \
-  "$(MAKE) --no-print-directory xprop CHECK_NETLIST=$(FLOW_DIR)/6_final.v" \
-  "$(MAKE) --no-print-directory pass-latency CHECK_NETLIST=$(FLOW_DIR)/6_final.v"
+SIGNOFF_DIR     ?= build/signoff/srspm
+ECO_SIGNOFF_DIR ?= build/signoff/srspm_eco
+SIGNOFF_FLAGS   ?=
 
-signoff: gds views
+# The own checks of one layout: $(1) its placed DEF, $(2) its final files
+# without extension, $(3) the netlist checks' folder, $(4) more settings of
+# the scan shift check
+own_checks = \
+  "$(PYTHON) scripts/check_floorplan.py --stage place $(1)" \
+  "$(PYTHON) scripts/slvt_share.py $(2).def" \
+  "$(PYTHON) scripts/region_density.py $(2).def" \
+  "$(PYTHON) scripts/corridor_use.py --max-other 0 $(2).def" \
+  "$(PYTHON) scripts/spare_cells.py --max-distance $(SPARE_REACH) $(2).def" \
+  "$(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(2).v CHECK_DIR=$(3) $(4)" \
+  "$(MAKE) --no-print-directory xprop CHECK_NETLIST=$(2).v CHECK_DIR=$(3)" \
+  "$(MAKE) --no-print-directory pass-latency CHECK_NETLIST=$(2).v CHECK_DIR=$(3)"
+
+# Every point of the standard-cell area lies within this many um of a
+# complete spare group (specification, section 9.6).
+SPARE_REACH := 30
+
+BASE_CHECKS = $(call own_checks,$(FLOW_DIR)/3_place.def,$(FLOW_DIR)/6_final,build/netcheck)
+ECO_CHECKS  = $(call own_checks,$(ECO_FLOW)/6_final.def,$(ECO_FLOW)/6_final,$(ECO_DIR)/netcheck,\
+                 CHECK_ON_CHAIN=$(ECO_FLOW)/reports/eco_flops.txt)
+
+# The base and the ECO each get the whole sign-off run and every own check.
+signoff: gds views eco eco-views
 	@failed=0; \
 	signoff run signoff/srspm.toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	for check in $(OWN_CHECKS); do \
-	  echo "==== $$check"; \
+	for check in $(BASE_CHECKS); do \
+	  echo "==== base: $$check"; \
+	  sh -c "$$check" || failed=$$((failed + 1)); \
+	done; \
+	signoff run signoff/srspm_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	for check in $(ECO_CHECKS); do \
+	  echo "==== eco: $$check"; \
 	  sh -c "$$check" || failed=$$((failed + 1)); \
 	done; \
 	echo "$$failed sign-off steps failed"; \
@@ -250,17 +270,20 @@ signoff: gds views
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
-# The abstract and both timing models are committed in views/ at a release,
-# and sign-off holds them equal to the ones just built.
+# The abstract and both timing models of the ECO's layout are committed in
+# views/ at a release, and sign-off holds them equal to the ones just built.
 RELEASE_VIEWS := srspm.lef srspm_ss.lib srspm_ff.lib
 
-release-views: views
+release-views: eco-views
 	@mkdir -p views
-	for view in $(RELEASE_VIEWS); do cp build/views/$$view views/$$view; done
+	for view in $(RELEASE_VIEWS); do cp $(ECO_VIEWS)/$$view views/$$view; done
 
 clean:
-	rm -rf $(FLOW_DIR)
+	rm -rf $(FLOW_DIR) $(ECO_DIR)
 -include ci.mk
 -include netcheck.mk
 -include tools/views.mk
 -include tools/power.mk
+-include tools/eco.mk
+include eco/eco.mk
+-include eco/bench.mk

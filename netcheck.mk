@@ -93,12 +93,24 @@ define check_verdict
 	fi
 endef
 
+# Flops that must lie on a chain, such as a spare flop that an ECO took
+# into use, are listed one a line in CHECK_ON_CHAIN.
+CHECK_ON_CHAIN ?=
+
 scan-shift: $(CHECK_RUN)/chains.txt $(check_sim_deps)
 	@$(call check_sim,shift,$(CHECK_RUN)/scan_shift.log); \
 	status=$$?; \
 	sed -n '/^chain  length/,/^chain 15\|^   15 /p' $(CHECK_RUN)/scan_shift.log; \
 	grep -q 'SCAN CHAINS PASS' $(CHECK_RUN)/chains.log || \
 	  { grep '^ERROR' $(CHECK_RUN)/chains.log; status=1; }; \
+	if [ -n "$(CHECK_ON_CHAIN)" ]; then \
+	  test -s "$(CHECK_ON_CHAIN)" || { echo "ERROR no flop list $(CHECK_ON_CHAIN)"; status=1; }; \
+	  for flop in $$(cat "$(CHECK_ON_CHAIN)" 2>/dev/null); do \
+	    place=$$(awk -v name="$$flop" '$$3 == name { print "chain " $$1 ", position " $$2 }' $(CHECK_RUN)/chain_order.txt); \
+	    if [ -n "$$place" ]; then echo "scan-shift: $$flop on $$place"; \
+	    else echo "ERROR $$flop is on no chain"; status=1; fi; \
+	  done; \
+	fi; \
 	(exit $$status); \
 	$(call check_verdict,shift,$(CHECK_RUN)/scan_shift.log,scan-shift)
 
