@@ -31,15 +31,17 @@ class Master:
         self.width = 0.0
         self.height = 0.0
         self.cls = ""
+        self.outputs = set()
 
 
 def read_lef_masters(paths=None):
-    """Size and class of each macro in the kit's cell and SRAM LEFs."""
+    """Size, class and output pins of each macro in the kit's cell and SRAM LEFs."""
     if paths is None:
         paths = [platform_dir() / lef for lef in KIT_LEFS]
     masters = {}
     for path in paths:
         current = None
+        pin = None
         for line in pathlib.Path(path).read_text().splitlines():
             words = line.split()
             if not words:
@@ -54,6 +56,12 @@ def read_lef_masters(paths=None):
                 current.height = float(words[3])
             elif words[0] == "CLASS" and not current.cls:
                 current.cls = " ".join(w for w in words[1:] if w != ";")
+            elif words[0] == "PIN" and len(words) > 1:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin is not None and words[1] in ("OUTPUT", "INOUT"):
+                current.outputs.add(pin)
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
             elif words[0] == "END" and len(words) > 1 and words[1] == current.name:
                 current = None
     return masters
