@@ -18,7 +18,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all model test synth floorplan place image corridor-image doc-image cts bus-report route final gds clock-gating early signoff release release-views clean FORCE
+.PHONY: all model test synth floorplan place image corridor-image doc-image doc-pictures cts bus-report route final gds clock-gating early signoff release release-views clean FORCE
 all: place
 
 include $(wildcard tb/bench.mk)
@@ -199,6 +199,17 @@ doc-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/6_final.def IMAGE_WIDTH=900 \
 	  IMAGE_FILE=doc/images/srspm_routed.png openroad -exit flow/image.tcl \
 	  > $(FLOW_DIR)/log/doc_image.log 2>&1
+
+# The specification's pictures of the routed layout: cells by unit, and
+# signal wire density with the overflow left by the global route
+PICTURE_DIR       ?= doc/images
+CONGESTION_REPORT := $(FLOW_DIR)/reports/5_2_congestion_repaired.rpt
+
+doc-pictures:
+	$(PYTHON) scripts/unit_picture.py --scale 4 $(FLOW_DIR)/6_final.def $(PICTURE_DIR)/srspm_units.png
+	$(PYTHON) scripts/route_picture.py --scale 4 --bin 2 \
+	  $(addprefix --congestion ,$(wildcard $(CONGESTION_REPORT))) \
+	  $(FLOW_DIR)/6_final.def $(PICTURE_DIR)/srspm_routing.png
 
 # ----------------------------------------------------------------------------
 # Clock gating and power
