@@ -194,15 +194,17 @@ corridor-image: $(FLOW_DIR)/6_corridor_m6.png
 $(FLOW_DIR)/6_corridor_m6.png: $(FLOW_DIR)/6_final.odb scripts/corridor_picture.py
 	$(PYTHON) scripts/corridor_picture.py --scale 5 $(FLOW_DIR)/6_final.def $@
 
-# The README's picture of the routed layout, committed from the last run
+# The README's picture of the routed layout, committed from the last run,
+# at the width the README shows it
+PICTURE_DIR ?= doc/images
+
 doc-image:
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/6_final.def IMAGE_WIDTH=900 \
-	  IMAGE_FILE=doc/images/srspm_routed.png openroad -exit flow/image.tcl \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/6_final.def IMAGE_WIDTH=600 \
+	  IMAGE_FILE=$(PICTURE_DIR)/srspm_routed.png openroad -exit flow/image.tcl \
 	  > $(FLOW_DIR)/log/doc_image.log 2>&1
 
 # The specification's pictures of the routed layout: cells by unit, and
 # signal wire density with the overflow left by the global route
-PICTURE_DIR       ?= doc/images
 CONGESTION_REPORT := $(FLOW_DIR)/reports/5_2_congestion_repaired.rpt
 
 doc-pictures:
