@@ -18,7 +18,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all model test synth floorplan place image corridor-image doc-image cts bus-report route final gds clock-gating early signoff release release-views clean FORCE
+.PHONY: all model test synth floorplan place image corridor-image doc-image doc-pictures cts bus-report route final gds clock-gating early signoff release release-views clean FORCE
 all: place
 
 include $(wildcard tb/bench.mk)
@@ -194,11 +194,24 @@ corridor-image: $(FLOW_DIR)/6_corridor_m6.png
 $(FLOW_DIR)/6_corridor_m6.png: $(FLOW_DIR)/6_final.odb scripts/corridor_picture.py
 	$(PYTHON) scripts/corridor_picture.py --scale 5 $(FLOW_DIR)/6_final.def $@
 
-# The README's picture of the routed layout, committed from the last run
+# The README's picture of the routed layout, committed from the last run,
+# at the width the README shows it
+PICTURE_DIR ?= doc/images
+
 doc-image:
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/6_final.def IMAGE_WIDTH=900 \
-	  IMAGE_FILE=doc/images/srspm_routed.png openroad -exit flow/image.tcl \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/6_final.def IMAGE_WIDTH=600 \
+	  IMAGE_FILE=$(PICTURE_DIR)/srspm_routed.png openroad -exit flow/image.tcl \
 	  > $(FLOW_DIR)/log/doc_image.log 2>&1
+
+# The specification's pictures of the routed layout: cells by unit, and
+# signal wire density with the overflow left by the global route
+CONGESTION_REPORT := $(FLOW_DIR)/reports/5_2_congestion_repaired.rpt
+
+doc-pictures:
+	$(PYTHON) scripts/unit_picture.py --scale 4 $(FLOW_DIR)/6_final.def $(PICTURE_DIR)/srspm_units.png
+	$(PYTHON) scripts/route_picture.py --scale 4 --bin 2 \
+	  $(addprefix --congestion ,$(wildcard $(CONGESTION_REPORT))) \
+	  $(FLOW_DIR)/6_final.def $(PICTURE_DIR)/srspm_routing.png
 
 # ----------------------------------------------------------------------------
 # Clock gating and power
