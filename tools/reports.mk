@@ -12,3 +12,7 @@ BUS_REPORT_CMD = STAGE_INPUT=$(FLOW_DIR)/6_final.odb \
 # Routed slack of one corner, given by TIMING_CORNER
 ROUTE_TIMING_CMD = STAGE_INPUT=$(FLOW_DIR)/5_route.odb \
                    $(PNR) -threads $(THREADS) -exit flow/route_timing.tcl
+
+# Clock arrival at every sink of one corner, given by CLOCK_CORNER
+CLOCK_INSERTION_CMD = STAGE_INPUT=$(FLOW_DIR)/6_final.odb \
+                      $(PNR) -threads $(THREADS) -exit flow/clock_insertion.tcl
