@@ -18,7 +18,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all model test synth floorplan place image corridor-image doc-image cts bus-report route final gds clock-gating early signoff release release-views clean FORCE
+.PHONY: all model test synth floorplan place image corridor-image doc-image cts bus-report clock-insertion route final gds clock-gating early signoff release release-views clean FORCE
 all: place
 
 include $(wildcard tb/bench.mk)
@@ -167,6 +167,17 @@ bus-report: $(FLOW_DIR)/6_final.odb flow/bus_report.tcl scripts/worst_paths.py
 	    >> $(FLOW_DIR)/reports/bus_summary.txt || exit 1; \
 	done
 	cat $(FLOW_DIR)/reports/bus_summary.txt
+
+# Clock arrival at every sink of the routed layout at SS, by sink group.
+# REPORT_DIR takes the reports elsewhere when the layout is read-only.
+REPORT_DIR ?= $(FLOW_DIR)/reports
+
+clock-insertion: $(FLOW_DIR)/6_final.odb flow/clock_insertion.tcl scripts/clock_insertion.py
+	@mkdir -p $(REPORT_DIR)
+	CLOCK_CORNER=SS CLOCK_SPEF=$(SPEF) REPORT_DIR=$(REPORT_DIR) $(CLOCK_INSERTION_CMD) \
+	  > $(REPORT_DIR)/clock_insertion_ss.log 2>&1
+	$(PYTHON) scripts/clock_insertion.py $(REPORT_DIR)/clock_insertion_ss_pins.txt \
+	  -o $(REPORT_DIR)/clock_insertion_ss.txt
 
 final: $(FLOW_DIR)/6_final.odb
 $(FLOW_DIR)/6_final.odb: $(STAMP_DIR)/final.sha
