@@ -1,11 +1,15 @@
 # ============================================================================
-# sim.mk  Top-level testbench runs in Poppy, four-state
+# sim.mk  Testbench runs in Poppy, four-state
 # ============================================================================
 
 # Runs, seed, period and file lists come from tb/bench.mk
 SIM       ?= poppy
 SIM_DIR   ?= build/sim
 SIM_FILES := $(SIM_DIR)/files.f
+
+# A small testbench, built and run at once: the command is followed by the
+# top module and the sources, and the bench prints to standard output.
+SMALL_SIM_CMD = $(SIM) sim --threads 1 --build-threads 2 --top
 
 .PHONY: sim $(addprefix sim-,$(BENCH_RUNS))
 
