@@ -31,7 +31,7 @@ include tools/flow.mk
 # ----------------------------------------------------------------------------
 
 model:
-	$(PYTHON) -m pytest -q model
+	SMALL_SIM_CMD="$(SMALL_SIM_CMD)" $(PYTHON) -m pytest -q model
 	$(PYTHON) model/check_banks.py
 	$(PYTHON) model/gen_vectors.py --check
 

@@ -51,7 +51,7 @@ KIT_MODELS = $(foreach group,AO INVBUF OA SIMPLE, \
 
 cell-models: $(CHECK_CELLS) $(CHECK_NETLIST)
 	@$(PYTHON) scripts/check_cell_models.py $(CHECK_CELLS) $(CHECK_NETLIST) \
-	  --kit $(KIT_MODELS) --work $(CHECK_DIR)/models
+	  --kit $(KIT_MODELS) --work $(CHECK_DIR)/models --simulator "$(SMALL_SIM_CMD)"
 
 $(CHECK_RUN)/files.f: $(CHECK_FILES)
 	@mkdir -p $(@D)

@@ -2,7 +2,9 @@
 # test_sincos_rom.py  Generated ROM against the model table
 # ============================================================================
 
+import os
 import pathlib
+import shlex
 import subprocess
 import sys
 
@@ -45,14 +47,19 @@ def test_rom_check_detects_an_edited_file(tmp_path):
     assert result.returncode == 1
 
 
-def test_rom_matches_model_in_verilator(tmp_path):
+# make model passes the simulator command from tools/. It is followed by
+# the top module and the sources.
+def simulator():
+    command = shlex.split(os.environ.get("SMALL_SIM_CMD", ""))
+    assert command, "SMALL_SIM_CMD is not set: run the model tests through make model"
+    return command
+
+
+def test_rom_matches_model_in_simulation(tmp_path):
     bench = tmp_path / "rom_dump.sv"
     bench.write_text(BENCH)
-    subprocess.run(["verilator", "--binary", "--timing", "-j", "2", "--top-module", "rom_dump",
-                    "--Mdir", str(tmp_path / "obj"), str(ROM), str(bench)],
-                   check=True, capture_output=True)
-    run = subprocess.run([str(tmp_path / "obj" / "Vrom_dump")], check=True,
-                         capture_output=True, text=True)
+    run = subprocess.run(simulator() + ["rom_dump", str(ROM), str(bench)], cwd=tmp_path,
+                         check=True, capture_output=True, text=True)
     rows = [line.split() for line in run.stdout.splitlines() if line[:1].isdigit()]
     assert len(rows) == 1024
     for index, cos_value, sin_value in rows:

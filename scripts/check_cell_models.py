@@ -4,12 +4,13 @@
 # ============================================================================
 """Compare every combinational cell that a netlist uses, in its RVT form,
 between the models written by liberty_cells.py and the platform's RVT
-Verilog, over all input values in Icarus Verilog. LVT and SLVT models
+Verilog, over all input values in the simulator. LVT and SLVT models
 come from the same functions, so the RVT comparison stands for them."""
 
 import argparse
 import os
 import re
+import shlex
 import subprocess
 import sys
 
@@ -29,6 +30,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--kit", nargs="+", required=True, help="the platform's RVT models")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--simulator", required=True,
+                        help="command that builds and runs a testbench, followed by its top module and sources")
     args = parser.parse_args()
 
     generated = modules(open(args.models).read())
@@ -85,14 +88,24 @@ def main():
         out.write("\n".join(copies) + "\n")
     with open(bench_file, "w") as out:
         out.write("\n".join(bench) + "\n")
-    binary = os.path.join(args.work, "models_tb")
-    build = subprocess.run(["iverilog", "-g2012", "-o", binary, bench_file, copy_file] + args.kit,
-                           capture_output=True, text=True)
-    if build.returncode != 0:
-        print("\n".join(build.stderr.splitlines()[-10:]))
-        print("CELL MODELS FAIL (the comparison did not build)")
+    # The simulator runs in the work folder, so every source is given whole
+    command = shlex.split(args.simulator)
+    if not command:
+        print("CELL MODELS FAIL (no simulator command)")
         return 1
-    result = subprocess.run(["vvp", "-n", binary], capture_output=True, text=True).stdout
+    sources = [os.path.abspath(path) for path in [bench_file, copy_file] + args.kit]
+    try:
+        run = subprocess.run(command + ["models_tb"] + sources, cwd=args.work,
+                             capture_output=True, text=True)
+    except OSError as error:
+        print(f"CELL MODELS FAIL ({error})")
+        return 1
+    result = run.stdout
+    summary = f"of {len(compared)} cells differ"
+    if run.returncode != 0 or summary not in result:
+        print("\n".join((run.stdout + run.stderr).splitlines()[-10:]))
+        print("CELL MODELS FAIL (the comparison did not run to its end)")
+        return 1
     errors = [line for line in result.splitlines() if line.startswith("ERROR")]
     for line in errors[:20]:
         print(line)
