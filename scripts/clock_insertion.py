@@ -60,8 +60,9 @@ def table(title, rows, reference):
              "  ".join(name.ljust(width) for name, width in COLUMNS).rstrip(), rule()]
     for name, times, gate, own_clock in rows:
         count, low, mean, high = figures(times)
+        offset = round(mean - reference, 1) + 0.0
         cells = [name, "%d" % count, "%.1f" % low, "%.1f" % mean, "%.1f" % high,
-                 "%.1f" % (high - low), "%+.1f" % (mean - reference) if own_clock else "",
+                 "%.1f" % (high - low), "%+.1f" % offset if own_clock else "",
                  "" if gate is None else "%.1f" % gate]
         lines.append("  ".join(cell.ljust(width) for cell, (_, width) in zip(cells, COLUMNS)).rstrip())
     lines += [rule(), ""]
