@@ -187,7 +187,8 @@ reset (section 6.1).
   forwarded data beat carries the register's value instead of the data
   received.
 - A frame for an address that is not in the register map is answered as
-  well. A write to it is ignored, and a read returns 0.
+  well. A write to it is ignored, and a read returns 0. Either one sets
+  CFG_STATUS[1] (section 4.6).
 
 Every other frame passes unchanged. ring_out_data follows ring_in_data one
 cycle later also while ring_in_valid is low, and ring_out_valid is known one
@@ -216,7 +217,8 @@ Address  Name              Access  Reset    Contents
 0x03     WIN_LEN           RW      0x0005   [2:0] window length code, N = 2^(code+2) (128)
 0x04     FACTOR            RW      0x0080   [7:0] threshold factor in 1/16 (8.0)
 0x05     COMMIT            WO      0x0000   Any write commits 0x01 to 0x04
-0x06     CFG_STATUS        RO      0x0000   [0] committed set delivered to the core
+0x06     CFG_STATUS        RO      0x0000   [0] committed set delivered to the core,
+                                            [1] unmapped access
 0x10     RES_SEQ           RO      0x0000   Sequence number, and a read takes the snapshot
 0x11     RES_TOA           RO      0x0000   Report bits [15:0]
 0x12     RES_BIN           RO      0x0000   [9:0] peak bin
@@ -271,6 +273,18 @@ Valid          report [15:0]   peak bin       floor       P(T*)        phases
 No detection   0x4000          0              floor       0            0
 Input error    0x8000          0              0           0            0
 =============  ==============  =============  ==========  ===========  =========
+
+4.6 Unmapped Access
+-------------------
+
+CFG_STATUS[1] tells the ring master that a frame has addressed a register
+outside the map. The frame itself is answered as section 4.2 states. The
+bit is set at the edge that answers a read or a write frame to an address
+outside the map, which is the edge that samples the frame's data beat. It
+is cleared by a ring reset and by an answered read of CFG_STATUS, and that
+read returns the value from before the clear. A core reset leaves the bit
+unchanged, and so do frames that the node does not answer. Release 2.0 is
+the first to have the bit, and earlier releases read 0 in bit 1.
 
 5 Pass-through
 ==============
@@ -393,6 +407,10 @@ testbench must accept either outcome.
 +------------------------------+------------------------------------------------------------------+
 | Ring traffic during a ring   | As in section 6.1. Frames for other nodes always pass unchanged. |
 | reset                        |                                                                  |
++------------------------------+------------------------------------------------------------------+
+| Unmapped access as a ring    | A frame whose header is sampled at F1 is answered and sets       |
+| reset begins                 | CFG_STATUS[1] at F2, and the reset then clears it. The first     |
+|                              | read of CFG_STATUS after the reset returns 0 in bit 1.           |
 +------------------------------+------------------------------------------------------------------+
 | Ring traffic during a core   | Answered normally. Status reads return the last set. Writes and  |
 | reset                        | commits are taken, and a committed set is delivered once the     |
