@@ -28,6 +28,20 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+# The pass-through strips hold the two bus stages alone, whose flops are
+# port registers on a budgeted clock, so no group stands in them.
+set band_left  1e30
+set band_right -1e30
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set band_left  [expr {min($band_left, [[$inst getBBox] xMin])}]
+  set band_right [expr {max($band_right, [[$inst getBBox] xMax])}]
+}
+set core_box [$block getCoreArea]
+set halo [expr {int(round($halo_pin_side * [$block getDbUnitsPerMicron]))}]
+lappend keep_out [list [$core_box xMin] [$core_box yMin] [expr {$band_left - $halo}] [$core_box yMax]]
+lappend keep_out [list [expr {$band_right + $halo}] [$core_box yMin] [$core_box xMax] [$core_box yMax]]
+
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]

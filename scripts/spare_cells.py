@@ -5,9 +5,10 @@
 """Find the spare cells of a DEF by their names (spare_GROUP_KIND_INDEX),
 count the placed cells with and without them, give their area and the
 utilization with and without them, and measure how far any point of the
-standard-cell area lies from the centre of a complete group. Fails when no
-spare is found, when a group lacks a cell of the composition in
-flow/settings.tcl, or when the distance exceeds --max-distance."""
+standard-cell area outside the pass-through strips lies from the centre
+of a complete group. Fails when no spare is found, when a group lacks a
+cell of the composition in flow/settings.tcl, or when the distance
+exceeds --max-distance."""
 
 import argparse
 import math
@@ -110,12 +111,20 @@ def main():
             ys.append((box[1] + box[3]) / 2)
         centres.append((tag, sum(xs) / len(xs), sum(ys) / len(ys)))
 
-    # Reach over the row area, clear of macros and hard blockages
+    # Reach over the row area, clear of macros, hard blockages and the
+    # pass-through strips, which hold no group
     keep_out = list(design.blockages)
     for comp in design.components.values():
         master = masters[comp.master]
         if master.cls.startswith("BLOCK"):
             keep_out.append(layout_db.box_of(comp, masters))
+    halo = float(layout_db.read_settings(args.settings).get("halo_pin_side", 0.0))
+    macros = [box for box in keep_out[len(design.blockages):]]
+    if macros:
+        band_left = min(box[0] for box in macros) - halo
+        band_right = max(box[2] for box in macros) + halo
+        keep_out.append((x1, y1, band_left, y2))
+        keep_out.append((band_right, y1, x2, y2))
     worst = (0.0, None, None)
     rows = sorted(set((r[1], r[0], r[2]) for r in design.rows))
     for row_y, row_x1, row_x2 in rows[::max(1, int(round(args.step / 0.27)))]:
