@@ -64,5 +64,40 @@ proc route_clear_of_corridor {bus_nets stage} {
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
   }
+
+  # A net that the rounds keep putting on the corridor, most often by a
+  # short M6 jog between an M5 and an M7 via beside a bus wire's end, is
+  # routed alone at the end, with every other net held and the corridor's
+  # free stretches shut right up to the bus wires. The markers that the
+  # shut stretches leave against the bus are no faults of the layout, so a
+  # last detailed route with nothing shut gives the stage's DRC report.
+  if {[llength $names] > 0} {
+    foreach name $names {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    set held {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] || [$net getName] in $names} continue
+      $net setSpecial
+      lappend held $net
+    }
+    write_def $def_file
+    exec $python scripts/corridor_free_tracks.py --clearance 0 $def_file \
+      > $::flow_dir/${stage}_obstructions.tcl 2>@ stderr
+    set ::corridor_obstructions {}
+    source $::flow_dir/${stage}_obstructions.tcl
+    detailed_route -output_drc $::flow_dir/reports/${stage}_alone_drc.rpt -verbose 1
+    foreach obstruction $::corridor_obstructions { odb::dbObstruction_destroy $obstruction }
+    foreach net $held { $net clearSpecial }
+    detailed_route -output_drc $::flow_dir/reports/${stage}_drc.rpt -verbose 1
+
+    write_def $def_file
+    exec $python scripts/corridor_use.py --list $list_file $def_file >@ stdout 2>@ stderr
+    set file [open $list_file]
+    set left [split [string trim [read $file]] "\n"]
+    close $file
+    puts "route_clear_of_corridor: [llength $names] nets routed alone leave [llength $left] other nets on the corridor"
+  }
   file delete $def_file
 }
