@@ -293,9 +293,16 @@ set rcx_rules          $platform_dir/rcx_patterns.rules
 set eco_slew_margin    10
 set eco_cap_margin     10
 
-# Hold repaired on the extracted parasitics to 5 ps over zero at FF, where
-# spare flops on late leaves missed by up to 8 ps behind the east stage
-set eco_hold_margin    5
+# Hold at FF is mended on the extracted parasitics by one buffer ahead of
+# each endpoint under the margin whose setup at SS has room for it. Sign-off
+# read the pass-through inputs about 2 ps and the SRAM inputs about 10 ps
+# below the flow, so the margins cover that. A second round runs where a
+# slew, load or hold miss remains.
+set eco_hold_margin       5
+set eco_macro_hold_margin 14
+set eco_hold_setup_room   60
+set eco_hold_buffer       BUFx2_ASAP7_75t_R
+set eco_rounds            2
 
 # ----------------------------------------------------------------------------
 # Finishing
