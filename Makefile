@@ -22,7 +22,6 @@ SHELL       := /bin/bash
 all: place
 
 include $(wildcard tb/bench.mk)
--include eco/bench.mk
 -include tools/sim.mk
 include tools/flow.mk
 -include tools/reports.mk

@@ -2,9 +2,6 @@
 # bench.mk  Release 2.0 testbench runs on the patched copy
 # ============================================================================
 
-ECO_DIR       ?= build/eco
-ECO_SRC       := $(ECO_DIR)/src
-ECO_PATCHES   := eco/rtl.patch eco/tb.patch
 ECO_RUNS      := $(patsubst ring,unmapped,$(BENCH_RUNS))
 ECO_RTL        = $(addprefix $(ECO_SRC)/,$(shell cat rtl/files.f))
 ECO_BENCH     := $(addprefix $(ECO_SRC)/,$(BENCH_MODELS) tb/srspm_tb.sv)
@@ -16,20 +13,7 @@ ECO_BASE_ERROR := CFG_STATUS after an unmapped read of 07: register 06 reads 000
 
 .PHONY: eco-src eco-bench eco-bench-base $(addprefix eco-bench-,$(ECO_RUNS))
 
-# ----------------------------------------------------------------------------
-# Patched copy
-# ----------------------------------------------------------------------------
-
-# The copy is made afresh each time, so that no patch is applied twice
-$(ECO_SRC)/.applied: $(ECO_PATCHES) rtl/files.f $(BENCH_RTL) $(BENCH_MODELS) tb/srspm_tb.sv \
-                     $(wildcard tests/cases/*)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb tests $(ECO_SRC)/
-	cd $(ECO_SRC) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch
-	cd $(ECO_SRC) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/eco/tb.patch
-	touch $@
-
+# The patched copy is made by eco/eco.mk.
 eco-src: $(ECO_SRC)/.applied
 
 # ----------------------------------------------------------------------------

@@ -19,14 +19,15 @@ eco: $(ECO_DIR)/synth/srspm.v $(ECO_FLOW)/6_final.gds
 # rtl/ and tb/ stay as they are, because they build the base. The copy
 # takes both patches, and its file list names the copy.
 $(ECO_STAMPS)/copy.sha: FORCE
-	@$(PYTHON) scripts/stamp.py $@ --list rtl/files.f rtl/files.f tb/srspm_tb.sv \
-	  eco/rtl.patch eco/tb.patch
+	@$(PYTHON) scripts/stamp.py $@ --list rtl/files.f rtl/files.f $(BENCH_MODELS) tb/srspm_tb.sv \
+	  $(sort $(wildcard tests/cases/*)) eco/rtl.patch eco/tb.patch
 
+# The copy is made afresh each time, so that no patch is applied twice.
 eco-copy: $(ECO_SRC)/.applied
 $(ECO_SRC)/.applied: $(ECO_STAMPS)/copy.sha
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
+	cp -r rtl tb tests $(ECO_SRC)/
 	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < eco/rtl.patch
 	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < eco/tb.patch
 	sed -i 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f
