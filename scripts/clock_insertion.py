@@ -90,7 +90,8 @@ def report(header, sinks):
         if sink["kind"] == "gated" and sink["clock"] == MAIN_CLOCK:
             by_gate[sink["group"]].append(sink["time"])
         elif sink["kind"] == "ungated" and sink["clock"] == MAIN_CLOCK:
-            by_unit[sink["group"]].append(sink["time"])
+            unit = "spare flops" if sink["group"].startswith("spare_") else sink["group"]
+            by_unit[unit].append(sink["time"])
         elif sink["kind"] == "port":
             by_port[(sink["group"], sink["clock"])].append(sink["time"])
     missing = sorted(set(gates) - set(by_gate))
