@@ -815,9 +815,12 @@ The macro band widths add up to 256.0 um, which leaves 4.8 um of the core
 width to widen the channels. The south band regions and the strips take
 259 um, which leaves 1.8 um. The logic column adds up to 10,900 um². The
 densities of the strips and the south band are taken over their full area,
-and those of the macro band over its channels and gap. At the built 4 lanes
-the south centre holds no lane. In run r13 the densest regions were the
-west strip and lane channel 1, both at 55.2%.
+and those of the macro band over its channels and gap. The flow fences no
+unit, so the placer spreads the logic from the channels into the south
+band. At the built 4 lanes, lanes 0 and 2 lie mostly in the south centre
+and lanes 1 and 3 partly in the antenna block's channels, as the unit
+picture of section 9.7 shows. In run r20 the densest region was the south
+band east at 55.0%, with the west strip and lane channel 1 at 54.9%.
 
 9.3 Pins
 --------
@@ -867,8 +870,10 @@ r13 no other net had wire on the corridor's M6.
 
 clk_core enters on the south edge and one tree reaches every clk_core flop,
 clock gate and SRAM. The clock gates are placed beside the flops they serve,
-so the tree is balanced to the gate inputs, and each gate drives a small
-local tree. The port registers lie at the far ends of the core (s_axis on
+and each gate drives a small local tree. The tree builder balances the
+flops behind the gates with the free flops, not the gate inputs. In run
+r20 the gates' clock pins spread over 167 ps at SS, while the means of the
+gated and the ungated flops lay 5.3 ps apart (``make clock-insertion``). The port registers lie at the far ends of the core (s_axis on
 the north edge, m_axis on the south edge, the pass-through stages in the
 west and east strips, about 240 um apart). The plan budgets 30 ps between
 any port register and the mean arrival, which sets the balance across the
@@ -879,8 +884,8 @@ clock wire from M7 to M5 they lay 31.7 ps after the mean at SS. Their gate
 is therefore the LVT flavour of its cell, which the ECO stage puts in
 without moving a wire. In run r13 the port registers lay within 27.9 ps
 of the mean at SS and 24.2 ps at FF, the latest being the stream ingest's
-tready register. The SRAM clock pins are taken off the same tree and
-arrive early, as section 10.3 derives.
+tready register. The SRAM clock pins are taken off the same tree, and
+section 10.3 gives where they arrive.
 
 clk_ring serves only the ring node, the ring registers and the ring side of
 the crossings, all in the east region of the south band next to their pins,
@@ -919,11 +924,13 @@ stitched. A regular grid of about 30 by 22 um (9 columns and 6 rows over
 the core) puts one group at each grid point that lies on a row. A point on
 a macro moves east or west by up to half a pitch to the nearest free
 place, which is most often a channel of the macro band, and is dropped if
-there is none. Six more groups stand beside the ring node and its
+there is none. The pass-through strips get no group, because they hold
+the two bus stages alone, whose flops are port registers on a budgeted
+clock. Six more groups stand beside the ring node and its
 registers, with clk_ring flops, and one each beside the measurement
 sequencer and the report stage, because a register-map or status change is
-the most common late change. Every point of the standard-cell area must lie
-within 30 um of a complete group.
+the most common late change. Every point of the standard-cell area outside
+the strips must lie within 30 um of a complete group.
 
 Every spare input is tied to its group's tie-low cell. The gates and tie
 nets are kept from repair, sizing and removal (dont_touch). The spare
@@ -933,6 +940,42 @@ they are stitched into the chains of their own clock like every other
 flop, so a flop that a change takes into use is scanned. The spares are
 found by the name pattern spare_GROUP_KIND_INDEX, and the design's size
 figures are given with and without them.
+
+The spare cells of the base layout are given in the following table, from
+``scripts/spare_cells.py`` on the final DEF of run r20.
+
+==================================  =========================================
+Item                                Value
+==================================  =========================================
+Groups                              54 (46 on the grid, 6 ring, 2 others)
+Spare cells                         810, 0.95% of the placed cells
+Placed cells with spares            85,182
+Placed cells without spares         84,372
+Spare area                          99.2 um², 0.80% of the standard-cell area
+Utilization with spares             63.34%
+Utilization without spares          63.05%
+Farthest point from a group         18.4 um (limit 30 um)
+==================================  =========================================
+
+9.7 Layout Pictures
+-------------------
+
+The placed standard cells of the routed layout are shown coloured by unit
+in ``doc/images/srspm_units.png`` (``make doc-pictures``). A cell takes the
+unit of the top-level instance in its name, and each zoom lane has a
+colour of its own. Synthesis leaves most combinational cells without a
+hierarchical name, so each of these takes the unit of the nearest flop or
+SRAM that it feeds. Clock tree, repair, hold and port buffers are drawn
+grey, fill cells and taps dark grey, SRAMs as outlines, and the spare
+cells as magenta boxes, so the spare pattern can be seen across the die.
+
+The signal wire of the routed layout on M2 to M7 is shown as a heat map in
+``doc/images/srspm_routing.png``, as the wire length in each 2 um square
+against the track length that those layers offer there. The gcells that
+the global route left over capacity after repair are marked green. In run
+r20 the mean share was 15.2% and no bin passed 59%. The densest bins lie
+along the south edge of the macro band, where the channels meet the south
+band.
 
 10 Timing Budgets
 =================
@@ -1009,6 +1052,14 @@ registers, hold would cost about five buffers on each pin. The SRAM clock
 pins therefore hang on the register tree and are planned to arrive 50 to
 150 ps early. The read path gives up that time from its spare 400 ps, and
 the input paths keep about 480 ps from their register clock to the pin.
+
+As built, the SRAM clock pins arrive less early than planned. In run r20
+at SS they lay 37 to 43 ps ahead of their read registers at banks a0 to
+a2, 9 to 12 ps ahead at bank a3, banks b0 to b3 and antenna buffer 2, and
+within 2.5 ps of them at the other four SRAMs (``make clock-insertion``).
+The input pins' hold is therefore met by hold buffers, which the routing
+ECO stage adds where the extracted parasitics leave less than 14 ps at
+FF.
 
 11 Power and IR Drop
 ====================
