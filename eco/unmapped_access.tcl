@@ -124,7 +124,16 @@ for {set bit 0} {$bit < 8} {incr bit} {
 set answer_n    [qn_of {u_ring_node.answer_q$_SDFF_PP0_}]
 set data_beat_n [qn_of {u_ring_node.data_beat_q$_SDFF_PP0_}]
 set write_n     [qn_of {u_ring_node.write_q$_DFFE_PP_}]
-set ring_valid  [[$block findBTerm ring_in_valid] getNet]
+
+# No logic may hang on a port, so the valid is taken behind its input
+# buffer.
+set ring_valid ""
+foreach iterm [[[$block findBTerm ring_in_valid] getNet] getITerms] {
+  if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set ring_valid [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+if {$ring_valid eq ""} { error "unmapped_access: no input buffer on ring_in_valid" }
 
 # The ring reset register's QN is the active-high reset itself.
 set ring_reset  [qn_of {u_rst_ring.stage3$_DFF_P_}]
