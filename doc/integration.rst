@@ -23,10 +23,15 @@ Unit) and the interface specification (srspm: Interface).
 2.1 Files
 ---------
 
-The views are built from the final layout by ``make views``, which writes
-them into ``build/views/``. At a release the abstract and both timing
-models are also committed in ``views/`` (``make release-views``), and the
-sign-off run holds them equal to the ones just built. The netlist, SPEF and
+From release 2.0 the views are those of the ECO's layout: the base layout
+with its spare cells and the metal-only change of CFG_STATUS[1] (section
+8). ``make eco-views`` builds them from that layout into
+``build/eco/views/``, and ``make views`` builds the base's into
+``build/views/``. At a release the abstract and both timing models of the
+ECO are also committed in ``views/`` (``make release-views``), and the
+ECO's sign-off run holds them equal to the ones just built. The abstract
+is the base's, since a metal-only change keeps the outline, the pins and
+their order. The netlist, SPEF and
 GDS are not committed and are rebuilt by make. The files are listed in the
 following table.
 
@@ -312,3 +317,22 @@ The views have the following limitations.
   typical-only views.
 - The views are written from the released routed layout and are rebuilt
   by ``make views`` whenever the layout changes.
+
+8 Release 2.0
+=============
+
+Release 2.0 adds one status bit. CFG_STATUS[1] (unmapped access) is set
+when the node answers a read or write frame to an address outside the
+register map, and cleared by a ring reset and by an answered read of
+CFG_STATUS, which returns the bit from before the clear. Such a frame is
+still acknowledged, its write ignored and its read 0, and a core reset
+leaves the bit alone (srspm: Interface, section 4.6). A ring master that
+reads CFG_STATUS only for bit 0 needs no change, and one that used to
+poll CFG_STATUS for 0x0001 must now mask bit 1.
+
+The change is made on spare cells in the metal layers alone, so the base
+layers, the clock tree, the outline and the pins are those of the base
+layout, and the release's timing models are written from the ECO's
+layout. The base layout carries 54 groups of spare cells (srspm:
+SRS Positioning Measurement Unit, section 9.6) for later changes of the
+same kind.

@@ -27,7 +27,8 @@ Top module             ``srspm``
 Process and corner     ASAP7, SS 0.63 V 100 C (setup), FF (hold)
 clk_core               1.41 GHz, period 709.2 ps
 clk_ring               100 MHz, asynchronous to clk_core
-Placed cells           about 80,000 planned, 84,519 in run r13
+Placed cells           about 80,000 planned, 85,182 in run r20 (84,372
+                       without the spare cells)
 Memories               13 single-port SRAMs
 Lane count             ``LANES`` = 4, legal 4 to 8
 Measurement interval   47,000 clk_core cycles at most, 39,975 measured
@@ -764,9 +765,11 @@ Item                            Measured value                          Run
 ==============================  ======================================  ========
 Standard cells, synthesized     9,595 um² (71,183 cells)                r02
 Standard cells, routed          12,024.2 um² (84,519 cells)             r13
+Standard cells, with spares     12,146.5 um² (85,182 cells)             r20
 Core                            266.76 x 131.22 um (35,004 um²)         r13
 Die                             271.08 x 135.54 um (36,742 um²), 2:1    r13
 Utilization, routed             62.99% (cells, taps and macros)         r13
+Utilization, with spares        63.34% (63.05% without them)            r20
 Macro band (north)              84 um, 85.0 um at the stacked banks     r07
 South band                      46.2 to 47.2 um tall                    r07, r13
 ==============================  ======================================  ========
@@ -884,7 +887,8 @@ clock wire from M7 to M5 they lay 31.7 ps after the mean at SS. Their gate
 is therefore the LVT flavour of its cell, which the ECO stage puts in
 without moving a wire. In run r13 the port registers lay within 27.9 ps
 of the mean at SS and 24.2 ps at FF, the latest being the stream ingest's
-tready register. The SRAM clock pins are taken off the same tree, and
+tready register, and in run r20, with the spare cells, within 21.7 ps at
+SS and 22.2 ps at FF. The SRAM clock pins are taken off the same tree, and
 section 10.3 gives where they arrive.
 
 clk_ring serves only the ring node, the ring registers and the ring side of
@@ -1010,7 +1014,10 @@ registered, so that no stage is deeper than the accumulator.
 In run r13 no SLVT cell was used, and the worst setup slack at SS was
 +13.6 ps (hold +7.7 ps at FF). The five worst setup paths were the
 pass-through's valid input, a zoom lane's accumulator, the power
-accumulation, the CORDIC and the IFFT's twiddle products.
+accumulation, the CORDIC and the IFFT's twiddle products. In run r20, with
+the spare cells, the worst setup slack at SS was +12.4 ps, from the
+sequence generator into the correlator, and hold +3.4 ps at FF, at the
+pass-through's inputs, with no SLVT cell.
 
 10.2 Ports
 ----------
@@ -1093,7 +1100,8 @@ corridor too, and each SRAM gets its own M5 straps at 2.7 um.
 
 In run r13 the sustained workload drew 95.3 mW, of which 69.2 mW was in
 the SRAMs and 5.2 mW in the clock, and the static drop was 1.94% (13.6 mV)
-on VDD and 1.26% on VSS. Both figures are estimates, because the SRAM
+on VDD and 1.26% on VSS. In run r20 they were 95.8 mW and 1.32% (9.2 mV)
+on VDD and 1.21% on VSS. Both figures are estimates, because the SRAM
 views are typical only.
 
 12 Detector Limitation

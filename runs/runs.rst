@@ -38,6 +38,8 @@ r16    446bb55     route      -22.3   -22.3  +9.0    n/a       0      n/a       
 r17    446bb55     sign-off   +13.6   0      +7.7    0         0      12,024     `r17 <r17_release_repeat.rst>`_
 r18    446bb55     sign-off   +13.6   0      +7.7    0         0      12,024     `r18 <r18_planted_faults.rst>`_
 r19    446bb55     sign-off   +13.6   0      +7.7    0         0      12,024     `r19 <r19_release.rst>`_
+r20    446bb55     sign-off   +12.4   0      +3.4    0         0      12,147     `r20 <r20_spare_cells.rst>`_
+r21    446bb55 +   sign-off   +12.4   0      +3.6    0         0      12,147     `r21 <r21_eco_unmapped_access.rst>`_
 =====  ==========  =========  ======  =====  ======  ========  =====  =========  ===============================
 
 The TNS of r01 is in ns. Its slack is the synthesis estimate before any
@@ -46,7 +48,9 @@ figure. The slack and hold of r05 and r07 are the flow's, extracted, because
 only the power and IR checks of the sign-off command ran on the r05 layout,
 and the r07 layout was judged by the sign-off command only in r08, after a
 clock tree fix. r15 timed the r13 layout again with the flow's own report,
-one corner a session, and r16 was a trial layout timed the same way. Their
+one corner a session, and r16 was a trial layout timed the same way.
+r20 is the base layout with spare cells, and r21 the metal-only ECO on it,
+whose RTL is the r20 RTL with the patch in ``eco/`` (446bb55 +). Their
 hold is that of the functional mode at FF, and the sign-off command ran on
 neither. The RTL changed once after the freeze, in r09, for the clock gates
 that the clock gating report called for.
@@ -66,3 +70,9 @@ The one change since, commit 446bb55, gates the clocks of the sequence
 generator and the correlator. Its reason is the clock gating report of
 r08, and the bench, the mutants, equivalence and a whole sign-off run
 covered it (run r09).
+
+Release 2.0's change, CFG_STATUS[1], does not touch ``rtl/``, which still
+builds the base layout. It is a patch in ``eco/`` that make applies to a
+copy, made on the base's spare cells as a metal-only ECO, and the bench,
+the mutants, coverage, equivalence against the copy's synthesis and a
+whole sign-off run of the ECO covered it (run r21).
