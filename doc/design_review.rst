@@ -189,3 +189,33 @@ is handled by the specification as it now stands.
 |        | read in several accesses, could mix  |          | of the whole status set (srspm:      |                            |       |
 |        | two measurements.                    |          | Interface, section 4.5).             |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
+
+3 Review of Release 1.3
+=======================
+
+The layout, the documents and the repository of release 1.3 were reviewed
+before release 2.0. The findings and their outcomes are listed in the
+following table. None changes the design's function.
+
++--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
+| ID     | Failing case                         | Severity | Fix, or reason for none              | Covered by                 | Run   |
++========+======================================+==========+======================================+============================+=======+
+| DR-20  | The README's picture showed the      | minor    | Pictures of the placed cells         | make doc-pictures on the   | r20   |
+|        | macros and the supply mesh alone,    |          | coloured by unit, with the spare     | final DEF                  |       |
+|        | with no standard cell or wire.       |          | cells marked, and of the wire        |                            |       |
+|        |                                      |          | density (srspm: SRS Positioning      |                            |       |
+|        |                                      |          | Measurement Unit, section 9.7).      |                            |       |
++--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
+| DR-21  | The clock tree's skew was 75.3 ps,   | minor    | Analysis only: the clock insertion   | make clock-insertion       | r20   |
+|        | and the lane 1 accumulator path lost |          | at SS by sink group, where the       |                            |       |
+|        | 39.2 ps of setup to it.              |          | spread lies and what would reduce it |                            |       |
+|        |                                      |          | (run r20, section 5).                |                            |       |
++--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
+| DR-22  | Three commits mixed tools/ with      | minor    | tools/ changes are committed on      | the commit history         | n/a   |
+|        | other files.                         |          | their own from release 2.0 on.       |                            |       |
++--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
+| DR-23  | The ROM test and the cell model      | minor    | Both run in the team's simulator,    | make model (in CI), make   | n/a   |
+|        | check ran simulators that tools/     |          | whose command make passes from the   | cell-models                |       |
+|        | does not name, outside its step      |          | tools' include, and both are listed  |                            |       |
+|        | table.                               |          | in the tools' step table.            |                            |       |
++--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+

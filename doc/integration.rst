@@ -81,7 +81,8 @@ at each corner (clock to m_axis_tvalid, early and late, clock to the worst
 pt_out_data bit, s_axis_tdata setup and hold, pt_in_data setup, and
 clk_ring to ring_out_valid) and the clock insertion of every register and
 SRAM clock pin must agree within 2 ps. The largest difference in run r13
-was 0.5 ps, from table interpolation. ``make views`` fails if any of these
+was 0.5 ps, and for the ECO's views of release 2.0 (run r21) 0.45 ps, from
+table interpolation. ``make views`` fails if any of these
 checks fails.
 
 Note that the setup and hold arcs of the models carry the 5% derates of
@@ -152,11 +153,12 @@ The static drop is limited to 3% of the supply on each rail, from the SoC's
 supply to the cells inside the macro. The macro's drop from its M9 pins to
 its cells and the SoC grid's drop to those pins add, so the two share that
 limit, and the SoC grid may use only what the macro leaves. The sign-off
-command measured the macro's own drop at 1.94% (13.6 mV) on VDD and
-1.26% on VSS, with the supply fed at its 25 M9 pin shapes per net (run
-r13), so the SoC grid may drop at most 1.06% on VDD and 1.74% on VSS up to
-those pins. The worst VDD drop lies at the clock tap buffer of bank A0, at
-the foot of the macro band.
+command measured the macro's own drop at 1.32% (9.2 mV) on VDD and 1.21%
+on VSS, with the supply fed at its 25 M9 pin shapes per net (run r21, as
+r20), so the SoC grid may drop at most 1.68% on VDD and 1.79% on VSS up to
+those pins. The worst VDD drop lies at a clock tree buffer at the foot of
+the macro band (clkbuf_1_0__f_clk_core, at 75.3 um, 73.2 um). In release
+1.3 (run r13) the macro's drop was 1.94% on VDD and 1.26% on VSS.
 
 The power behind that drop is 95.3 mW at the typical corner on the
 sustained workload, of which 69.2 mW is in the SRAMs (their Liberty power
@@ -192,13 +194,13 @@ of the constraints.
 ==========  ==============  ==============
 Clock       SS (ps)         FF (ps)
 ==========  ==============  ==============
-clk_core    261.5 to 374.7  165.1 to 243.2
-clk_ring    86.5 to 95.0    53.2 to 58.5
+clk_core    257.2 to 335.8  156.5 to 218.6
+clk_ring    86.9 to 96.3    52.9 to 58.9
 ==========  ==============  ==============
 
-The SRAM clock pins lie within these ranges (261.5 to 337.2 ps at SS,
-165.1 to 212.8 ps at FF). The figures are those of the layout of run r13,
-from ``build/views/reports/clock_insertion.txt``.
+The SRAM clock pins lie within these ranges (271.7 to 327.2 ps at SS,
+169.3 to 205.8 ps at FF). The figures are those of the ECO's layout of run
+r21, from ``build/eco/views/reports/clock_insertion.txt``.
 
 5.2 Port Budgets
 ----------------
@@ -227,21 +229,21 @@ reset synchronizer.
 -----------------
 
 The models time every port against its clock pin, with the macro's clock
-tree inside the arc. The arcs in the following table were read back in
-OpenSTA from both models of run r13, with the clock propagated through the
-model's tree, no input slew, and the loads of the constraints (5 fF, or
-10 fF on pt_out). They are the worst bit of each bus. A negative setup
-time means that data may arrive after the edge at the clock pin.
+tree inside the arc. The arcs in the following table are those of the
+release 2.0 models (run r21) as the read-back check of ``make eco-views``
+reports them at the pins, with the loads of the constraints. They are the
+worst bit of each bus. A negative setup time means that data may arrive
+after the edge at the clock pin.
 
 ========================================  ========  ========
 Arc (ps)                                  SS        FF
 ========================================  ========  ========
-clk_core to m_axis_tvalid                 527.2     288.9
-clk_core to pt_out_data                   493.2     291.4
-s_axis_tdata setup                        -35.0     -70.3
-s_axis_tdata hold                         168.1     135.6
-pt_in_data setup                          -73.8     -76.8
-clk_ring to ring_out_valid                261.8     133.4
+clk_core to m_axis_tvalid                 502.7     283.5
+clk_core to pt_out_data                   466.8     272.1
+s_axis_tdata setup                        -82.5     -95.4
+s_axis_tdata hold                         198.9     156.7
+pt_in_data setup                          -82.1     -85.7
+clk_ring to ring_out_valid                267.6     135.4
 ========================================  ========  ========
 
 The hold times are large because the input registers are clocked late by
