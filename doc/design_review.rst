@@ -19,13 +19,15 @@ runs that cover them are listed in the following table. The bench runs
 (test=NAME) are those of the top-level testbench, and the gate simulations
 from random starts and from all ones are run by the sign-off command. The
 Run column names the last whole sign-off run in which the tests and checks
-of the row ran and passed. A run named in the Covered by column is the one
+of the row ran and passed. In r22 they ran in both configurations, the
+ECO's with test=unmapped, which runs the ring test first, in place of
+test=ring. A run named in the Covered by column is the one
 that decided the fix, unless the cell says that the run last made a report.
 
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
 | ID     | Failing case                         | Severity | Fix, or reason for none              | Covered by                 | Run   |
 +========+======================================+==========+======================================+============================+=======+
-| DR-01  | With synchronous resets behind clock | serious  | Every clock gate is forced open      | Gate simulation from       | r19   |
+| DR-01  | With synchronous resets behind clock | serious  | Every clock gate is forced open      | Gate simulation from       | r22   |
 |        | gates, a gated flop sees no reset    |          | while its domain reset is asserted   | random starts and all ones |       |
 |        | edge while its unit is idle. From an |          | (srspm: SRS Positioning Measurement  | (sign-off), the four-state |       |
 |        | all-ones start the CORDIC result     |          | Unit, section 8).                    | simulation after reset,    |       |
@@ -33,34 +35,34 @@ that decided the fix, unless the cell says that the run last made a report.
 |        | that no symbol produced, and from X  |          |                                      | followed by a reset        |       |
 |        | m_axis_tvalid stays X.               |          |                                      |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
-| DR-02  | A core reset cleared the             | serious  | The pass-through stages and the ring | test=passthrough,          | r19   |
+| DR-02  | A core reset cleared the             | serious  | The pass-through stages and the ring | test=passthrough,          | r22   |
 |        | pass-through valid stages, so beats  |          | forwarding path have no reset.       | test=ring_reset            |       |
 |        | offered during the reset were lost.  |          | Frames for this node pass unanswered |                            |       |
 |        | A ring reset dropped frames for      |          | while it is in reset.                |                            |       |
 |        | other nodes in the same way.         |          |                                      |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
-| DR-03  | s_axis_tready cleared one cycle      | serious  | Handshake registers are blocked one  | test=core_reset with the   | r19   |
+| DR-03  | s_axis_tready cleared one cycle      | serious  | Handshake registers are blocked one  | test=core_reset with the   | r22   |
 |        | after the logic behind it entered    |          | edge ahead of the logic and released | handshake monitor and a    |       |
 |        | reset, so beats were accepted and    |          | with it (srspm: SRS Positioning      | transfer in the first      |       |
 |        | thrown away. A two-beat report cut   |          | Measurement Unit, section 7.2). The  | allowed cycle              |       |
 |        | by a core reset was spliced into the |          | report is one beat.                  |                            |       |
 |        | next one.                            |          |                                      |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
-| DR-04  | A lane count chosen only by cell     | serious  | LANES is set within 4 to 8. If the   | test=workload (FIGURE      | r19   |
+| DR-04  | A lane count chosen only by cell     | serious  | LANES is set within 4 to 8. If the   | test=workload (FIGURE      | r22   |
 |        | count could fall to 3 (about 50,900  |          | count is still off, the planned size | measurement_cycles),       |       |
 |        | cycles, over the 47,000 limit) or    |          | is corrected and no logic is added   | schedule table of the      |       |
 |        | rise to 8 only to reach a size.      |          | or removed.                          | srspm: SRS Positioning     |       |
 |        |                                      |          |                                      | Measurement Unit, section  |       |
 |        |                                      |          |                                      | 5.2                        |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
-| DR-05  | With the macros flush north, the 44  | serious  | Lanes 0 to 3 sit in 34 um channels   | Trial global placement     | r19   |
+| DR-05  | With the macros flush north, the 44  | serious  | Lanes 0 to 3 sit in 34 um channels   | Trial global placement     | r22   |
 |        | um south band had to hold 57,000     |          | between the antenna buffers, and     | with density per region    |       |
 |        | cells at 93% density while the macro |          | every region is planned at 65% at    | (r02), the early sign-off  |       |
 |        | band was 18% full.                   |          | most (srspm: SRS Positioning         | run on the placed design,  |       |
 |        |                                      |          | Measurement Unit, section 9.2).      | the own region density     |       |
 |        |                                      |          |                                      | check                      |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
-| DR-06  | Only M6 runs east-west over the      | serious  | Repair buffers each stage 1 bit. The | Corridor check             | r19   |
+| DR-06  | Only M6 runs east-west over the      | serious  | Repair buffers each stage 1 bit. The | Corridor check             | r22   |
 |        | macros (513 of 1,312 tracks), and a  |          | grid's M6 straps cross the corridor  | (scripts/corridor_use.py), |       |
 |        | scan flop driving 240 um of M6 (42   |          | (17.6% of it), since the IR limit    | sign-off electrical and    |       |
 |        | fF) has about 500 ps of slew against |          | needs them. The pass-through is      | slack checks, and the bus  |       |
@@ -70,40 +72,40 @@ that decided the fix, unless the cell says that the run last made a report.
 |        |                                      |          | (r11), so no other net is left on    |                            |       |
 |        |                                      |          | the corridor.                        |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
-| DR-07  | With m_axis_tready registered behind | serious  | m_axis_tready drives the hold enable | test=backpressure with     | r19   |
+| DR-07  | With m_axis_tready registered behind | serious  | m_axis_tready drives the hold enable | test=backpressure with     | r22   |
 |        | its pin, a tready pattern of 0, 1, 1 |          | of the report register directly (368 | random tready and          |       |
 |        | sent a beat twice and 1, 0 dropped   |          | ps are available).                   | stability assertions       |       |
 |        | one.                                 |          |                                      |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
-| DR-08  | Two instances share one ring, and a  | serious  | A 4-bit strap (ring_node_id) sets    | test=ring, with frames for | r19   |
+| DR-08  | Two instances share one ring, and a  | serious  | A 4-bit strap (ring_node_id) sets    | test=ring, with frames for | r22   |
 |        | fixed node address made both answer  |          | the node address.                    | other node IDs             |       |
 |        | every access.                        |          |                                      |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
-| DR-09  | Power accumulation of antenna a      | serious  | The pass that writes set B waits     | Set B lifetime assertion   | r19   |
+| DR-09  | Power accumulation of antenna a      | serious  | The pass that writes set B waits     | Set B lifetime assertion   | r22   |
 |        | reads set B for 512 cycles, while    |          | until power accumulation releases    | in the RTL, test=workload  |       |
 |        | the second pass of antenna a + 1     |          | it. Antenna 0 writes its powers      | on back-to-back symbols    |       |
 |        | overwrote set B after about 276      |          | without reading.                     | and the planted fault      |       |
 |        | cycles, so about 220 bins were lost. |          |                                      | rtl_set_b_no_wait          |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
-| DR-10  | Antenna buffer words 204 to 255 were | serious  | The first pass substitutes zeros for | Gate simulation from       | r19   |
+| DR-10  | Antenna buffer words 204 to 255 were | serious  | The first pass substitutes zeros for | Gate simulation from       | r22   |
 |        | assumed to hold zeros, but nothing   |          | elements 816 to 1,023 and never      | random starts and all      |       |
 |        | wrote them, so power-up contents     |          | reads those words.                   | ones, whose memories start |       |
 |        | entered every bin of the first pass. |          |                                      | filled                     |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
-| DR-11  | Configuration spread over several    | serious  | A commit register applies a set of   | test=cfgchange, test=ring  | r19   |
+| DR-11  | Configuration spread over several    | serious  | A commit register applies a set of   | test=cfgchange, test=ring  | r22   |
 |        | ring registers could tear across a   |          | writes together, the core captures   |                            |       |
 |        | measurement start, and a status read |          | the set at the start element, and    |                            |       |
 |        | over several accesses could mix two  |          | status crosses as one set with a     |                            |       |
 |        | measurements.                        |          | sequence number.                     |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
-| DR-12  | Neighbouring fine delays differ by   | serious  | Lane and combined powers are exact   | test=scale at full-scale   | r19   |
+| DR-12  | Neighbouring fine delays differ by   | serious  | Lane and combined powers are exact   | test=scale at full-scale   | r22   |
 |        | about 3% in power near the peak, and |          | up to the comparison, and the CORDIC | and weak amplitudes        |       |
 |        | a fixed rounding of the 40-bit sums  |          | input is normalized by one shift     |                            |       |
 |        | either saturated strong peaks or     |          | common to the four antennas.         |                            |       |
 |        | kept too few bits of weak ones. The  |          |                                      |                            |       |
 |        | CORDIC input had no format.          |          |                                      |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
-| DR-13  | The threshold is relative to the     | serious  | None to the detector, which the      | test=truth inside the      | r19   |
+| DR-13  | The threshold is relative to the     | serious  | None to the detector, which the      | test=truth inside the      | r22   |
 |        | noise floor alone, so at high        |          | statement of work defines. The       | stated range,              |       |
 |        | signal-to-noise ratio the earliest   |          | specification states, from a model   | test=nodetect, test=edges  |       |
 |        | crossing can be a sidelobe (about    |          | sweep, the range in which the delay  |                            |       |
@@ -117,29 +119,29 @@ The minor findings are listed in the following table.
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
 | ID     | Failing case                         | Severity | Fix, or reason for none              | Covered by                 | Run   |
 +========+======================================+==========+======================================+============================+=======+
-| DR-M1  | SRAM clock to output was given as    | minor    | Both 218 ps and 240 ps with the 10%  | Sign-off timing at SS      | r19   |
+| DR-M1  | SRAM clock to output was given as    | minor    | Both 218 ps and 240 ps with the 10%  | Sign-off timing at SS      | r22   |
 |        | 218 ps, the typical-only figure,     |          | derate are used (srspm: SRS          |                            |       |
 |        | without its derate.                  |          | Positioning Measurement Unit,        |                            |       |
 |        |                                      |          | section 10.3).                       |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
-| DR-M2  | The 50 ps SRAM hold on 1,026 input   | minor    | The SRAM clock pins are planned to   | Clock tree run (r08),      | r19   |
+| DR-M2  | The 50 ps SRAM hold on 1,026 input   | minor    | The SRAM clock pins are planned to   | Clock tree run (r08),      | r22   |
 |        | pins costs about five buffers a pin  |          | arrive early by what the read path   | sign-off hold at FF        |       |
 |        | with the SRAM clock arriving with    |          | can spare.                           |                            |       |
 |        | its registers.                       |          |                                      |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
-| DR-M3  | Units share SRAMs, so a unit enable  | minor    | Each SRAM read register is gated by  | Gate simulation,           | r19   |
+| DR-M3  | Units share SRAMs, so a unit enable  | minor    | Each SRAM read register is gated by  | Gate simulation,           | r22   |
 |        | cannot gate an SRAM read register,   |          | its own accesses, and the            | test=passthrough           |       |
 |        | and a gated pass-through valid would |          | pass-through valid flops are never   |                            |       |
 |        | freeze the bus.                      |          | gated.                               |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
-| DR-M4  | In the last round at 6 lanes, lanes  | minor    | Lanes past delay 31 are disabled and | test=workload, bit-exact   | r19   |
+| DR-M4  | In the last round at 6 lanes, lanes  | minor    | Lanes past delay 31 are disabled and | test=workload, bit-exact   | r22   |
 |        | past delay 31 would enter the best   |          | excluded.                            |                            |       |
 |        | search.                              |          |                                      |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
-| DR-M5  | "512-bit data-plus-valid" could be   | minor    | The bus is 512 data bits and a       | test=passthrough           | r19   |
+| DR-M5  | "512-bit data-plus-valid" could be   | minor    | The bus is 512 data bits and a       | test=passthrough           | r22   |
 |        | read as 511 data bits and a valid.   |          | valid, 513 pins on each side.        |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
-| DR-M6  | With the power profile at the east   | minor    | The power profile sits beside the    | Trial global placement     | r19   |
+| DR-M6  | With the power profile at the east   | minor    | The power profile sits beside the    | Trial global placement     | r22   |
 |        | end, its read-modify-write data      |          | transform banks and power            | (r02)                      |       |
 |        | crossed the die.                     |          | accumulation.                        |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
@@ -156,36 +158,36 @@ is handled by the specification as it now stands.
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
 | ID     | Failing case                         | Severity | Fix, or reason for none              | Covered by                 | Run   |
 +========+======================================+==========+======================================+============================+=======+
-| DR-14  | The handshake registers were cleared | serious  | Three synchronizer stages, the       | test=core_reset and the    | r19   |
+| DR-14  | The handshake registers were cleared | serious  | Three synchronizer stages, the       | test=core_reset and the    | r22   |
 |        | from a synchronizer stage that can   |          | handshake registers from stage 2,    | handshake monitor          |       |
 |        | itself be metastable.                |          | the logic from stage 3, and at least |                            |       |
 |        |                                      |          | five cycles in reset (srspm: SRS     |                            |       |
 |        |                                      |          | Positioning Measurement Unit,        |                            |       |
 |        |                                      |          | section 7.2).                        |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
-| DR-15  | A long m_axis stall could lose a     | serious  | The final zoom pass starts only when | test=backpressure, with a  | r19   |
+| DR-15  | A long m_axis stall could lose a     | serious  | The final zoom pass starts only when | test=backpressure, with a  | r22   |
 |        | measurement, because the next result |          | the CORDIC is idle and the report    | stall of three measurement |       |
 |        | had nowhere to go while the report   |          | register is empty.                   | intervals                  |       |
 |        | waited.                              |          |                                      |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
-| DR-16  | After a reset of one domain, the     | serious  | The ring offers its committed set    | test=core_reset,           | r19   |
+| DR-16  | After a reset of one domain, the     | serious  | The ring offers its committed set    | test=core_reset,           | r22   |
 |        | core and the ring held different     |          | continuously, and after a core reset | test=ring_reset            |       |
 |        | configurations.                      |          | the core takes no input until a set  |                            |       |
 |        |                                      |          | has arrived (srspm: Interface,       |                            |       |
 |        |                                      |          | section 6.2).                        |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
-| DR-17  | No rule said how the input finds the | serious  | Framing rules for the start mark,    | test=malformed,            | r19   |
+| DR-17  | No rule said how the input finds the | serious  | Framing rules for the start mark,    | test=malformed,            | r22   |
 |        | next symbol after a reset or a       |          | the antenna marks and tlast (srspm:  | test=core_reset            |       |
 |        | truncated symbol.                    |          | SRS Positioning Measurement Unit,    |                            |       |
 |        |                                      |          | section 4).                          |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
-| DR-18  | The configuration was copied after   | serious  | The set is captured when the start   | test=cfgchange             | r19   |
+| DR-18  | The configuration was copied after   | serious  | The set is captured when the start   | test=cfgchange             | r22   |
 |        | the first elements had been          |          | element is accepted, before the      |                            |       |
 |        | correlated, so the first elements of |          | correlator.                          |                            |       |
 |        | a symbol could be correlated with    |          |                                      |                            |       |
 |        | the previous set.                    |          |                                      |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
-| DR-19  | A status value wider than 16 bits,   | serious  | A read of RES_SEQ takes a snapshot   | test=ring                  | r19   |
+| DR-19  | A status value wider than 16 bits,   | serious  | A read of RES_SEQ takes a snapshot   | test=ring                  | r22   |
 |        | read in several accesses, could mix  |          | of the whole status set (srspm:      |                            |       |
 |        | two measurements.                    |          | Interface, section 4.5).             |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+

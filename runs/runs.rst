@@ -40,6 +40,7 @@ r18    446bb55     sign-off   +13.6   0      +7.7    0         0      12,024    
 r19    446bb55     sign-off   +13.6   0      +7.7    0         0      12,024     `r19 <r19_release.rst>`_
 r20    446bb55     sign-off   +12.4   0      +3.4    0         0      12,147     `r20 <r20_spare_cells.rst>`_
 r21    446bb55 +   sign-off   +12.4   0      +3.6    0         0      12,147     `r21 <r21_eco_unmapped_access.rst>`_
+r22    446bb55 +   sign-off   +12.4   0      +3.4    0         0      12,147     `r22 <r22_release.rst>`_
 =====  ==========  =========  ======  =====  ======  ========  =====  =========  ===============================
 
 The TNS of r01 is in ns. Its slack is the synthesis estimate before any
@@ -50,7 +51,8 @@ and the r07 layout was judged by the sign-off command only in r08, after a
 clock tree fix. r15 timed the r13 layout again with the flow's own report,
 one corner a session, and r16 was a trial layout timed the same way.
 r20 is the base layout with spare cells, and r21 the metal-only ECO on it,
-whose RTL is the r20 RTL with the patch in ``eco/`` (446bb55 +). Their
+whose RTL is the r20 RTL with the patch in ``eco/`` (446bb55 +). r22, the
+release run, judged both, and its row gives the worse of the two. Their
 hold is that of the functional mode at FF, and the sign-off command ran on
 neither. The RTL changed once after the freeze, in r09, for the clock gates
 that the clock gating report called for.
