@@ -6,10 +6,13 @@ SYNTH ?= gatesyn
 PNR   ?= laypnr
 
 # Standard cells of the slow corner in LVT and RVT, macros last. SLVT is
-# left to the capped swap in placement.
-SYNTH_LIBS = $(call kit_libs,LVT,SS) $(call kit_libs,RVT,SS) $(MACRO_LIBS)
+# left to the capped swap in placement. A speed grade names its own
+# flavours and extra libraries (tools/fast.mk).
+SYNTH_VT         ?= LVT RVT
+SYNTH_EXTRA_LIBS ?=
+SYNTH_LIBS = $(foreach vt,$(SYNTH_VT),$(call kit_libs,$(vt),SS)) $(SYNTH_EXTRA_LIBS) $(MACRO_LIBS)
 
-SYNTH_CMD = $(SYNTH) tools/synth.tcl srspm rtl/files.f constraints/srspm_func.sdc \
+SYNTH_CMD = $(SYNTH) tools/synth.tcl srspm $(SYNTH_FILELIST) constraints/srspm_func.sdc \
               $(FLOW_DIR)/synth $(THREADS) $(SYNTH_LIBS)
 
 FLOORPLAN_CMD = NETLIST=$(FLOW_DIR)/synth/srspm.v \

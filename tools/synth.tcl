@@ -27,6 +27,11 @@ set_dont_use {
   *x1p*_ASAP7_* *xp*_ASAP7_*
 }
 
+# A speed grade bars more cells, such as a whole Vt flavour.
+if {[info exists ::env(SYNTH_DONT_USE)] && $::env(SYNTH_DONT_USE) ne ""} {
+  set_dont_use $::env(SYNTH_DONT_USE)
+}
+
 # ----------------------------------------------------------------------------
 # Design rules
 # ----------------------------------------------------------------------------
