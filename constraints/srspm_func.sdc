@@ -2,15 +2,22 @@
 # srspm_func.sdc  Functional mode constraints (ps, fF)
 # ============================================================================
 
+# clk_core period of the speed grade, 709.2 ps unless CORE_PERIOD_PS is set
 set core_period 709.2
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
 set ring_period 10000.0
+
+# Setup uncertainty is 3% of the period, rounded up to 0.1 ps.
+set core_setup_uncertainty [expr {ceil(0.3 * $core_period - 1e-6) / 10.0}]
 
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]
-set_clock_uncertainty -setup 21.3 [get_clocks clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -hold  8.0  [get_clocks clk_core]
 
 create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
