@@ -261,6 +261,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {$slvt_in_repair} {
+  hold_slvt_cap cts
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -228,6 +228,10 @@ dict for {name net} $bus_nets {
   foreach iterm [$net getITerms] { [$iterm getInst] setDoNotTouch 0 }
 }
 
+if {$slvt_in_repair} {
+  hold_slvt_cap eco
+}
+
 write_db  $flow_dir/5_route.odb
 write_def $flow_dir/5_route.def
 

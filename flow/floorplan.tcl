@@ -72,6 +72,10 @@ if {$core_height < $least_height} {
   puts [format "floorplan: core raised from %.1f to %.1f um high to hold the macro band" $core_height $least_height]
   set core_height $least_height
 }
+if {$fixed_die_height ne ""} {
+  set core_height [expr {$fixed_die_height - 2 * $core_margin}]
+  puts [format "floorplan: core fixed at %.3f um high" $core_height]
+}
 set core_height [snap_up $core_height $row_height]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 set die_width   [expr {$aspect * $die_height}]

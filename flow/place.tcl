@@ -50,38 +50,12 @@ repair_timing -setup -setup_margin $setup_margin
 if {[sta::worst_slack -max] < 0} {
   unset_dont_use $slvt_cells
   repair_timing -setup -sequence vt_swap -setup_margin $setup_margin
-  set_dont_use $slvt_cells
+  if {!$slvt_in_repair} {
+    set_dont_use $slvt_cells
+  }
 }
 
-set block [ord::get_db_block]
-set cell_count 0
-set slvt_insts {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
-  incr cell_count
-  if {[string match *_ASAP7_75t_SL [$master getName]]} {
-    lappend slvt_insts $inst
-  }
-}
-set excess [expr {[llength $slvt_insts] - int(floor($slvt_cap * $cell_count))}]
-if {$excess > 0} {
-  set ranked {}
-  foreach inst $slvt_insts {
-    set slack 1e30
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
-      set slack [expr {min($slack, [get_property $pin slack_max])}]
-    }
-    lappend ranked [list $inst $slack]
-  }
-  foreach entry [lrange [lsort -real -decreasing -index 1 $ranked] 0 [expr {$excess - 1}]] {
-    set inst [lindex $entry 0]
-    set lvt [[ord::get_db] findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
-    $inst swapMaster $lvt
-  }
-}
-puts [format "place: SLVT %d of %d cells after the cap" \
-  [expr {[llength $slvt_insts] - max(0, $excess)}] $cell_count]
+hold_slvt_cap place
 
 # ----------------------------------------------------------------------------
 # Legalization

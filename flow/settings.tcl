@@ -61,9 +61,11 @@ set dont_use_cells {
   DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL*
 }
 
-# SLVT stays out of repair until the capped swap at the end of placement.
+# SLVT stays out of repair until the capped swap at the end of placement,
+# unless a speed grade lets repair use it.
 set slvt_cells     {*_ASAP7_75t_SL}
 set slvt_cap       0.25
+set slvt_in_repair 0
 
 set signal_layers  M2-M7
 set clock_layers   M4-M7
@@ -77,6 +79,9 @@ set site               asap7sc7p5t
 set target_util        0.62
 set aspect             2.0
 set core_margin        2.16
+
+# Die height of a fixed outline, empty where the netlist sizes the core
+set fixed_die_height   {}
 
 # Growth from the synthesized netlist to the placed one, on top of the exact
 # growth of the scan swap: repair buffers, sizing and the clock tree.
@@ -315,3 +320,12 @@ foreach tag {L R SL} {
   lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
 
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# A speed grade's own settings, by stage, replace the ones above.
+set grade_settings [flow_env FLOW_GRADE ""]
+if {$grade_settings ne ""} {
+  source $grade_settings
+}

@@ -42,7 +42,9 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 
 set_dont_use $dont_use_cells
-set_dont_use $slvt_cells
+if {!$slvt_in_repair} {
+  set_dont_use $slvt_cells
+}
 
 # Routing layers need the tracks, which the floorplan makes.
 if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
@@ -101,4 +103,38 @@ proc pass_through_nets {block} {
     error "[dict size $bus_nets] pass-through nets found, fewer than two for each bit"
   }
   return $bus_nets
+}
+
+# SLVT cells beyond the specification's share of all cells go back to LVT,
+# which has the same footprint, those with the most slack first.
+proc hold_slvt_cap {stage} {
+  set block [ord::get_db_block]
+  set cell_count 0
+  set slvt_insts {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    incr cell_count
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      lappend slvt_insts $inst
+    }
+  }
+  set excess [expr {[llength $slvt_insts] - int(floor($::slvt_cap * $cell_count))}]
+  if {$excess > 0} {
+    set ranked {}
+    foreach inst $slvt_insts {
+      set slack 1e30
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+        set slack [expr {min($slack, [get_property $pin slack_max])}]
+      }
+      lappend ranked [list $inst $slack]
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 1 $ranked] 0 [expr {$excess - 1}]] {
+      set inst [lindex $entry 0]
+      set lvt [[ord::get_db] findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
+      $inst swapMaster $lvt
+    }
+  }
+  puts [format "%s: SLVT %d of %d cells after the cap" $stage \
+    [expr {[llength $slvt_insts] - max(0, $excess)}] $cell_count]
 }
