@@ -188,6 +188,21 @@ foreach entry $placed {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gate flavour
+# ----------------------------------------------------------------------------
+
+# A grade may give the clock gates another Vt flavour of the same footprint.
+if {$clock_gate_flavour ne ""} {
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(ICGx[0-9]+_ASAP7_75t_)[A-Z]+$} [[$inst getMaster] getName] -> stem]} continue
+    $inst swapMaster [$db findMaster $stem$clock_gate_flavour]
+    incr gates
+  }
+  puts "floorplan: $gates clock gates in the $clock_gate_flavour flavour"
+}
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -83,6 +83,9 @@ set core_margin        2.16
 # Die height of a fixed outline, empty where the netlist sizes the core
 set fixed_die_height   {}
 
+# Vt flavour of every clock gate, empty to keep the one of the netlist
+set clock_gate_flavour {}
+
 # Growth from the synthesized netlist to the placed one, on top of the exact
 # growth of the scan swap: repair buffers, sizing and the clock tree.
 set area_allowance     0.10
