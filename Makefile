@@ -4,7 +4,21 @@
 
 PYTHON       ?= python3
 THREADS      ?= 8
-FLOW_DIR     ?= build/flow
+
+# The 1.41 GHz base builds in build/flow. make GRADE=fast builds the
+# 1.6 GHz grade in build/fast, from the period, settings and sources that
+# fast/grade.mk gives.
+GRADE          ?=
+GRADE_FILES    :=
+SYNTH_FILELIST := rtl/files.f
+SYNTH_DEPS     :=
+ifneq ($(GRADE),)
+include $(GRADE)/grade.mk
+else
+unexport CORE_PERIOD_PS FLOW_GRADE SYNTH_DONT_USE
+endif
+
+FLOW_DIR     ?= $(if $(GRADE),build/$(GRADE),build/flow)
 LIB_DIR      ?= $(FLOW_DIR)/lib
 STAMP_DIR    := $(FLOW_DIR)/stamps
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -67,18 +81,18 @@ $(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
 FLOORPLAN_TCL := flow/settings.tcl flow/setup.tcl flow/floorplan.tcl \
                  flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
 
-$(STAMP_DIR)/synth.sha: FORCE
-	@$(PYTHON) scripts/stamp.py $@ --list rtl/files.f rtl/files.f \
-	  constraints/srspm_func.sdc tools/synth.tcl tools/flow.mk
+$(STAMP_DIR)/synth.sha: $(SYNTH_DEPS) FORCE
+	@$(PYTHON) scripts/stamp.py $@ --list $(SYNTH_FILELIST) $(SYNTH_FILELIST) \
+	  constraints/srspm_func.sdc tools/synth.tcl tools/flow.mk $(GRADE_FILES)
 
 $(STAMP_DIR)/floorplan.sha: $(FLOW_DIR)/synth/srspm.v FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FLOW_DIR)/synth/srspm.v \
-	  constraints/srspm_func.sdc $(FLOORPLAN_TCL) tools/flow.mk
+	  constraints/srspm_func.sdc $(FLOORPLAN_TCL) tools/flow.mk $(GRADE_FILES)
 
 $(STAMP_DIR)/place.sha: $(FLOW_DIR)/2_floorplan.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FLOW_DIR)/2_floorplan.odb \
 	  constraints/srspm_func.sdc flow/settings.tcl flow/setup.tcl flow/place.tcl \
-	  flow/spares.tcl flow/scan_stitch.tcl tools/flow.mk
+	  flow/spares.tcl flow/scan_stitch.tcl tools/flow.mk $(GRADE_FILES)
 
 CTS_TCL   := flow/settings.tcl flow/setup.tcl flow/cts.tcl flow/cts_shift.tcl flow/clock_reports.tcl
 ROUTE_TCL := flow/settings.tcl flow/setup.tcl flow/route.tcl flow/detail_route.tcl flow/corridor.tcl \
@@ -87,21 +101,21 @@ FINAL_TCL := flow/settings.tcl flow/setup.tcl flow/finish.tcl
 
 $(STAMP_DIR)/cts.sha: $(FLOW_DIR)/3_place.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FLOW_DIR)/3_place.odb \
-	  constraints/srspm_func.sdc constraints/srspm_shift.sdc $(CTS_TCL) tools/flow.mk
+	  constraints/srspm_func.sdc constraints/srspm_shift.sdc $(CTS_TCL) tools/flow.mk $(GRADE_FILES)
 
 $(STAMP_DIR)/route.sha: $(FLOW_DIR)/4_cts.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FLOW_DIR)/4_cts.odb \
-	  constraints/srspm_func.sdc $(ROUTE_TCL) scripts/corridor_use.py tools/flow.mk
+	  constraints/srspm_func.sdc $(ROUTE_TCL) scripts/corridor_use.py tools/flow.mk $(GRADE_FILES)
 
 $(STAMP_DIR)/final.sha: $(FLOW_DIR)/5_route.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(FLOW_DIR)/5_route.odb $(FINAL_TCL) tools/flow.mk
+	@$(PYTHON) scripts/stamp.py $@ $(FLOW_DIR)/5_route.odb $(FINAL_TCL) tools/flow.mk $(GRADE_FILES)
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
 synth: $(FLOW_DIR)/synth/srspm.v
-$(FLOW_DIR)/synth/srspm.v: $(STAMP_DIR)/synth.sha $(ALL_LIBS)
+$(FLOW_DIR)/synth/srspm.v: $(STAMP_DIR)/synth.sha $(ALL_LIBS) $(SYNTH_DEPS)
 	@mkdir -p $(FLOW_DIR)/log
 	$(SYNTH_CMD) > $(FLOW_DIR)/log/1_synth.log 2>&1
 
@@ -148,7 +162,7 @@ $(FLOW_DIR)/reports/5_route_corridor.txt: $(FLOW_DIR)/5_route.odb scripts/corrid
 # Routed slack at SS and FF, one corner a session as at sign-off
 $(STAMP_DIR)/route_timing.sha: $(FLOW_DIR)/5_route.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef \
-	  constraints/srspm_func.sdc flow/settings.tcl flow/route_timing.tcl tools/reports.mk
+	  constraints/srspm_func.sdc flow/settings.tcl flow/route_timing.tcl tools/reports.mk $(GRADE_FILES)
 
 $(FLOW_DIR)/reports/5_route_timing.txt: $(STAMP_DIR)/route_timing.sha
 	TIMING_CORNER=SS $(ROUTE_TIMING_CMD) > $(FLOW_DIR)/log/5_4_timing_ss.log 2>&1
@@ -250,8 +264,9 @@ early: $(FLOW_DIR)/3_place.odb
 # measure. Every check runs, and the target fails if any of them failed.
 # make release runs it with the release bars, under which no item may stand
 # open.
-SIGNOFF_DIR     ?= build/signoff/srspm
-ECO_SIGNOFF_DIR ?= build/signoff/srspm_eco
+SIGNOFF_DIR      ?= build/signoff/srspm
+ECO_SIGNOFF_DIR  ?= build/signoff/srspm_eco
+FAST_SIGNOFF_DIR ?= build/signoff/srspm_fast
 SIGNOFF_FLAGS   ?=
 
 # The own checks of one layout: $(1) its placed DEF, $(2) its final files
@@ -275,8 +290,9 @@ BASE_CHECKS = $(call own_checks,$(FLOW_DIR)/3_place.def,$(FLOW_DIR)/6_final,buil
 ECO_CHECKS  = $(call own_checks,$(ECO_FLOW)/6_final.def,$(ECO_FLOW)/6_final,$(ECO_DIR)/netcheck,\
                  CHECK_ON_CHAIN=$(ECO_FLOW)/reports/eco_flops.txt)
 
-# The base and the ECO each get the whole sign-off run and every own check.
-signoff: gds views eco eco-views
+# The base, the ECO and the 1.6 GHz grade each get the whole sign-off run
+# and every own check.
+signoff: gds views eco eco-views fast-views
 	@failed=0; \
 	signoff run signoff/srspm.toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	for check in $(BASE_CHECKS); do \
@@ -288,6 +304,11 @@ signoff: gds views eco eco-views
 	  echo "==== eco: $$check"; \
 	  sh -c "$$check" || failed=$$((failed + 1)); \
 	done; \
+	signoff run signoff/srspm_fast.toml -j $(THREADS) --out $(FAST_SIGNOFF_DIR) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	for check in $(FAST_CHECKS); do \
+	  echo "==== fast: $$check"; \
+	  sh -c "$$check" || failed=$$((failed + 1)); \
+	done; \
 	echo "$$failed sign-off steps failed"; \
 	test $$failed -eq 0
 
@@ -295,15 +316,17 @@ release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # The abstract and both timing models of the ECO's layout are committed in
-# views/ at a release, and sign-off holds them equal to the ones just built.
+# views/ at a release, and those of the 1.6 GHz grade in views/fast/.
+# Sign-off holds them equal to the ones just built.
 RELEASE_VIEWS := srspm.lef srspm_ss.lib srspm_ff.lib
 
-release-views: eco-views
-	@mkdir -p views
+release-views: eco-views fast-views
+	@mkdir -p views/fast
 	for view in $(RELEASE_VIEWS); do cp $(ECO_VIEWS)/$$view views/$$view; done
+	for view in $(RELEASE_VIEWS); do cp $(FAST_VIEWS)/$$view views/fast/$$view; done
 
 clean:
-	rm -rf $(FLOW_DIR) $(ECO_DIR)
+	rm -rf $(FLOW_DIR) $(ECO_DIR) $(FAST_DIR)
 -include ci.mk
 -include netcheck.mk
 -include tools/views.mk
@@ -311,3 +334,4 @@ clean:
 -include tools/eco.mk
 include eco/eco.mk
 -include eco/bench.mk
+include fast/fast.mk

@@ -357,11 +357,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--stage", choices=["floorplan", "place"], default="place")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="settings file, repeated for a grade's own after the base's (flow/settings.tcl)")
     parser.add_argument("--limits", default="signoff/srspm.limits.toml")
     args = parser.parse_args()
 
-    settings = layout_db.read_settings(args.settings)
+    settings = {}
+    for path in args.settings or ["flow/settings.tcl"]:
+        settings.update(layout_db.read_settings(path))
     with open(args.limits, "rb") as handle:
         limits = tomllib.load(handle)
     masters = layout_db.read_lef_masters()

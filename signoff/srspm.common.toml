@@ -1,18 +1,6 @@
 # ---------------------------------------------------------------------------
-# srspm.common.toml   Modes, macros, scan and crossings of both layouts
+# srspm.common.toml   Macros, scan and crossings of every layout
 # ---------------------------------------------------------------------------
-
-# ---------------------------------------------------------------------------
-# Modes
-# ---------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/srspm_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/srspm_shift.sdc"]
 
 # ---------------------------------------------------------------------------
 # Macros

@@ -15,6 +15,18 @@ synth = "build/flow/synth/srspm.v"
 def   = "$layout.def"
 gds   = "$layout.gds"
 
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/srspm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/srspm_shift.sdc"]
+
 # The hand-off views are built from the ECO's layout and held in
 # signoff/srspm_eco.toml. make views still builds the base's, which the
 # views read-back fault below damages.

@@ -17,6 +17,18 @@ def   = "$layout.def"
 gds   = "$layout.gds"
 
 # ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/srspm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/srspm_shift.sdc"]
+
+# ---------------------------------------------------------------------------
 # Frozen base
 # ---------------------------------------------------------------------------
 

@@ -1,0 +1,51 @@
+# ============================================================================
+# fast.mk  Layout, views and checks of the 1.6 GHz grade
+# ============================================================================
+
+FAST_DIR   := build/fast
+FAST_VIEWS := $(FAST_DIR)/views
+
+# The grade runs the base's stage rules in a make of its own. FLOW_DIR and
+# LIB_DIR are exported by this make, so they are given again.
+FAST_MAKE = $(MAKE) --no-print-directory GRADE=fast FLOW_DIR=$(FAST_DIR) LIB_DIR=$(FAST_DIR)/lib
+
+.PHONY: fast fast-place fast-views fast-checks fast-clock-insertion fast-bus-report
+
+# ----------------------------------------------------------------------------
+# Layout and views
+# ----------------------------------------------------------------------------
+
+fast:
+	$(FAST_MAKE) gds
+
+fast-place:
+	$(FAST_MAKE) place
+
+fast-views: fast
+	$(FAST_MAKE) views VIEW_DIR=$(FAST_VIEWS) VIEW_SOURCE=$(FAST_DIR)/6_final
+
+fast-clock-insertion: fast
+	$(FAST_MAKE) clock-insertion REPORT_DIR=$(FAST_DIR)/clock
+
+fast-bus-report: fast
+	$(FAST_MAKE) bus-report
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# The floorplan check reads the grade's settings after the base's, and its
+# locked limits.
+FAST_FLOORPLAN = --settings flow/settings.tcl --settings flow/fast.tcl \
+                 --limits signoff/srspm_fast.limits.toml
+
+FAST_CHECKS = $(call own_checks,$(FAST_DIR)/3_place.def $(FAST_FLOORPLAN),$(FAST_DIR)/6_final,$(FAST_DIR)/netcheck)
+
+fast-checks:
+	@failed=0; \
+	for check in $(FAST_CHECKS); do \
+	  echo "==== fast: $$check"; \
+	  sh -c "$$check" || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed own checks of the 1.6 GHz grade failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,39 @@
+# ---------------------------------------------------------------------------
+# srspm_fast.toml   Sign-off of the 1.6 GHz grade
+# ---------------------------------------------------------------------------
+
+include = ["signoff/srspm_fast.limits.toml", "signoff/srspm.common.toml"]
+design  = "fast/design.json"
+
+# The grade is release 2.0's function, the RTL copy with the ECO's patch,
+# synthesized and laid out at 625 ps in a layout of its own.
+[vars]
+layout = "build/fast/6_final"
+
+[files]
+synth = "build/fast/synth/srspm.v"
+def   = "$layout.def"
+gds   = "$layout.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+# The functional constraints take the grade's period from CORE_PERIOD_PS.
+[[mode]]
+name = "func"
+sdc  = ["constraints/srspm_func.sdc"]
+vars = { CORE_PERIOD_PS = "625.0" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/srspm_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Drop-in
+# ---------------------------------------------------------------------------
+
+[frozen]
+start  = "build/flow/6_final.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "the grade replaces the 1.41 GHz macro in the same place of the SoC, so its pins, their order and its outline are those of the signed-off base"
