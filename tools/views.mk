@@ -22,9 +22,11 @@ views: $(VIEW_FILES) $(VIEW_DIR)/reports/check_views.txt $(VIEW_DIR)/reports/clo
 $(VIEW_DIR)/srspm_views.sdc: constraints/srspm_func.sdc scripts/sdc_without_drivers.py
 	$(PYTHON) scripts/sdc_without_drivers.py $< $@
 
+# A grade's copy of the functional constraints carries the grade's period
+# as its default, so that the hand-off SDC needs no variable set.
 $(VIEW_DIR)/srspm_%.sdc: constraints/srspm_%.sdc
 	@mkdir -p $(@D)
-	cp $< $@
+	sed 's/^set core_period 709.2$$/set core_period $(or $(CORE_PERIOD_PS),709.2)/' $< > $@
 
 # ----------------------------------------------------------------------------
 # Abstract, parasitics and timing models
