@@ -11,7 +11,7 @@ CI_FUNCTION ?= lock,design,bench,mutants,coverage
 CI_LAYOUT   ?= $(FLOW_DIR)/3_place
 CI_FINAL    ?= $(FLOW_DIR)/6_final
 CI_LEFS      = $(wildcard $(PLATFORM_DIR)/lef/*.lef)
-CI_STEPS    := model function flow stages route early floorplan equiv eco
+CI_STEPS    := model function flow stages route early floorplan equiv eco fast fast-route
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -77,3 +77,17 @@ ci-eco:
 	signoff run signoff/srspm_eco.toml -j $(CI_THREADS) --only bench,placement,frozen,goals \
 	  --out $(CI_DIR)/eco
 	$(PYTHON) scripts/spare_cells.py --max-distance $(SPARE_REACH) $(ECO_FLOW)/6_final.def
+
+# The 1.6 GHz grade through detailed routing, then the router, stage and
+# floorplan checks on its layout. The checks are a step of their own, so
+# that the stage logs exist when make reads their names.
+ci-fast:
+	$(MAKE) --no-print-directory fast
+
+ci-fast-route:
+	$(PYTHON) scripts/check_stage_reports.py --def $(FAST_DIR)/6_final.def --lef $(CI_LEFS) \
+	  --log $(wildcard $(FAST_DIR)/log/[2-9]_*.log)
+	$(PYTHON) scripts/check_route.py --name srspm_fast --def $(FAST_DIR)/6_final.def \
+	  --drc $(FAST_DIR)/reports/5_route_drc.rpt --summary $(FAST_DIR)/reports/5_route_timing.txt
+	$(PYTHON) scripts/check_floorplan.py --stage place $(FAST_DIR)/3_place.def $(FAST_FLOORPLAN)
+
