@@ -219,14 +219,15 @@ corridor-image: $(FLOW_DIR)/6_corridor_m6.png
 $(FLOW_DIR)/6_corridor_m6.png: $(FLOW_DIR)/6_final.odb scripts/corridor_picture.py
 	$(PYTHON) scripts/corridor_picture.py --scale 5 $(FLOW_DIR)/6_final.def $@
 
-# The README's picture of the routed layout, committed from the last run,
-# at the width the README shows it
+# The README's picture: the placed cells of a routed layout by unit, at the
+# width the README shows it. It is drawn from the 1.6 GHz grade unless
+# README_DEF names another layout.
 PICTURE_DIR ?= doc/images
+README_DEF  ?= build/fast/6_final.def
 
 doc-image:
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/6_final.def IMAGE_WIDTH=600 \
-	  IMAGE_FILE=$(PICTURE_DIR)/srspm_routed.png openroad -exit flow/image.tcl \
-	  > $(FLOW_DIR)/log/doc_image.log 2>&1
+	$(PYTHON) scripts/unit_picture.py --scale 2.2 --legend-size 1 $(README_DEF) \
+	  $(PICTURE_DIR)/srspm_cells.png
 
 # The specification's pictures of the routed layout: cells by unit, and
 # signal wire density with the overflow left by the global route

@@ -126,6 +126,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("png")
     parser.add_argument("--scale", type=float, default=4.0, help="pixels per um")
+    parser.add_argument("--legend-size", type=int, default=2, help="legend text scale, 1 for a small picture")
     args = parser.parse_args()
 
     try:
@@ -204,7 +205,9 @@ def main():
     legend_rows = 8
     legend_top = height + 12
     view = picture.View(layout, args.scale)
-    canvas = picture.Canvas(view.width, legend_top + legend_rows * (picture.LINE_HEIGHT * 2 + 2) + 8, BACKGROUND)
+    legend_size = args.legend_size
+    canvas = picture.Canvas(view.width, legend_top + legend_rows * (picture.LINE_HEIGHT * legend_size + 2) + 8,
+                            BACKGROUND)
     colours = [BACKGROUND, FILL, FLOW, UNITS[-1][2]] + [rgb for _, _, rgb in UNITS]
     lookup = numpy.array([canvas.colour(rgb) for rgb in colours], dtype=numpy.uint8)
     canvas.pixels[:height, :width] = lookup[best]
@@ -217,7 +220,7 @@ def main():
     column_width = width // 3
     for start in range(0, len(entries), legend_rows):
         picture.draw_legend(canvas, 8 + column_width * (start // legend_rows), legend_top,
-                            entries[start:start + legend_rows])
+                            entries[start:start + legend_rows], legend_size)
     canvas.save(args.png)
 
     print("unit_picture: %s, %d x %d pixels" % (args.png, canvas.width, canvas.height))
