@@ -37,3 +37,17 @@ sdc  = ["constraints/srspm_shift.sdc"]
 start  = "build/flow/6_final.def"
 keep   = ["pins", "pin_order", "outline"]
 reason = "the grade replaces the 1.41 GHz macro in the same place of the SoC, so its pins, their order and its outline are those of the signed-off base"
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# The grade's abstract and timing models, built again by make fast-views
+# from its final layout
+[[rebuilt]]
+committed = "views/fast/srspm.lef"
+built     = "build/fast/views/srspm.lef"
+
+[[rebuilt]]
+committed = "views/fast/srspm_*.lib"
+built     = "build/fast/views/srspm_*.lib"
