@@ -1173,3 +1173,351 @@ bias that collects near bin 0. In a model run on noise alone with a standard
 deviation of 20 per component, bins 0 to 2 held powers of 32 to 42 while
 the median of the bins from 3 up was 2. Where the threshold is below that level
 the first bin above it is near bin 0, whatever the true delay.
+
+13 The 1.6 GHz Grade
+====================
+
+13.1 Scope
+----------
+
+The 1.6 GHz grade (srspm_fast) is a second layout of the macro for the
+SoC's faster part, at a clk_core period of 625 ps. It carries the
+function of release 2.0, that is the RTL with the change of CFG_STATUS[1]
+(srspm: Interface, section 4.6) applied as a patch and synthesized. The
+1.41 GHz grade carries that bit on spare cells in the metal layers alone
+(srspm: Integration Notes, section 8). The outline (die 271.08 x
+135.54 um), the pins and their order, the floorplan, the power grid and
+the spare-cell pattern are those of the 1.41 GHz grade, so the grade is a
+drop-in for it. The top module is ``srspm`` in both grades, and no RTL
+change is planned, so that both remain one design.
+
+The limits of the two grades differ only in the items of the following
+table. All other limits of this specification apply to both.
+
+==========================  ===============  ===============
+Item                        1.41 GHz grade   1.6 GHz grade
+==========================  ===============  ===============
+clk_core period             709.2 ps         625 ps
+Setup uncertainty (3%)      21.3 ps          18.8 ps
+==========================  ===============  ===============
+
+The constraints derive the setup uncertainty as 3% of the period rounded
+up to 0.1 ps, which gives 18.8 ps for the 18.75 ps of the limit.
+
+13.2 Register to Register
+-------------------------
+
+Each flop becomes the scan flop SDFHx1 at the scan swap. Its figures in
+the kit's SS libraries are given in the following table, in ps, at a
+clock slew of 30 ps (the clock pins of run r20 had 33.2 ps), a D slew of
+40 ps and 2.88 fF on QN. Each is the worse of rise and fall, and the setup
+is the largest of the D arcs. The last column is the delay of a NAND2x1
+at a 30 ps input slew and 2.88 fF, the mean of its four arcs, which is
+used to count the logic depth in gates.
+
+=======  ===========  =====  ========  =======
+Flavour  Clock to QN  Setup  Overhead  NAND2x1
+=======  ===========  =====  ========  =======
+RVT      102.1        35.3   137.4     32.0
+LVT      75.2         27.6   102.8     25.1
+SLVT     60.6         21.2   81.8      20.6
+=======  ===========  =====  ========  =======
+
+The register-to-register budget at 625 ps is derived in the following
+table beside that of section 10.1, with the 5% derate applied to the
+whole path as there.
+
+=============================  ========  ========
+Item (ps)                      709.2 ps  625 ps
+=============================  ========  ========
+Period                         709.2     625.0
+Setup uncertainty (3%)         21.3      18.8
+Available                      687.9     606.2
+Path at 5% derate              655.1     577.3
+Logic between RVT flops        517.7     439.9
+Logic between LVT flops        552.3     474.5
+Logic between SLVT flops       573.3     495.5
+NAND2x1 stages, RVT            16        13
+NAND2x1 stages, LVT            22        18
+NAND2x1 stages, SLVT           27        24
+=============================  ========  ========
+
+Section 10.1 counts about 80 ps for the flop, which is the SLVT flop's
+figure. The flops of the 1.41 GHz grade are mostly RVT and take
+137.4 ps. The shorter period takes 77.8 ps off the path. LVT and SLVT
+flops recover 34.6 and 55.6 ps of it, and the rest comes from the
+cells, since an LVT gate is about 22% faster than the RVT gate of the
+same footprint and an SLVT gate about 18% faster than the LVT one. A path
+that filled the RVT budget at 709.2 ps (517.7 ps of logic) needs about
+406 ps in LVT cells, within the 474.5 ps that LVT flops leave at 625 ps.
+
+13.3 SRAMs
+----------
+
+The SRAM budgets at 625 ps follow from the figures of section 10.3 in the
+following table. The SRAM views are typical only, and all figures here
+are estimates. The lead is the time by which an SRAM clock pin arrives
+ahead of the registers that it shares data with, and an input path runs
+from the register's clock pin, with its clock to output, to the SRAM pin.
+
+=====================================  ==========  ==========
+Item (ps)                              709.2 ps    625 ps
+=====================================  ==========  ==========
+Period less setup uncertainty          687.9       606.2
+Read, clock to output at 10% derate    240         240
+Read, wire and register setup          about 30    about 30
+Read, left                             about 418   about 336
+Input pin setup                        50          50
+Input path at a lead of 150 ps         488         406
+Input path at a lead of 50 ps          588         506
+Input path at a lead of 43 ps (r20)    595         513
+=====================================  ==========  ==========
+
+A lead adds to the time of the read path and takes from that of the input
+paths, whose 50 ps of hold it eases. In run r20 the leads were 43 ps at
+most, and the input pins' hold was met by hold buffers (section 13.8).
+The select that feeds the lanes from the four antenna buffers starts at
+the wrappers' read registers and is timed as a register-to-register path
+(section 13.2).
+
+13.4 Ports
+----------
+
+The time left inside the macro at 625 ps is derived in the following
+table as in section 10.2, with the figure of the 1.41 GHz grade beside
+it.
+
+=================  ==========  ===========================  ========  ========
+Ports              Budget      Inside the macro             625 ps    709.2 ps
+=================  ==========  ===========================  ========  ========
+s_axis\_           280 ps      625 - 280 - 18.8             326.2     408
+m_axis\_           320 ps      625 - 320 - 18.8             286.2     368
+pt_in\_, pt_out\_  390 ps      625 - 390 - 18.8             216.2     298
+ring\_             4 ns        10,000 - 4,000 - 300         5,700     5,700
+scan\_ (shift)     4 ns        10,000 - 4,000 - 300         5,700     5,700
+=================  ==========  ===========================  ========  ========
+
+The figures count from the mean clock arrival at the registers. An input
+loses its register's offset from the mean where the register is early,
+and an output where it is late, up to the 30 ps of section 9.5, which
+leaves the pass-through 186.2 ps at worst. In run r13 the pt_in_valid
+path took about 242 ps, six of its nine stages being hold buffers, which
+would not fit. Hold buffering at these inputs is therefore limited by the
+setup room rule of section 13.8.
+
+A clock gate enable fed from a port has less time. The west pass-through
+stage's data flops sit behind a gate enabled by pt_in_valid (section 8).
+The gate drives a local tree of three to four levels to its 513 flops.
+Because the tree builder balances those flops to the mean, the gate's
+clock arrives about 155 ps ahead of it. The budget of this enable is
+derived in the following table.
+
+==============================================  ==============
+Item                                            ps
+==============================================  ==============
+Input budget after the mean clock arrival       216.2
+Gate clock ahead of the mean (run r23)          about 155
+Left for the input path and the enable setup    about 61
+Enable setup of ICGx1 at SS, RVT                59 to 64
+Enable setup of ICGx1 at SS, LVT                42 to 50
+Enable setup of ICGx1 at SS, SLVT               34 to 43
+Slack at sign-off with the RVT gate (run r23)   -24.1
+Slack expected with the SLVT gate               about -3 to +1
+==============================================  ==============
+
+The clock gates of the grade take the SLVT flavour of the same
+footprint, whose enable setup is about 20 to 25 ps shorter than that of
+RVT, and the swap moves no cell. Against the -24.1 ps of run r23 that
+leaves the enable at about zero. If the sign-off slack stays under 5 ps
+after the swap, the west gate's local tree is built one level shallower,
+which takes the gate's clock later by about one buffer delay (25 ps at
+SS) while its flops stay at the mean.
+
+13.5 Paths That Miss at 625 ps
+------------------------------
+
+An endpoint of run r20 misses at 625 ps, if nothing else changes, when
+its setup slack at SS is under 81.7 ps, because the period falls by
+84.2 ps and the uncertainty by 2.5 ps. Of 26,720 setup endpoints, 2,059
+do, as the following table gives.
+
+==================  =========  ==================
+r20 slack (ps)      Endpoints  Slack at 625 ps
+==================  =========  ==================
+under 20            11         under -61.7
+20 to 40            298        -61.7 to -41.7
+40 to 60            803        -41.7 to -21.7
+60 to 81.7          947        -21.7 to 0
+81.7 to 120         2,048      0 to +38.3
+==================  =========  ==================
+
+The 2,059 endpoints fall into the groups of the following table. The
+last column gives the result of the sign-off slack check on the grade's
+first layout (run r23).
+
+======================  =========  ========================================  ====
+Group                   Endpoints  Paths                                     r23
+======================  =========  ========================================  ====
+Zoom lanes              796        accumulators, multipliers, phase inside   met
+                                   each lane
+IFFT                    about 330  twiddle products (twiddle_cos/sin to      met
+                                   re/im_cos/sin), result rounding,
+                                   twiddle index, bank addresses
+Pass-through inputs     151        pt_in_data to u_pt_west.data_q            met
+Power accumulation      about 150  u_pacc previous value to pw_wdata, bin    met
+                                   to re/im partial products, total
+CORDIC                  about 150  shift to component, x to y and y to x,    met
+                                   phase, partial products
+Sequence to correlator  about 150  u_seq.ref_cos/sin/data to                 met
+                                   u_corr.n_low/middle/high, m_product
+Detector                about 80   first_bin to peak_value and peak_bin,     met
+                                   noise_floor by factor products
+Ingest                  about 40   skid_count to win_start, factor,          met
+                                   seq_group to sequence step and residue
+Zoom control            about 25   delay_base to lane_delay,                 met
+                                   candidate_power to best_delay and
+                                   best_power
+Others                  about 190  remainder of the 2,059                    met
+======================  =========  ========================================  ====
+
+Every group is closed by the same measures: synthesis at 625 ps with LVT
+and SLVT cells, repair in the layout with SLVT allowed under the cap
+(section 13.6), and for the ports the measures of section 13.4. The
+sequencer's paths into the correlator also carry the clock branch loss of
+section 13.7. The trial syntheses of the release 2.0 RTL at SS are given
+in the following table, with that of the 1.41 GHz grade for comparison.
+
+==========  ========  ======  ===============  =========
+Flavours    Period    Cells   SLVT cells       Cell area
+==========  ========  ======  ===============  =========
+LVT, RVT    709.2 ps  71,381  0                9,603 um²
+LVT         625 ps    70,235  0                9,573 um²
+LVT, SLVT   625 ps    67,636  14,765 (21.8%)   9,291 um²
+==========  ========  ======  ===============  =========
+
+At 625 ps the LVT synthesis missed by an estimated 50 ps, worst at the
+pt_out ports, and the LVT and SLVT synthesis by an estimated 8 ps (1.2%
+of the period). The grade is therefore synthesized with LVT and SLVT, and
+the layout closes the rest. In run r23 placement ended with a worst slack
+of +7.1 ps against a setup margin of 15 ps, and its repair returned
+10,934 cells with slack to RVT. The sign-off slack check of that layout
+met setup at every endpoint but the west gate's enable of section 13.4
+(-24.1 ps), and met hold and the electrical limits.
+
+If paths remain that only an RTL change would close, the paths and the
+change that would close them are recorded with the grade's runs, and the
+miss is listed with its best figure.
+
+13.6 Vt Plan
+------------
+
+LVT is unrestricted, and SLVT is held to 25% of the cells, which
+``scripts/slvt_share.py`` checks on the final DEF. The flavours that each
+kind of cell may take are given in the following table.
+
+====================  ==============  ============================================
+Cells                 Flavours        Rule
+====================  ==============  ============================================
+Logic of synthesis    LVT, SLVT       RVT is barred, except the clock gate cell
+                                      that the RTL instantiates
+Flops                 LVT, SLVT       as synthesis maps them (11,511 LVT and
+                                      1,152 SLVT)
+Logic repaired        LVT, SLVT, RVT  SLVT is allowed, and cells with slack can
+                                      return to RVT to save leakage
+Clock tree buffers    LVT             as in the 1.41 GHz grade
+Clock gates           SLVT            same footprint as the RTL's cell
+Hold buffers          RVT             as in the 1.41 GHz grade
+====================  ==============  ============================================
+
+Every repair stage ends by returning the SLVT cells with the most slack
+to LVT while the share is over the cap. SLVT is expected to go first to
+the lane accumulator loop, which section 10.1 names as the limit of the
+clock under the cap.
+
+Synthesis gives 21.8% SLVT. The layout is expected to end at about 15 to
+20%, because repair returns cells with slack to RVT and the clock tree and
+hold buffers add cells of other flavours. The cell counts are given in the
+following table against the final layout of the 1.41 GHz grade.
+
+=============  =============  ==========================
+Item           1.41 GHz, r20  1.6 GHz, r23 placement
+=============  =============  ==========================
+LVT cells      27,714         26,952
+RVT cells      57,468         35,642
+SLVT cells     0              10,591 (14.5%)
+All cells      85,182         73,185
+=============  =============  ==========================
+
+At TT each step from RVT to LVT to SLVT raises a cell's leakage about
+ten times (NAND2x1: 0.11, 1.04 and 10.4 nW). Of the 1.715 mW of leakage
+in run r20, the SRAMs take 1.676 mW (13 x 128.9 uW in their typical
+views) and the standard cells about 0.04 mW. Weighted by those factors,
+the counts of r23's placement leak about four times as much as r20's
+cells, and a final share of 20% about six times. The grade is therefore
+expected to leak about 1.8 to 1.9 mW, more than the 1.41 GHz grade because
+it has SLVT cells and no RVT majority. The figures are estimates, and the
+measured share, counts and leakage of the final layout are given in the
+grade's run records.
+
+13.7 Clock Plan
+---------------
+
+The clock plan starts from the insertion of run r20 at SS by sink group
+(section 9.5), summarized in the following table.
+
+==================================  ==========================================
+Item (run r20)                      Value
+==================================  ==========================================
+Mean arrival at the flops           325.7 ps SS, 247.0 ps TT, 203.3 ps FF
+Skew                                64.2 ps
+Port registers from the mean        21.7 ps SS, 22.2 ps FF
+Clock pin slew                      33.2 ps
+Gated and ungated flop means        5.3 ps apart
+Clock gate clock pins               spread over 167 ps
+Sequencer's branch                  14.9 ps after the mean
+SRAM clock pins                     at most 43 ps ahead of their read
+                                    registers
+==================================  ==========================================
+
+The grade keeps the clock structure of section 9.5. The tree builder
+balances the flops behind each gate with the free flops, not the gates'
+clock pins, under the same 10 ps skew bound as the 1.41 GHz grade.
+Port registers must lie within 30 ps of the mean at SS and FF. The
+sign-off bar falls to 31.25 ps (5% of 625 ps), which leaves only 1.25 ps
+between the two, against 5.5 ps at 709.2 ps.
+
+The sequencer's branch lay 14.9 ps late in run r20 and cost about 12 ps
+on the worst path at 709.2 ps, from the sequence generator into the
+correlator. At 625 ps the same loss is 1.9% of the period. The grade
+takes it from the room that synthesis with LVT and SLVT gives that group,
+and ``make clock-insertion`` gives the branch's figure for each layout.
+
+The SRAM clock pins hang on the register tree as in section 10.3, with
+the lead planned at 50 to 150 ps. The input paths keep at least 406 ps at
+the plan's largest lead (section 13.3).
+
+13.8 Hold Plan
+--------------
+
+Hold is checked at FF with 8 ps of uncertainty, as in the 1.41 GHz grade,
+whose hold at FF was +3.4 ps in run r20. The grade repairs hold to the
+margins of the following table from its first layout.
+
+====================  ===========================  ==========  ===========
+Stage                 Parasitics                   Registers   SRAM inputs
+====================  ===========================  ==========  ===========
+Clock tree            placement estimate           10 ps       10 ps
+Routing ECO           extracted, routed layout     5 ps        14 ps
+====================  ===========================  ==========  ===========
+
+Sign-off read hold about 2 ps below the flow at the pass-through inputs
+and about 10 ps below it at the SRAM inputs (section 10.3, runs r15 and
+r20), and the margins of the routing ECO cover that gap. A hold buffer
+(BUFx2, RVT) adds about 17 ps at FF and costs about 32 ps at SS at a
+20 ps slew and 1.44 fF. Hold buffering is therefore held back at any
+endpoint whose setup at SS has less than 60 ps of room, to avoid trading
+a hold miss for a setup miss at the pass-through inputs and clock gate
+enables.
+
+The number of hold endpoints under 5 ps at FF after sign-off is given for
+both grades with the grade's sign-off run.
