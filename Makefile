@@ -15,7 +15,7 @@ SYNTH_DEPS     :=
 ifneq ($(GRADE),)
 include $(GRADE)/grade.mk
 else
-unexport CORE_PERIOD_PS FLOW_GRADE SYNTH_DONT_USE
+unexport CORE_PERIOD_PS FLOW_GRADE SYNTH_DONT_USE PIN_SOURCE
 endif
 
 FLOW_DIR     ?= $(if $(GRADE),build/$(GRADE),build/flow)

@@ -15,10 +15,11 @@ FAST_MAKE = $(MAKE) --no-print-directory GRADE=fast FLOW_DIR=$(FAST_DIR) LIB_DIR
 # Layout and views
 # ----------------------------------------------------------------------------
 
-fast:
+# The grade copies its pins from the base's floorplan, which is made first.
+fast: $(FLOW_DIR)/2_floorplan.odb
 	$(FAST_MAKE) gds
 
-fast-place:
+fast-place: $(FLOW_DIR)/2_floorplan.odb
 	$(FAST_MAKE) place
 
 fast-views: fast

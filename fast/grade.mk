@@ -10,6 +10,12 @@ export CORE_PERIOD_PS FLOW_GRADE
 
 SYNTH_FILELIST := build/eco/src/rtl/files.f
 SYNTH_DEPS     := build/eco/src/.applied
-GRADE_FILES    := fast/grade.mk flow/fast.tcl tools/fast.mk
+
+# Every pin but the pass-through's is copied from the base's floorplan,
+# which make fast builds first.
+PIN_SOURCE     := build/flow/2_floorplan.def
+export PIN_SOURCE
+
+GRADE_FILES    := fast/grade.mk flow/fast.tcl tools/fast.mk $(PIN_SOURCE)
 
 include tools/fast.mk

@@ -63,22 +63,51 @@ foreach {prefix edge_x} [list pt_in $die_left pt_out $die_right] {
 # Other interfaces
 # ----------------------------------------------------------------------------
 
-# SRS stream on the north edge over the gap between the antenna buffer
-# pairs, where ingest and the correlator stand.
-set gap_left  [expr {[[[dict get $macros u_ant_mem1] getBBox] xMax] / double($dbu)}]
-set gap_right [expr {[[[dict get $macros u_ant_mem2] getBBox] xMin] / double($dbu)}]
-set_io_pin_constraint -pin_names [ports_like s_axis_*] -region top:[expr {$gap_left + 1.0}]-[expr {$gap_right - 1.0}]
+# A grade takes every other pin from the base's floorplan, shape and place,
+# so that it can replace the base in the SoC. The base's pins follow its own
+# netlist, which a grade's differs from.
+if {$pin_source ne ""} {
+  set handle [open $pin_source]
+  set text [read $handle]
+  close $handle
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units
+  set pins_text [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+  set pin_pattern {- (\S+) \+ NET [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+  set copied 0
+  foreach {all name layer x1 y1 x2 y2 status x y} [regexp -all -inline -- $pin_pattern $pins_text] {
+    if {[string match pt_* $name] || [$block findBTerm $name] eq "NULL"} continue
+    set centre [list [expr {($x + ($x1 + $x2) / 2.0) / $def_units}] [expr {($y + ($y1 + $y2) / 2.0) / $def_units}]]
+    set size   [list [expr {($x2 - $x1) / double($def_units)}] [expr {($y2 - $y1) / double($def_units)}]]
+    place_pin -pin_name $name -layer $layer -location $centre -pin_size $size
+    foreach bpin [[$block findBTerm $name] getBPins] {
+      $bpin setPlacementStatus $status
+    }
+    incr copied
+  }
+  set expected [expr {[llength [$block getBTerms]] - 2 * $pass_bits}]
+  if {$copied != $expected} {
+    error "pins: $copied pins copied from $pin_source, $expected expected"
+  }
+  puts "pins: $copied pins copied from $pin_source"
+} else {
 
-# Reports and ring on the south edge, east of the last lane channel, next
-# to the report and ring logic. Scan, clocks and resets on the south edge
-# west of them.
-set east_left [expr {[[[dict get $macros u_ant_mem2] getBBox] xMin] / double($dbu)}]
-set south_ports [concat [ports_like m_axis_*] [ports_like ring_*]]
-set_io_pin_constraint -pin_names $south_ports -region bottom:$east_left-[expr {$die_right - 10.0}]
-set control_ports [concat [ports_like scan_*] [ports_like clk_*] [ports_like rst_*]]
-set_io_pin_constraint -pin_names $control_ports -region bottom:10.0-$east_left
+  # SRS stream on the north edge over the gap between the antenna buffer
+  # pairs, where ingest and the correlator stand.
+  set gap_left  [expr {[[[dict get $macros u_ant_mem1] getBBox] xMax] / double($dbu)}]
+  set gap_right [expr {[[[dict get $macros u_ant_mem2] getBBox] xMin] / double($dbu)}]
+  set_io_pin_constraint -pin_names [ports_like s_axis_*] -region top:[expr {$gap_left + 1.0}]-[expr {$gap_right - 1.0}]
 
-place_pins -hor_layers $edge_hor_layer -ver_layers $edge_ver_layer -corner_avoidance 5.0
+  # Reports and ring on the south edge, east of the last lane channel, next
+  # to the report and ring logic. Scan, clocks and resets on the south edge
+  # west of them.
+  set east_left [expr {[[[dict get $macros u_ant_mem2] getBBox] xMin] / double($dbu)}]
+  set south_ports [concat [ports_like m_axis_*] [ports_like ring_*]]
+  set_io_pin_constraint -pin_names $south_ports -region bottom:$east_left-[expr {$die_right - 10.0}]
+  set control_ports [concat [ports_like scan_*] [ports_like clk_*] [ports_like rst_*]]
+  set_io_pin_constraint -pin_names $control_ports -region bottom:10.0-$east_left
+
+  place_pins -hor_layers $edge_hor_layer -ver_layers $edge_ver_layer -corner_avoidance 5.0
+}
 
 # ----------------------------------------------------------------------------
 # Pin order
