@@ -42,12 +42,46 @@ foreach inst [$block getInsts] {
 puts "cts: [dict size $sram_clocks] SRAM clock pins off the clock net"
 
 # ----------------------------------------------------------------------------
+# West stage clock gate
+# ----------------------------------------------------------------------------
+
+# The west pass-through stage's clock gate stands alone in its strip, and
+# the tree builder can hang it on a distant leaf, whose long wire gave the
+# gate's clock pin a 97 ps slew and 53 ps of enable setup. A grade may give
+# the gate a buffer of its own beside it before the tree is built, which
+# the tree builder then balances like the gate.
+if {$west_gate_clock_buffer ne ""} {
+  set gate   [$block findInst "$pass_west_stage.u_cg.u_icg"]
+  set pin    [$gate findITerm CLK]
+  set net    [$pin getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $west_gate_clock_buffer] "${pass_west_stage}_gate_clkbuf"]
+  set gate_clock [odb::dbNet_create $block "${pass_west_stage}_gate_clk"]
+  $gate_clock setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  $pin disconnect
+  $pin connect $gate_clock
+  [$buffer findITerm Y] connect $gate_clock
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  detailed_placement
+  puts "cts: [$gate getName] clocked through [$buffer getName] from [$net getName]"
+}
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 
 # clk_core and clk_ring get a tree each. Gated branches are balanced
 # against the free ones, so the ungated pass-through valid flops land with
 # their gated data flops.
+set cts_options {}
+if {$cts_buffer_distance ne ""} {
+  lappend cts_options -distance_between_buffers $cts_buffer_distance
+}
+if {$cts_clone_gates} {
+  lappend cts_options -clone_clock_gates
+}
 clock_tree_synthesis \
   -root_buf                     $cts_root_buffer \
   -buf_list                     $cts_buffers \
@@ -55,7 +89,8 @@ clock_tree_synthesis \
   -max_slew                     $cts_max_slew \
   -sink_clustering_size         $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
-  -apply_ndr                    none
+  -apply_ndr                    none \
+  {*}$cts_options
 
 # ----------------------------------------------------------------------------
 # Leaf sinks across a macro
@@ -232,6 +267,9 @@ puts "cts: $clock_cells clock tree cells kept through repair"
 
 # Port budgets now count from the mean arrival of the built tree.
 set ::clock_tree_built 1
+if {[llength $repair_dont_use]} {
+  set_dont_use $repair_dont_use
+}
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

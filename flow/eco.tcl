@@ -155,6 +155,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   set_case_analysis 0 [get_ports scan_en]
 
+  # A grade may repair setup on the extracted parasitics as well, with the
+  # moves it names. Threshold swaps keep the footprint and the wires.
+  if {$round == 1 && $eco_setup_moves ne ""} {
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
+  }
+
   # One buffer ahead of each hold endpoint. A pass-through input's net is
   # released for it, since the inputs stay in the west strip.
   set targets [hold_targets]

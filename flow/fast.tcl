@@ -24,8 +24,40 @@ set fixed_die_height 135.54
 # own local tree, which leaves little of the port's budget.
 set clock_gate_flavour SL
 
+# The strips hold the pass-through stages alone. Without a blockage the
+# placer filled them with IFFT and CORDIC logic, whose nets then detoured
+# round the SRAM columns (-139.9 ps at SS, run r24).
+set strip_soft_blockage 1
+
+# The west stage's clock gate drives 512 data flops through a deep local
+# tree, so its clock pin is reached well ahead of the mean, which takes
+# that lead out of pt_in_valid's budget to the gate's enable. The gate is
+# split into four copies of 128 flops each, beside their flops, whose
+# shallower trees are clocked later (run r26).
+set pass_gate_flops 128
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
 set setup_margin 15
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The routed wires leave some lane multipliers and power accumulation
+# paths short (-22.8 ps at SS, run r24), so the routing ECO repairs setup
+# on the extracted parasitics, first by threshold swaps, which keep the
+# wires, then by sizing, whose nets are routed again.
+set eco_setup_moves  {vt_swap size}
+set eco_setup_margin 5
+
+# An RVT hold buffer costs about 2.7 times at SS what it adds at FF, and at
+# the pass-through inputs that cost is taken from a 216 ps port budget. The
+# repairs after the clock tree therefore add no RVT buffer, and the routing
+# ECO's hold buffer is LVT, held back where setup has less than 30 ps of
+# room (run r26).
+set repair_dont_use     {BUF*_ASAP7_75t_R HB*_ASAP7_75t_R}
+set eco_hold_buffer     BUFx2_ASAP7_75t_L
+set eco_hold_setup_room 30

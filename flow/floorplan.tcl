@@ -263,7 +263,49 @@ foreach {stage prefix x1 x2 from_west} [list \
   }
   set row_ys [lsort -integer [dict keys $free]]
 
-  # flops in bit order, then the clock gate at the middle of the corridor
+  # A grade may split the stage's clock gate into copies of at most
+  # pass_gate_flops data flops each, in bit order, so that each copy drives
+  # a shallower tree and is clocked later, which gives its enable more of
+  # the port's budget. Each copy stands beside its flops.
+  set gate_target [dict create]
+  if {$pass_gate_flops > 0} {
+    set gate [$block findInst "$stage.u_cg.u_icg"]
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+      set name [string map {\\ {}} [[$iterm getInst] getName]]
+      if {[regexp "^$stage\\.data_q\\\[(\\d+)\\\]" $name -> bit]} {
+        lappend sinks [list $bit $iterm]
+      }
+    }
+    set sinks [lsort -integer -index 0 $sinks]
+    set copies [expr {int(ceil([llength $sinks] / double($pass_gate_flops)))}]
+    for {set copy 0} {$copy < $copies} {incr copy} {
+      set group [lrange $sinks [expr {$copy * $pass_gate_flops}] [expr {($copy + 1) * $pass_gate_flops - 1}]]
+      set middle [lindex $group [expr {[llength $group] / 2}] 0]
+      lassign [[$block findBTerm "${prefix}_data\[$middle\]"] getFirstPinLocation] ok pin_x pin_y
+      if {$copy == 0} {
+        dict set gate_target [$gate getName] $pin_y
+        continue
+      }
+      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$copy"]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set clone_clock [odb::dbNet_create $block "${stage}_gated_clock_$copy"]
+      $clone_clock setSigType CLOCK
+      [$clone findITerm GCLK] connect $clone_clock
+      foreach entry $group {
+        set iterm [lindex $entry 1]
+        $iterm disconnect
+        $iterm connect $clone_clock
+      }
+      dict set gate_target [$clone getName] $pin_y
+    }
+    puts "floorplan: clock gate of $stage in $copies copies"
+  }
+
+  # flops in bit order, then the clock gates
   set cells {}
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
@@ -271,8 +313,11 @@ foreach {stage prefix x1 x2 from_west} [list \
       set pin [$block findBTerm "${prefix}_data\[$bit\]"]
     } elseif {[regexp "^$stage\\.valid_q" $name]} {
       set pin [$block findBTerm "${prefix}_valid"]
+    } elseif {[dict exists $gate_target [$inst getName]]} {
+      lappend cells [list $inst [dict get $gate_target [$inst getName]]]
+      continue
     } elseif {[string match "$stage.*" $name]} {
-      lappend cells [list $inst [um [expr {($pass_bottom + $pass_top) / 2.0}]]]
+      lappend cells [list $inst [um [expr {$pass_gate_below > 0 ? $pass_bottom - $pass_gate_below : ($pass_bottom + $pass_top) / 2.0}]]]
       continue
     } else {
       continue
@@ -316,6 +361,18 @@ foreach {stage prefix x1 x2 from_west} [list \
   }
   puts [format "floorplan: %d cells of %s placed in x %.1f to %.1f um" $count $stage \
     [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}]]
+}
+
+# A grade keeps the rest of the logic out of both strips by soft blockages,
+# which global placement respects and repair buffers may still enter. Logic
+# placed in a strip at the corridor's heights can leave it only around an
+# SRAM column, because the corridor's M6 is shut for it.
+if {$strip_soft_blockage} {
+  foreach {x1 x2} [list [um $core_left] [um $band_left] [um $band_right] [um $core_right]] {
+    set blockage [odb::dbBlockage_create $block $x1 [um $core_bottom] $x2 [um $core_top]]
+    $blockage setSoft
+  }
+  puts "floorplan: soft blockages over both pass-through strips"
 }
 
 # ----------------------------------------------------------------------------

@@ -61,6 +61,10 @@ set dont_use_cells {
   DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL*
 }
 
+# Cells that the repairs after the clock tree may not add, such as a slow
+# flavour of hold buffer
+set repair_dont_use {}
+
 # SLVT stays out of repair until the capped swap at the end of placement,
 # unless a speed grade lets repair use it.
 set slvt_cells     {*_ASAP7_75t_SL}
@@ -139,6 +143,16 @@ set macro_pattern      {^(u_bank_[ab][0-3]|u_pow_mem|u_ant_mem[0-3])[./]u_macro$
 set pass_west_stage    u_pt_west
 set pass_east_stage    u_pt_east
 
+# Soft placement blockages over both strips, for the other logic
+set strip_soft_blockage 0
+
+# Each stage's clock gate stands at the middle of the corridor, or this
+# many um below its south end where it is above 0
+set pass_gate_below    0
+
+# Data flops of each copy of a stage's clock gate, 0 for one gate
+set pass_gate_flops    0
+
 # Welltaps
 set tap_cell           TAPCELL_ASAP7_75t_R
 set tap_distance       25
@@ -153,6 +167,9 @@ set pass_layer         M6
 set pass_pitch_tracks  2
 set edge_hor_layer     M4
 set edge_ver_layer     M5
+
+# Floorplan DEF whose pins, other than the pass-through's, a grade copies
+set pin_source         [flow_env PIN_SOURCE ""]
 
 # ----------------------------------------------------------------------------
 # Grid
@@ -250,6 +267,14 @@ set cts_cluster_size     20
 set cts_cluster_diameter 30
 set cts_max_slew         50
 
+# Buffer of the west pass-through stage's clock gate alone, empty for none
+set west_gate_clock_buffer {}
+
+# Longest clock wire between two tree cells in um, empty for the tree
+# builder's own, and whether it may copy clock gates
+set cts_buffer_distance {}
+set cts_clone_gates     0
+
 # SRAM clock buffers: one at the tap on the register tree, which drives the
 # wire, and one at the SRAM pin, placed this far out past the pin-side
 # keep-out
@@ -311,6 +336,11 @@ set eco_macro_hold_margin 14
 set eco_hold_setup_room   60
 set eco_hold_buffer       BUFx2_ASAP7_75t_R
 set eco_rounds            2
+
+# Setup is not repaired on the extracted parasitics unless a grade names
+# the moves.
+set eco_setup_moves       {}
+set eco_setup_margin      0
 
 # ----------------------------------------------------------------------------
 # Finishing

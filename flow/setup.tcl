@@ -45,6 +45,9 @@ set_dont_use $dont_use_cells
 if {!$slvt_in_repair} {
   set_dont_use $slvt_cells
 }
+if {[info exists ::clock_tree_built] && $::clock_tree_built && [llength $repair_dont_use]} {
+  set_dont_use $repair_dont_use
+}
 
 # Routing layers need the tracks, which the floorplan makes.
 if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {

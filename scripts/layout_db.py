@@ -159,12 +159,16 @@ class Design:
                 pin.y = int(place.group(3)) / self.dbu
                 pin.box = tuple(int(v) / self.dbu for v in layer.groups()[1:])
             self.pins[pin.name] = pin
+        # A soft blockage steers global placement only, so the rows under it
+        # stay free for the area and density figures.
         self.blockages = []
+        self.soft_blockages = []
         for statement in _statements(_section(text, "BLOCKAGES")):
             if statement.split()[1] != "PLACEMENT":
                 continue
+            kept = self.soft_blockages if "+ SOFT" in statement else self.blockages
             for rect in re.finditer(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
-                self.blockages.append(tuple(int(v) / self.dbu for v in rect.groups()))
+                kept.append(tuple(int(v) / self.dbu for v in rect.groups()))
         self.special = []
         body = _section(text, "SPECIALNETS")
         for statement in _statements(body):
