@@ -56,6 +56,28 @@ X1 clocked the west flops about 100 ps late and its routing failed on
 congestion. V5 and V6 barred RVT buffers from the clock tree as well,
 and the west registers arrived 70 to 100 ps late. V2 to V4 missed hold at
 the pass-through data inputs, whose RVT hold buffers cost about 2.7 times
-at SS what they add at FF. Rows V1 to vb were built in an earlier session
-of this run, whose build folders were lost with its machine; their figures
-are those read from the flow's reports at the time.
+at SS what they add at FF. The build folders of rows V1 to vb were lost when the build machine was
+replaced; their figures are those read from the flow's routed reports
+at the time.
+
+Two combinations were then built on the same commit's flow, with RVT
+buffers barred from every repair after the clock tree (the tree itself
+keeps them) and the routing ECO's hold buffer in LVT with 30 ps of setup
+room. Their routed reports gave:
+
+=====  =========================================  =======  =========  ========
+Run    West gate                                  Threads  Setup SS   Hold FF
+=====  =========================================  =======  =========  ========
+V8     4 copies of 128 flops (``flow/fast.tcl``)  8        +5.3 ps    +5.2 ps
+V7     own LVT clock buffer (BUFx4) before tree   7        +12.4 ps   +6.2 ps
+=====  =========================================  =======  =========  ========
+
+3 Decision
+==========
+
+V8 is the committed setting in ``flow/fast.tcl`` and the layout that
+``make fast`` builds at the default 8 threads, and its whole sign-off run
+is recorded in run r27. V7 gave more setup room in the flow, but it was
+built at 7 threads, its settings were not committed, and it was not run
+through sign-off; taking it would need its own layout at 8 threads and a
+sign-off run.
