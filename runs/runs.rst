@@ -41,9 +41,16 @@ r19    446bb55     sign-off   +13.6   0      +7.7    0         0      12,024    
 r20    446bb55     sign-off   +12.4   0      +3.4    0         0      12,147     `r20 <r20_spare_cells.rst>`_
 r21    446bb55 +   sign-off   +12.4   0      +3.6    0         0      12,147     `r21 <r21_eco_unmapped_access.rst>`_
 r22    446bb55 +   sign-off   +12.4   0      +3.4    0         0      12,147     `r22 <r22_release.rst>`_
+r23    446bb55 +   sign-off   -24.1   n/a    n/a     0         n/a    n/a        `r23 <r23_fast_first_layout.rst>`_
+r24    446bb55 +   sign-off   +7.6    0      +4.9    0         0      n/a        `r24 <r24_fast_slvt_gates.rst>`_
+r25    446bb55 +   route      -8.0    n/a    +9.2    0         n/a    n/a        `r25 <r25_fast_slvt_tree_trial.rst>`_
+r26    446bb55 +   route      +5.3    0      +5.2    0         n/a    n/a        `r26 <r26_fast_drop_in.rst>`_
+r27    446bb55 +   sign-off   +9.5    0      +2.7    0         0      11,872     `r27 <r27_fast_signoff.rst>`_
 =====  ==========  =========  ======  =====  ======  ========  =====  =========  ===============================
 
-The TNS of r01 is in ns. Its slack is the synthesis estimate before any
+r23 to r27 are layouts of the 1.6 GHz grade at 625 ps, on release 2.0's
+function; the others are at 709.2 ps. Fields given as n/a were not
+recorded for those runs. The TNS of r01 is in ns. Its slack is the synthesis estimate before any
 repair, with wires by fan-out alone, and is not comparable with a placed
 figure. The slack and hold of r05 and r07 are the flow's, extracted, because
 only the power and IR checks of the sign-off command ran on the r05 layout,
