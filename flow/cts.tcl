@@ -196,6 +196,21 @@ dict for {root buffers} $leaves {
 }
 puts "cts: $moved flops moved off a leaf across a macro"
 
+# A leaf whose every flop was moved drives nothing: its buffer and net are
+# removed, so that no clock buffer is left without a load.
+set emptied 0
+dict for {root buffers} $leaves {
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+    puts "cts: [$buffer getName] drives nothing after the moves and is removed"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+puts "cts: $emptied emptied leaf buffers removed"
+
 # ----------------------------------------------------------------------------
 # SRAM clocks on the register tree
 # ----------------------------------------------------------------------------

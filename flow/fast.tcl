@@ -29,12 +29,15 @@ set clock_gate_flavour SL
 # round the SRAM columns (-139.9 ps at SS, run r24).
 set strip_soft_blockage 1
 
-# The west stage's clock gate drives 512 data flops through a deep local
-# tree, so its clock pin is reached well ahead of the mean, which takes
-# that lead out of pt_in_valid's budget to the gate's enable. The gate is
-# split into four copies of 128 flops each, beside their flops, whose
-# shallower trees are clocked later (run r26).
-set pass_gate_flops 128
+# The west stage's clock gate stands alone in its strip. Split into four
+# copies of 128 flops (run r26), the copies' shallow trees clocked
+# u_pt_west.valid_q 44.8 ps after the mean at SS, over the 31.25 ps port
+# register bar (run r27). The single gate instead gets an LVT buffer of its
+# own beside it before the tree is built, which the tree builder balances
+# like the gate, so that the valid flop and the data flops stay on one
+# balanced tree (+12.4 ps setup and +6.2 ps hold in the flow, run r26).
+set pass_gate_flops        0
+set west_gate_clock_buffer BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Placement
