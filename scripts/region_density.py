@@ -5,7 +5,14 @@
 """Split the core into the floorplan's regions, found from the macro
 columns of a DEF, and fail when the standard cells of any region cover more
 than the specification's share of its free area (area outside macros and
-their placement blockages). A cell counts in the region of its centre."""
+their placement blockages). A cell counts in the region of its centre.
+
+With --unit, it also prints where a unit's named cells land: their area
+by region, as a share of all of them. A unit is an instance path prefix
+such as u_zctrl.g_lane[0]. Synthesis keeps the hierarchical name on the
+flops and leaves most logic cells without one (_1234_), and the layout
+stages add repair and clock buffers without one, so the figure follows a
+unit's registers."""
 
 import argparse
 import re
@@ -59,6 +66,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--limit", type=float, default=0.65, help="largest density (0.65)")
+    parser.add_argument("--unit", action="append", default=[],
+                        help="instance path prefix whose cells are reported by region")
     args = parser.parse_args()
 
     masters = layout_db.read_lef_masters()
@@ -67,6 +76,7 @@ def main():
 
     used = [0.0] * len(table)
     counted = 0
+    unit_used = {unit: [0.0] * len(table) for unit in args.unit}
     for comp in design.components.values():
         if comp.x is None or masters[comp.master].cls.startswith("BLOCK"):
             continue
@@ -79,6 +89,10 @@ def main():
             if region[0] <= cx < region[2] and region[1] <= cy < region[3]:
                 used[index] += (box[2] - box[0]) * (box[3] - box[1])
                 counted += 1
+                name = comp.name.replace("\\", "")
+                for unit in args.unit:
+                    if name.startswith(unit + "."):
+                        unit_used[unit][index] += (box[2] - box[0]) * (box[3] - box[1])
                 break
 
     failed = 0
@@ -90,6 +104,15 @@ def main():
         failed += density > args.limit
         print("%-5s %-18s %8.1f %9.0f %9.0f %7.1f%%" % (verdict, name, region[2] - region[0], free, area, 100 * density))
     print("region_density: %d cells in %d regions, %d over %.0f%%" % (counted, len(table), failed, 100 * args.limit))
+    for unit in args.unit:
+        total = sum(unit_used[unit])
+        if total == 0:
+            print("region_density: unit %s has no placed cell" % unit)
+            failed += 1
+            continue
+        shares = ["%s %.1f%%" % (name, 100 * area / total)
+                  for (name, _), area in zip(table, unit_used[unit]) if area >= 0.005 * total]
+        print("unit %-22s %7.0f um2: %s" % (unit, total, ", ".join(shares)))
     return 1 if failed else 0
 
 
