@@ -28,16 +28,16 @@ srspm_eco,synth_cells,71368
 srspm_eco,timed_endpoints,54123
 srspm_eco,wire_length_um,707954
 srspm_fast,bench_measurement_cycles,39975
-srspm_fast,cell_area_um2,11872.3
+srspm_fast,cell_area_um2,11977.4
 srspm_fast,core_area_um2,35004.2
 srspm_fast,die_area_um2,36742.2
-srspm_fast,excepted_endpoints,3892
+srspm_fast,excepted_endpoints,3886
 srspm_fast,exceptions,21
-srspm_fast,hold_slack_ns,0.002653
+srspm_fast,hold_slack_ns,0.004879
 srspm_fast,max_delays_ns,10.625
 srspm_fast,period_ns,0.625
-srspm_fast,power_mw,107.044
-srspm_fast,setup_slack_ns,0.009462
+srspm_fast,power_mw,107.202
+srspm_fast,setup_slack_ns,0.015302
 srspm_fast,synth_cells,67636
-srspm_fast,timed_endpoints,54137
-srspm_fast,wire_length_um,693004
+srspm_fast,timed_endpoints,54125
+srspm_fast,wire_length_um,695594
