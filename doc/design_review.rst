@@ -221,3 +221,34 @@ following table. None changes the design's function.
 |        | does not name, outside its step      |          | tools' include, and both are listed  |                            |       |
 |        | table.                               |          | in the tools' step table.            |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
+
+4 Review of Release 2.0
+=======================
+
+The layout, the documents and the repository of release 2.0 were reviewed
+before the 1.6 GHz grade. The findings and their outcomes are listed in
+the following table. None changes the design's function.
+
++--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
+| ID     | Failing case                         | Severity | Fix, or reason for none              | Covered by                 | Run   |
++========+======================================+==========+======================================+============================+=======+
+| DR-24  | The README's one picture still       | minor    | The README's picture is the placed   | make doc-image on the      | r28   |
+|        | showed the SRAMs and the supply mesh |          | cells of the 1.6 GHz grade's routed  | grade's final DEF          |       |
+|        | alone.                               |          | layout, coloured by unit.            |                            |       |
++--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
+| DR-25  | Hold was thin (+3.4 ps at FF on the  | minor    | The number of hold endpoints under   | the sign-off runs'         | r20,  |
+|        | base, +3.6 ps on the ECO), with      |          | 5 ps at FF is given for each grade:  | timing tables at FF        | r21,  |
+|        | pass-through inputs below the        |          | 94 on the base, 73 on the ECO, 2 on  |                            | r28   |
+|        | routing ECO stage's 5 ps margin.     |          | the 1.6 GHz grade, whose hold margin |                            |       |
+|        |                                      |          | was planned from its start (srspm:   |                            |       |
+|        |                                      |          | SRS Positioning Measurement Unit,    |                            |       |
+|        |                                      |          | sections 13.8 and 13.9).             |                            |       |
++--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
+| DR-26  | The placer spread the lanes into the | minor    | No fence: at 625 ps neither the      | scripts/region_density.py  | r28   |
+|        | south band against the region table. |          | accumulator loop (+44.9 ps) nor the  | --unit, the sign-off run's |       |
+|        |                                      |          | antenna buffer reads into the lane   | setup table at SS          |       |
+|        |                                      |          | select (+83.1 ps) bind, and where    |                            |       |
+|        |                                      |          | the lanes land is given (srspm: SRS  |                            |       |
+|        |                                      |          | Positioning Measurement Unit,        |                            |       |
+|        |                                      |          | sections 9.2 and 13.9).              |                            |       |
++--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+

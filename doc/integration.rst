@@ -25,15 +25,17 @@ Unit) and the interface specification (srspm: Interface).
 
 From release 2.0 the views are those of the ECO's layout: the base layout
 with its spare cells and the metal-only change of CFG_STATUS[1] (section
-8). ``make eco-views`` builds them from that layout into
+10). ``make eco-views`` builds them from that layout into
 ``build/eco/views/``, and ``make views`` builds the base's into
 ``build/views/``. At a release the abstract and both timing models of the
 ECO are also committed in ``views/`` (``make release-views``), and the
 ECO's sign-off run holds them equal to the ones just built. The abstract
 is the base's, since a metal-only change keeps the outline, the pins and
 their order. The netlist, SPEF and
-GDS are not committed and are rebuilt by make. The files are listed in the
-following table.
+GDS are not committed and are rebuilt by make. The views of the 1.6 GHz
+grade have the same files, built by ``make fast-views`` into
+``build/fast/views/`` and committed in ``views/fast/`` (section 11). The
+files are listed in the following table.
 
 =========================  ==================================================
 File                       Contents
@@ -320,8 +322,8 @@ The views have the following limitations.
 - The views are written from the released routed layout and are rebuilt
   by ``make views`` whenever the layout changes.
 
-8 Release 2.0
-=============
+10 Release 2.0
+==============
 
 Release 2.0 adds one status bit. CFG_STATUS[1] (unmapped access) is set
 when the node answers a read or write frame to an address outside the
@@ -338,3 +340,81 @@ layout, and the release's timing models are written from the ECO's
 layout. The base layout carries 54 groups of spare cells (srspm:
 SRS Positioning Measurement Unit, section 9.6) for later changes of the
 same kind.
+
+11 The 1.6 GHz Grade
+====================
+
+11.1 Drop-in
+------------
+
+The 1.6 GHz grade (srspm_fast) is a second layout of release 2.0's
+function, the RTL with the change of CFG_STATUS[1] synthesized, for a
+clk_core period of 625 ps. Its outline, signal pins, pin order, supply
+pins and power grid are those of the 1.41 GHz macro, and its sign-off run
+compares pins, pin order and outline with the 1.41 GHz base's final
+layout and found no change (run r28). It therefore takes the same place
+in the SoC and connects in the same way: sections 3, 4.1, 5.2, 6, 7 and 8
+hold for both grades. Its abstract differs from that of the 1.41 GHz
+grade only in obstructions on the SLVT implant layers over the whole
+outline, because the grade uses SLVT cells. Its module name is
+``srspm`` in both grades, so an SoC netlist takes one grade or the other.
+
+11.2 Views
+----------
+
+The grade's views are built by ``make fast-views`` from its final layout
+into ``build/fast/views/`` with the files of section 2.1, and its
+abstract and both timing models are committed in ``views/fast/``. The
+grade's sign-off run holds the committed files equal to the ones just
+built. Its hand-off constraints, ``build/fast/views/srspm_func.sdc``,
+carry the period of 625 ps as their default; the constraints in the
+repository take the period from the variable ``CORE_PERIOD_PS`` in ps
+(709.2 when unset) and derive the setup uncertainty as 3% of it, 18.8 ps
+at 625 ps. The views of the two grades are not interchangeable: each
+timing model holds its own layout's clock tree and port arcs.
+
+11.3 Clocks and Port Timing
+---------------------------
+
+clk_core has a period of 625 ps with 18.8 ps of setup and 8 ps of hold
+uncertainty, and clk_ring is as in section 5.1. The port budgets of
+section 5.2 are unchanged in ps, so the time left inside the macro is
+shorter. The insertion delays of the grade, as in section 5.1 and from
+``build/fast/views/reports/clock_insertion.txt`` of run r28, are given in
+the following table.
+
+==========  ==============  ==============
+Clock       SS (ps)         FF (ps)
+==========  ==============  ==============
+clk_core    267.2 to 329.5  166.1 to 223.8
+clk_ring    80.9 to 88.9    49.6 to 54.6
+==========  ==============  ==============
+
+The SRAM clock pins lie within these ranges (269.1 to 308.7 ps at SS,
+171.3 to 206.2 ps at FF). The SoC balances its registers against these
+figures for this grade, not against those of section 5.1. The arcs of
+the grade's models at the pins, as the read-back check reports them, are
+given in the following table.
+
+========================================  ========  ========
+Arc (ps)                                  SS        FF
+========================================  ========  ========
+clk_core to m_axis_tvalid                 444.9     254.2
+clk_core to pt_out_data                   466.2     293.1
+s_axis_tdata setup                        -54.3     -65.1
+s_axis_tdata hold                         184.8     137.2
+pt_in_data setup                          -127.4    -97.5
+clk_ring to ring_out_valid                286.8     144.5
+========================================  ========  ========
+
+11.4 Power
+----------
+
+At the typical corner on the sustained workload the grade takes 107.2 mW
+(95.8 mW for the 1.41 GHz grade), of which 1.897 mW is leakage (1.715 mW),
+as the sign-off command measured in run r28. The figure is an estimate,
+as in section 4.2. The macro's own static drop was 1.13% (7.9 mV) on VDD
+and 1.40% (9.8 mV) on VSS, fed at its M9 supply pins, so the SoC grid may
+drop at most 1.87% on VDD and 1.60% on VSS up to those pins for this
+grade. The SoC's supply plan must take the larger of the two grades'
+figures where both may be fitted.

@@ -820,9 +820,16 @@ width to widen the channels. The south band regions and the strips take
 densities of the strips and the south band are taken over their full area,
 and those of the macro band over its channels and gap. The flow fences no
 unit, so the placer spreads the logic from the channels into the south
-band. At the built 4 lanes, lanes 0 and 2 lie mostly in the south centre
-and lanes 1 and 3 partly in the antenna block's channels, as the unit
-picture of section 9.7 shows. In run r20 the densest region was the south
+band, and the lanes do not follow the table. In run r20, by the area of
+their registers (``scripts/region_density.py --unit``), lane 0 lay in the
+south band centre and east, lane 1 in lane channel 1 and the stream gap,
+lane 2 in the south band centre and lane 3 half in lane channel 0 and
+half in the south band centre, as the unit picture of section 9.7 shows.
+No fence is set. The 1.41 GHz grade keeps release 2.0's layout as it
+is, and at 625 ps neither the accumulator loop nor the antenna buffer
+reads into the lane select bind where the lanes land; the 1.6 GHz
+grade's placement and the figures behind that decision are given in
+section 13.9. In run r20 the densest region was the south
 band east at 55.0%, with the west strip and lane channel 1 at 54.9%.
 
 9.3 Pins
@@ -1185,7 +1192,7 @@ SoC's faster part, at a clk_core period of 625 ps. It carries the
 function of release 2.0, that is the RTL with the change of CFG_STATUS[1]
 (srspm: Interface, section 4.6) applied as a patch and synthesized. The
 1.41 GHz grade carries that bit on spare cells in the metal layers alone
-(srspm: Integration Notes, section 8). The outline (die 271.08 x
+(srspm: Integration Notes, section 10). The outline (die 271.08 x
 135.54 um), the pins and their order, the floorplan, the power grid and
 the spare-cell pattern are those of the 1.41 GHz grade, so the grade is a
 drop-in for it. The top module is ``srspm`` in both grades, and no RTL
@@ -1333,6 +1340,16 @@ after the swap, the west gate's local tree is built one level shallower,
 which takes the gate's clock later by about one buffer delay (25 ps at
 SS) while its flops stay at the mean.
 
+As built, the gate alone in its strip was hung by the tree builder on a
+distant leaf, whose long wire gave its clock pin a 97 ps slew. Split into
+four copies of 128 flops (run r26), the copies' shallower trees left the
+stage's ungated valid flop 44.8 ps after the mean at SS, over the
+31.25 ps bar (run r27). The grade therefore keeps the single gate and
+gives it an LVT clock buffer (BUFx4) of its own beside it before the tree
+is built, which the tree builder balances like the gate. The gate's clock
+pin then lies 104.9 ps ahead of the mean at SS, the stage's flops
+11.7 ps after it, and the enable path meets setup (section 13.9).
+
 13.5 Paths That Miss at 625 ps
 ------------------------------
 
@@ -1426,7 +1443,9 @@ Logic repaired        LVT, SLVT, RVT  SLVT is allowed, and cells with slack can
                                       return to RVT to save leakage
 Clock tree buffers    LVT             as in the 1.41 GHz grade
 Clock gates           SLVT            same footprint as the RTL's cell
-Hold buffers          RVT             as in the 1.41 GHz grade
+Hold buffers          LVT             the routing ECO's BUFx2; the repairs after
+                                      the clock tree add no RVT buffer
+                                      (section 13.8)
 ====================  ==============  ============================================
 
 Every repair stage ends by returning the SLVT cells with the most slack
@@ -1519,5 +1538,65 @@ endpoint whose setup at SS has less than 60 ps of room, to avoid trading
 a hold miss for a setup miss at the pass-through inputs and clock gate
 enables.
 
+As built, an RVT hold buffer cost about 2.7 times at SS what it added at
+FF, and at the pass-through inputs that cost came out of the 216 ps port
+budget. The grade's repairs after the clock tree therefore add no RVT
+buffer, and the routing ECO's hold buffer is the LVT BUFx2, which costs
+less at SS for each ps that it adds at FF. With it the room rule was
+lowered to 30 ps (run r26), so that the ECO could still reach the
+pass-through inputs.
+
 The number of hold endpoints under 5 ps at FF after sign-off is given for
-both grades with the grade's sign-off run.
+both grades in section 13.9.
+
+13.9 Results
+------------
+
+The grade is signed off by run r28: the layout built by ``make fast`` with
+the settings of ``flow/fast.tcl`` passed the whole sign-off run at 625 ps,
+and every own check passed on it. Its figures are given in the following
+table against the 1.41 GHz grade's base layout (run r20, or r21 for its
+ECO where stated).
+
+=================================  ======================  ======================
+Item                               1.41 GHz grade          1.6 GHz grade (r28)
+=================================  ======================  ======================
+Setup at SS                        +12.4 ps                +15.3 ps
+Hold at FF                         +3.4 ps (+3.6 ECO)      +4.9 ps
+Hold endpoints under 5 ps at FF    94 (73 ECO)             2
+Port register skew at SS           21.7 ps                 22.1 ps (26.3 at FF)
+Throughput, routed netlist         39,975 cycles           39,975 cycles
+Measurement interval               28.35 us                24.98 us
+Power at the workload, TT          95.8 mW                 107.2 mW
+Leakage at TT                      1.715 mW                1.897 mW
+Leakage of the standard cells      about 0.04 mW           0.221 mW
+Static IR drop, VDD / VSS          1.32% / 1.21%           1.13% / 1.40%
+Cells                              85,182                  84,158
+LVT / RVT / SLVT cells             27,714 / 57,468 / 0     32,177 / 37,377 /
+                                                           14,604 (17.35%)
+Cell area                          12,146.5 um²            11,977.4 um²
+Utilization with spares            63.34%                  62.86%
+Densest region                     55.0%                   56.9% (south band
+                                                           centre)
+=================================  ======================  ======================
+
+The throughput is that of the workload in the gate simulation of the
+sign-off run on the routed netlist. The leakage is the sign-off command's
+power run at TT, summed by flavour from its instance table for the grade;
+the SRAMs take 1.676 mW of it in both grades. The worst setup path is
+the west gate's enable (section 13.4), and the two hold endpoints under
+5 ps are west pass-through data inputs (pt_in_data[465] at +4.9 ps and
+pt_in_data[412] at +5.0 ps). The power rises by 11.4 mW (12%) against a
+clock rate 13.5% higher, and the leakage by 0.18 mW, within the estimate
+of section 13.6.
+
+The zoom lanes were placed by the placer without a fence, as in the
+1.41 GHz grade (section 9.2). At 625 ps the two paths that could call for
+a fence were read from the sign-off run: each lane's accumulator loop
+had at least +44.9 ps at SS, and the antenna buffer reads +249.2 ps into
+their read registers, +83.1 ps from there to the lane select and
++335.8 ps from the select into the lanes. Neither binds, so the lanes are
+left where the placer puts them: lanes 0 and 1 in the south band centre,
+lane 2 mostly in lane channel 0 and lane 3 in lane channel 1 and the
+stream gap (``scripts/region_density.py --unit``, run r28). The worst
+endpoint inside a lane had +21.7 ps, a multiplier stage of lane 2.
