@@ -47,10 +47,12 @@ r25    446bb55 +   route      -8.0    n/a    +9.2    0         n/a    n/a       
 r26    446bb55 +   route      +5.3    0      +5.2    0         n/a    n/a        `r26 <r26_fast_drop_in.rst>`_
 r27    446bb55 +   sign-off   +9.5    0      +2.7    0         0      11,872     `r27 <r27_fast_signoff.rst>`_
 r28    446bb55 +   sign-off   +15.3   0      +4.9    0         0      11,977     `r28 <r28_fast_signed_off.rst>`_
+r29    446bb55 +   sign-off   +12.4   0      +3.4    0         0      12,147     `r29 <r29_release.rst>`_
 =====  ==========  =========  ======  =====  ======  ========  =====  =========  ===============================
 
 r23 to r28 are layouts of the 1.6 GHz grade at 625 ps, on release 2.0's
-function; the others are at 709.2 ps. Fields given as n/a were not
+function, and r29, the release 3.0 run, judged the base, the ECO and the
+grade, and its row gives the worst of the three, the base's; the others are at 709.2 ps. Fields given as n/a were not
 recorded for those runs. The TNS of r01 is in ns. Its slack is the synthesis estimate before any
 repair, with wires by fan-out alone, and is not comparable with a placed
 figure. The slack and hold of r05 and r07 are the flow's, extracted, because
