@@ -87,3 +87,22 @@ release run; the 1.6 GHz grade's flow step took 1,331 s and the base's
   eco        pass     383 s
   fast       pass    1331 s
   fast-route pass      18 s
+
+The same ``.ci/run`` in a third fresh clone of e9a5298, alone on the
+machine and with an empty home folder, passed all 11 steps in 3,743 s::
+
+  model      pass      16 s
+  function   pass     633 s
+  flow       pass     906 s
+  stages     pass       4 s
+  route      pass       5 s
+  early      pass     603 s
+  floorplan  pass       5 s
+  equiv      pass      61 s
+  eco        pass     342 s
+  fast       pass    1150 s
+  fast-route pass      17 s
+
+That is about twice the 30 minutes aimed at for continuous integration,
+because the steps run one after another; the function checks and the
+grade's flow could run beside the base's flow, which has not been tried.
