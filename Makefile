@@ -266,7 +266,6 @@ early: $(FLOW_DIR)/3_place.odb
 # make release runs it with the release bars, under which no item may stand
 # open.
 SIGNOFF_DIR      ?= build/signoff/srspm
-ECO_SIGNOFF_DIR  ?= build/signoff/srspm_eco
 FAST_SIGNOFF_DIR ?= build/signoff/srspm_fast
 SIGNOFF_FLAGS   ?=
 
@@ -288,21 +287,14 @@ own_checks = \
 SPARE_REACH := 30
 
 BASE_CHECKS = $(call own_checks,$(FLOW_DIR)/3_place.def,$(FLOW_DIR)/6_final,build/netcheck)
-ECO_CHECKS  = $(call own_checks,$(ECO_FLOW)/6_final.def,$(ECO_FLOW)/6_final,$(ECO_DIR)/netcheck,\
-                 CHECK_ON_CHAIN=$(ECO_FLOW)/reports/eco_flops.txt)
 
-# The base, the ECO and the 1.6 GHz grade each get the whole sign-off run
+# The 1.41 GHz base and the 1.6 GHz grade each get the whole sign-off run
 # and every own check.
-signoff: gds views eco eco-views fast-views
+signoff: gds views fast-views
 	@failed=0; \
 	signoff run signoff/srspm.toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	for check in $(BASE_CHECKS); do \
 	  echo "==== base: $$check"; \
-	  sh -c "$$check" || failed=$$((failed + 1)); \
-	done; \
-	signoff run signoff/srspm_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	for check in $(ECO_CHECKS); do \
-	  echo "==== eco: $$check"; \
 	  sh -c "$$check" || failed=$$((failed + 1)); \
 	done; \
 	signoff run signoff/srspm_fast.toml -j $(THREADS) --out $(FAST_SIGNOFF_DIR) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
@@ -316,23 +308,20 @@ signoff: gds views eco eco-views fast-views
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
-# The abstract and both timing models of the ECO's layout are committed in
+# The abstract and both timing models of the base's layout are committed in
 # views/ at a release, and those of the 1.6 GHz grade in views/fast/.
 # Sign-off holds them equal to the ones just built.
 RELEASE_VIEWS := srspm.lef srspm_ss.lib srspm_ff.lib
 
-release-views: eco-views fast-views
+release-views: views fast-views
 	@mkdir -p views/fast
-	for view in $(RELEASE_VIEWS); do cp $(ECO_VIEWS)/$$view views/$$view; done
+	for view in $(RELEASE_VIEWS); do cp $(VIEW_DIR)/$$view views/$$view; done
 	for view in $(RELEASE_VIEWS); do cp $(FAST_VIEWS)/$$view views/fast/$$view; done
 
 clean:
-	rm -rf $(FLOW_DIR) $(ECO_DIR) $(FAST_DIR)
+	rm -rf $(FLOW_DIR) $(FAST_DIR)
 -include ci.mk
 -include netcheck.mk
 -include tools/views.mk
 -include tools/power.mk
--include tools/eco.mk
-include eco/eco.mk
--include eco/bench.mk
 include fast/fast.mk

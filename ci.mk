@@ -11,7 +11,7 @@ CI_FUNCTION ?= lock,design,bench,mutants,coverage
 CI_LAYOUT   ?= $(FLOW_DIR)/3_place
 CI_FINAL    ?= $(FLOW_DIR)/6_final
 CI_LEFS      = $(wildcard $(PLATFORM_DIR)/lef/*.lef)
-CI_STEPS    := model function flow stages route early floorplan equiv eco fast fast-route
+CI_STEPS    := model function flow stages route early floorplan equiv fast fast-route
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -69,14 +69,6 @@ ci-floorplan:
 
 ci-equiv:
 	$(MAKE) --no-print-directory EQUIV_THREADS=$(CI_THREADS) equiv
-
-# The metal-only ECO on the flow's final database: the patched bench on the
-# patched RTL, the frozen base with its goals, and the spare cells in use
-ci-eco:
-	$(MAKE) --no-print-directory eco
-	signoff run signoff/srspm_eco.toml -j $(CI_THREADS) --only bench,placement,frozen,goals \
-	  --out $(CI_DIR)/eco
-	$(PYTHON) scripts/spare_cells.py --max-distance $(SPARE_REACH) $(ECO_FLOW)/6_final.def
 
 # The 1.6 GHz grade through detailed routing, then the router, stage and
 # floorplan checks on its layout. The checks are a step of their own, so

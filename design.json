@@ -66,7 +66,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=ring",
+      "+test=unmapped",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=backpressure",

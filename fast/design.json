@@ -1,30 +1,30 @@
 {
   "top": "srspm",
   "files": [
-    "build/eco/src/rtl/sync_bit.sv",
-    "build/eco/src/rtl/reset_sync.sv",
-    "build/eco/src/rtl/clock_gate.sv",
-    "build/eco/src/rtl/sram_256x128.sv",
-    "build/eco/src/rtl/sram_256x32.sv",
-    "build/eco/src/rtl/handshake.sv",
-    "build/eco/src/rtl/pass_stage.sv",
-    "build/eco/src/rtl/ring_node.sv",
-    "build/eco/src/rtl/ring_regs.sv",
-    "build/eco/src/rtl/sincos_rom.sv",
-    "build/eco/src/rtl/srs_ingest.sv",
-    "build/eco/src/rtl/seq_gen.sv",
-    "build/eco/src/rtl/correlator.sv",
-    "build/eco/src/rtl/ifft_bank_map.sv",
-    "build/eco/src/rtl/ifft_group_map.sv",
-    "build/eco/src/rtl/ifft_engine.sv",
-    "build/eco/src/rtl/power_accum.sv",
-    "build/eco/src/rtl/detector.sv",
-    "build/eco/src/rtl/zoom_lane.sv",
-    "build/eco/src/rtl/zoom_ctrl.sv",
-    "build/eco/src/rtl/cordic.sv",
-    "build/eco/src/rtl/report_out.sv",
-    "build/eco/src/rtl/meas_ctrl.sv",
-    "build/eco/src/rtl/srspm.sv"
+    "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/handshake.sv",
+    "rtl/pass_stage.sv",
+    "rtl/ring_node.sv",
+    "rtl/ring_regs.sv",
+    "rtl/sincos_rom.sv",
+    "rtl/srs_ingest.sv",
+    "rtl/seq_gen.sv",
+    "rtl/correlator.sv",
+    "rtl/ifft_bank_map.sv",
+    "rtl/ifft_group_map.sv",
+    "rtl/ifft_engine.sv",
+    "rtl/power_accum.sv",
+    "rtl/detector.sv",
+    "rtl/zoom_lane.sv",
+    "rtl/zoom_ctrl.sv",
+    "rtl/cordic.sv",
+    "rtl/report_out.sv",
+    "rtl/meas_ctrl.sv",
+    "rtl/srspm.sv"
   ],
   "inc": [],
   "clocks": [
@@ -54,9 +54,9 @@
   "bench": {
     "top": "srspm_tb",
     "files": [
-      "build/eco/src/tb/models/fakeram_256x128.v",
-      "build/eco/src/tb/models/fakeram7_256x32.v",
-      "build/eco/src/tb/srspm_tb.sv"
+      "tb/models/fakeram_256x128.v",
+      "tb/models/fakeram7_256x32.v",
+      "tb/srspm_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -114,6 +114,16 @@ figure = "bench_measurement_cycles"
 max    = 47000
 
 # ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# Sustained workload at TT, SRAM power at full activity included. About
+# three quarters of release 3.0's 95.8 mW
+[[goal]]
+figure = "power_mw"
+max    = 72
+
+# ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
 

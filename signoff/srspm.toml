@@ -27,9 +27,18 @@ sdc  = ["constraints/srspm_func.sdc"]
 name = "shift"
 sdc  = ["constraints/srspm_shift.sdc"]
 
-# The hand-off views are built from the ECO's layout and held in
-# signoff/srspm_eco.toml. make views still builds the base's, which the
-# views read-back fault below damages.
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# The views of the release, built again by make views from the final layout
+[[rebuilt]]
+committed = "views/srspm.lef"
+built     = "build/views/srspm.lef"
+
+[[rebuilt]]
+committed = "views/srspm_*.lib"
+built     = "build/views/srspm_*.lib"
 
 # ---------------------------------------------------------------------------
 # Faults

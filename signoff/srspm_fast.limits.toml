@@ -122,6 +122,16 @@ figure = "period_ns"
 max    = 0.625
 
 # ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# Sustained workload at TT, SRAM power at full activity included. About
+# three quarters of release 3.0's 107.2 mW
+[[goal]]
+figure = "power_mw"
+max    = 80
+
+# ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
 

@@ -6,7 +6,7 @@ BENCH_DIR    ?= build/bench
 BENCH_SEED   ?= 1
 BENCH_JOBS   ?= 3
 BENCH_PERIOD := 0.7092
-BENCH_RUNS   := workload ring core_reset ring_reset backpressure malformed \
+BENCH_RUNS   := workload unmapped core_reset ring_reset backpressure malformed \
                 nodetect edges passthrough truth scale cfgchange
 
 # The ICG cell model is read in place from the platform
