@@ -210,6 +210,7 @@ module ring_tb;
   int          commit_edge;
   int          status_deadline;
   int          high_edges = 0;
+  logic        unmapped_flag;
 
   function automatic logic [30:0] fold(config_t c);
     logic [4:0] u;
@@ -225,6 +226,11 @@ module ring_tb;
     committed_history.push_back(committed);
     snapshot_seq = 0;
     last_seq     = 0;
+    unmapped_flag = 1'b0;
+  endfunction
+
+  function automatic logic mapped(logic [7:0] addr);
+    return addr <= 8'h06 || (addr >= 8'h10 && addr <= 8'h1D);
   endfunction
 
   function automatic void model_write(logic [7:0] addr, logic [15:0] data);
@@ -264,6 +270,7 @@ module ring_tb;
   logic answered_last_header;
   int   nonzero_snapshots = 0;
   int   status_reads_high = 0;
+  int   unmapped_reads_high = 0;
   int   other_frames = 0;
   int   own_frames = 0;
 
@@ -279,6 +286,7 @@ module ring_tb;
   endfunction
 
   function automatic logic [15:0] model_read(logic [7:0] addr, logic [15:0] design_value);
+    logic [15:0] status;
     case (addr)
       8'h00: return 16'h5350;
       8'h01: return {4'd0, written.ncs, 2'd0, written.v, written.u};
@@ -296,7 +304,13 @@ module ring_tb;
         end
         else if (edge_count > status_deadline)
           fail($sformatf("CFG_STATUS still low %0d edges after the deadline", edge_count - status_deadline));
-        return {15'd0, design_value[0]};
+
+        // bit 1 is returned and then cleared by the same read
+        if (unmapped_flag)
+          unmapped_reads_high++;
+        status = {14'd0, unmapped_flag, design_value[0]};
+        unmapped_flag = 1'b0;
+        return status;
       end
       8'h10: begin
         if (design_value == 0) begin
@@ -369,6 +383,8 @@ module ring_tb;
         expect_data    = model_read(model_addr, ring_out_data);
         last_read_data = ring_out_data;
       end
+      if (!mapped(model_addr))
+        unmapped_flag = 1'b1;
     end
 
     // the registers take their reset at the edge where rst is seen high
@@ -400,6 +416,8 @@ module ring_tb;
   int probes_e2 = 0;
   int probes_e3 = 0;
   int resets = 0;
+  int unmapped_checks = 0;
+  int unmapped_resets = 0;
 
   task automatic drive_beat(logic [15:0] data);
     @(negedge clk_ring);
@@ -484,11 +502,11 @@ module ring_tb;
   // A reset is asserted at a random point of a frame while traffic runs
   // on. After its release a frame for this node is placed with its header
   // sampled exactly at E2 (must pass unchanged) or at E3 (must be answered).
-  task automatic ring_reset_in_traffic();
+  task automatic ring_reset_in_traffic(logic [7:0] first_addr = 8'h00);
     reset_point_t point;
     point = reset_point_t'($urandom_range(1, 3));
     resets++;
-    send(NODE_ID, 1'b0, 1'b0, 8'h00, 16'($urandom), point);
+    send(NODE_ID, 1'b0, 1'b0, first_addr, 16'($urandom), point);
     repeat ($urandom_range(2, 5)) begin
       if ($urandom_range(0, 1) == 0)
         own_access();
@@ -513,6 +531,123 @@ module ring_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // Unmapped access flag
+  // --------------------------------------------------------------------------
+
+  function automatic logic [7:0] mapped_address();
+    case ($urandom_range(0, 6))
+      0:       return 8'h00;
+      1:       return 8'h05;
+      2:       return 8'h06;
+      3:       return 8'h10;
+      4:       return 8'h1D;
+      5:       return 8'($urandom_range(1, 4));
+      default: return 8'($urandom_range(8'h11, 8'h1C));
+    endcase
+  endfunction
+
+  // Gaps and edges of the map, and mapped addresses with a high bit added
+  function automatic logic [7:0] unmapped_address();
+    case ($urandom_range(0, 7))
+      0:       return 8'h07;
+      1:       return 8'h0F;
+      2:       return 8'h1E;
+      3:       return 8'h1F;
+      4:       return 8'hFF;
+      5:       return 8'($urandom_range(8'h08, 8'h0E));
+      6:       return mapped_address() | (8'h20 << $urandom_range(0, 2));
+      default: return 8'($urandom_range(8'h20, 8'hFE));
+    endcase
+  endfunction
+
+  task automatic read_status(output logic [15:0] value);
+    send(NODE_ID, 1'b0, 1'b0, 8'h06, 16'($urandom));
+    if (!answered_last_header)
+      fail("CFG_STATUS read not answered");
+    value = last_read_data;
+  endtask
+
+  // A frame that must neither set nor clear the flag. A read of CFG_STATUS
+  // is left out, since it clears the flag.
+  task automatic quiet_frame(output string text);
+    logic [3:0] node;
+    logic       write;
+    logic [7:0] addr;
+    case ($urandom_range(0, 2))
+      0: begin
+        do begin
+          write = $urandom_range(0, 1);
+          addr  = mapped_address();
+        end while (!write && addr == 8'h06);
+        send(NODE_ID, write, 1'b0, addr, 16'($urandom));
+        text = $sformatf("a %s of mapped address %h", write ? "write" : "read", addr);
+      end
+      1: begin
+        do node = 4'($urandom); while (node == NODE_ID);
+        addr = unmapped_address();
+        send(node, 1'($urandom), 1'($urandom), addr, 16'($urandom));
+        text = $sformatf("a frame for node %0d to address %h", node, addr);
+      end
+      default: begin
+        addr = unmapped_address();
+        send(NODE_ID, 1'($urandom), 1'b1, addr, 16'($urandom));
+        text = $sformatf("an acknowledged frame to address %h", addr);
+      end
+    endcase
+  endtask
+
+  task automatic unmapped_access_check();
+    logic [15:0] status;
+    logic        write;
+    logic [7:0]  addr;
+    string       text;
+    unmapped_checks++;
+
+    // start from a clear flag
+    read_status(status);
+    read_status(status);
+    if (status[1] !== 1'b0)
+      fail("CFG_STATUS[1] still set after the read that returned it");
+
+    // frames that leave it clear
+    quiet_frame(text);
+    read_status(status);
+    if (status[1] !== 1'b0)
+      fail({"CFG_STATUS[1] set by ", text});
+
+    // set by one unmapped access, kept through other frames
+    write = $urandom_range(0, 1);
+    addr  = unmapped_address();
+    send(NODE_ID, write, 1'b0, addr, 16'($urandom));
+    repeat ($urandom_range(0, 3)) begin
+      if ($urandom_range(0, 3) == 0)
+        send(NODE_ID, 1'($urandom), 1'b0, unmapped_address(), 16'($urandom));
+      else
+        quiet_frame(text);
+    end
+    read_status(status);
+    if (status[1] !== 1'b1)
+      fail($sformatf("CFG_STATUS[1] low after a %s of unmapped address %h", write ? "write" : "read", addr));
+
+    // cleared by the read that returned it
+    read_status(status);
+    if (status[1] !== 1'b0)
+      fail("CFG_STATUS[1] still set after the read that returned it");
+  endtask
+
+  // The flag is set before a ring reset, and the frame under the reset is
+  // an unmapped access that may still be answered and set it again.
+  task automatic unmapped_across_reset();
+    logic [15:0] status;
+    unmapped_resets++;
+    send(NODE_ID, 1'($urandom), 1'b0, unmapped_address(), 16'($urandom));
+    ring_reset_in_traffic(unmapped_address());
+    read_status(status);
+    if (status[1] !== 1'b0)
+      fail("CFG_STATUS[1] set in the first read after a ring reset");
+  endtask
+
   initial begin
     model_reset();
     commit_edge     = -10;
@@ -525,11 +660,13 @@ module ring_tb;
     commit_and_wait();
 
     for (int frame = 0; frame < FRAMES; frame++) begin
-      case ($urandom_range(0, 19))
+      case ($urandom_range(0, 21))
         0:             ring_reset_in_traffic();
         1:             commit_and_wait();
         2, 3:          read_results();
         4, 5, 6, 7, 8: other_frame();
+        20:            unmapped_access_check();
+        21:            unmapped_across_reset();
         default:       own_access();
       endcase
     end
@@ -538,8 +675,12 @@ module ring_tb;
     $display("ring_tb: %0d own frames, %0d other frames, %0d resets (%0d E2 and %0d E3 probes)",
              own_frames, other_frames, resets, probes_e2, probes_e3);
     $display("ring_tb: %0d result sets read, %0d CFG_STATUS reads high", nonzero_snapshots, status_reads_high);
+    $display("ring_tb: %0d unmapped flags read, %0d unmapped checks, %0d across a reset",
+             unmapped_reads_high, unmapped_checks, unmapped_resets);
     if (probes_e2 == 0 || probes_e3 == 0 || nonzero_snapshots < 10 || status_reads_high < 10)
       fail("coverage not reached");
+    if (unmapped_reads_high < 10 || unmapped_checks < 10 || unmapped_resets < 10)
+      fail("unmapped access coverage not reached");
     if (errors != 0)
       $fatal(1, "ring_tb FAILED with %0d errors", errors);
     $display("ring_tb PASSED");
