@@ -193,6 +193,28 @@ clock-insertion: $(FLOW_DIR)/6_final.odb flow/clock_insertion.tcl scripts/clock_
 	$(PYTHON) scripts/clock_insertion.py $(REPORT_DIR)/clock_insertion_ss_pins.txt \
 	  -o $(REPORT_DIR)/clock_insertion_ss.txt
 
+# Each port register's clock arrival against the mean of its own clock's
+# flops on the routed layout, one corner a session (specification,
+# sections 9.5 and 10.2). The layout is taken as it stands, so that an own
+# check never rebuilds it.
+PORT_OFFSET  := 30
+PORT_CORNERS ?= SS TT FF
+
+.PHONY: port-offset
+port-offset: $(ALL_LIBS) flow/clock_insertion.tcl scripts/clock_insertion.py
+	@mkdir -p $(REPORT_DIR)
+	@failed=0; \
+	for corner in $(PORT_CORNERS); do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  CLOCK_CORNER=$$corner CLOCK_SPEF=$(SPEF) REPORT_DIR=$(REPORT_DIR) $(CLOCK_INSERTION_CMD) \
+	    > $(REPORT_DIR)/clock_insertion_$$lower.log 2>&1 || \
+	    { echo "FAIL  no clock arrivals at $$corner ($(REPORT_DIR)/clock_insertion_$$lower.log)"; exit 1; }; \
+	  $(PYTHON) scripts/clock_insertion.py --max-port-offset $(PORT_OFFSET) \
+	    $(REPORT_DIR)/clock_insertion_$${lower}_pins.txt -o $(REPORT_DIR)/port_offset_$$lower.txt || failed=1; \
+	  echo; \
+	done; \
+	test $$failed -eq 0
+
 final: $(FLOW_DIR)/6_final.odb
 $(FLOW_DIR)/6_final.odb: $(STAMP_DIR)/final.sha
 	$(FINAL_CMD) > $(FLOW_DIR)/log/6_final.log 2>&1
@@ -271,7 +293,7 @@ SIGNOFF_FLAGS   ?=
 
 # The own checks of one layout: $(1) its placed DEF, $(2) its final files
 # without extension, $(3) the netlist checks' folder, $(4) more settings of
-# the scan shift check
+# the scan shift check, $(5) its port offset target
 own_checks = \
   "$(PYTHON) scripts/check_floorplan.py --stage place $(1)" \
   "$(PYTHON) scripts/slvt_share.py $(2).def" \
@@ -280,13 +302,14 @@ own_checks = \
   "$(PYTHON) scripts/spare_cells.py --max-distance $(SPARE_REACH) $(2).def" \
   "$(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(2).v CHECK_DIR=$(3) $(4)" \
   "$(MAKE) --no-print-directory xprop CHECK_NETLIST=$(2).v CHECK_DIR=$(3)" \
-  "$(MAKE) --no-print-directory pass-latency CHECK_NETLIST=$(2).v CHECK_DIR=$(3)"
+  "$(MAKE) --no-print-directory pass-latency CHECK_NETLIST=$(2).v CHECK_DIR=$(3)" \
+  "$(MAKE) --no-print-directory $(5)"
 
 # Every point of the standard-cell area lies within this many um of a
 # complete spare group (specification, section 9.6).
 SPARE_REACH := 30
 
-BASE_CHECKS = $(call own_checks,$(FLOW_DIR)/3_place.def,$(FLOW_DIR)/6_final,build/netcheck)
+BASE_CHECKS = $(call own_checks,$(FLOW_DIR)/3_place.def,$(FLOW_DIR)/6_final,build/netcheck,,port-offset)
 
 # The 1.41 GHz base and the 1.6 GHz grade each get the whole sign-off run
 # and every own check.

@@ -9,7 +9,7 @@ FAST_VIEWS := $(FAST_DIR)/views
 # LIB_DIR are exported by this make, so they are given again.
 FAST_MAKE = $(MAKE) --no-print-directory GRADE=fast FLOW_DIR=$(FAST_DIR) LIB_DIR=$(FAST_DIR)/lib
 
-.PHONY: fast fast-place fast-views fast-checks fast-clock-insertion fast-bus-report
+.PHONY: fast fast-place fast-views fast-checks fast-clock-insertion fast-bus-report fast-port-offset
 
 # ----------------------------------------------------------------------------
 # Layout and views
@@ -31,6 +31,19 @@ fast-clock-insertion: fast
 fast-bus-report: fast
 	$(FAST_MAKE) bus-report
 
+# The port offset check takes the grade's layout as it stands.
+fast-port-offset:
+	$(FAST_MAKE) port-offset REPORT_DIR=$(FAST_DIR)/clock
+
+# The grade's workload runs at its own period on its routed layout as it
+# stands, in a folder apart from the base's, since both netlists are named
+# 6_final.
+FAST_POWER_DIR ?= $(FAST_DIR)/power
+
+.PHONY: fast-power-groups
+fast-power-groups:
+	$(FAST_MAKE) power-groups POWER_DIR=$(FAST_POWER_DIR)
+
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
@@ -40,7 +53,7 @@ fast-bus-report: fast
 FAST_FLOORPLAN = --settings flow/settings.tcl --settings flow/fast.tcl \
                  --limits signoff/srspm_fast.limits.toml
 
-FAST_CHECKS = $(call own_checks,$(FAST_DIR)/3_place.def $(FAST_FLOORPLAN),$(FAST_DIR)/6_final,$(FAST_DIR)/netcheck)
+FAST_CHECKS = $(call own_checks,$(FAST_DIR)/3_place.def $(FAST_FLOORPLAN),$(FAST_DIR)/6_final,$(FAST_DIR)/netcheck,,fast-port-offset)
 
 fast-checks:
 	@failed=0; \

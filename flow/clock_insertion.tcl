@@ -58,10 +58,13 @@ if {[llength $bare_clock_drivers]} {
 
 # The gate's local tree is followed through buffers and inverters to the
 # first pin of any other cell. The database escapes the brackets that the
-# timer's names carry bare.
+# timer's names carry bare. A gate whose only loads are SRAM clock pins is
+# an SRAM wrapper's macro gate, which is reported apart from the gates of
+# flops.
 set block [ord::get_db_block]
 set gates [get_cells -hierarchical -filter "is_clock_gate == 1"]
 set gate_of [dict create]
+set loads_of [dict create]
 foreach gate $gates {
   set gate_name [get_full_name $gate]
   set queue [list [[$block findInst $gate_name] findITerm GCLK]]
@@ -80,6 +83,7 @@ foreach gate $gates {
       } else {
         set pin_name "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
         dict set gate_of $pin_name $gate_name
+        dict lappend loads_of $gate_name [[$inst getMaster] isBlock]
       }
     }
   }
@@ -133,11 +137,17 @@ set out [open $pins_file w]
 puts $out "# clock_insertion: corner $corner, $stage_input, $spef"
 puts $out "# kind    group                                    clock        early      late  pin"
 
+set counts [dict create gate 0 macro_gate 0 sram 0 gated 0 ungated 0 port 0]
 foreach gate $gates {
-  write_sink $out gate [get_full_name $gate] [get_pins -of_objects $gate -filter "name == CLK"]
+  set gate_name [get_full_name $gate]
+  set kind gate
+  if {[dict exists $loads_of $gate_name] && [lsearch [dict get $loads_of $gate_name] 0] < 0} {
+    set kind macro_gate
+  }
+  write_sink $out $kind $gate_name [get_pins -of_objects $gate -filter "name == CLK"]
+  dict incr counts $kind
 }
 
-set counts [dict create sram 0 gated 0 ungated 0 port 0]
 foreach pin [all_registers -clock_pins] {
   set pin_name  [get_full_name $pin]
   set cell_name [get_full_name [get_cells -of_objects $pin]]
@@ -162,7 +172,8 @@ foreach pin [all_registers -clock_pins] {
 }
 close $out
 
-puts "clock_insertion: $corner, [llength $gates] gates, [dict get $counts sram] SRAMs,\
+puts "clock_insertion: $corner, [dict get $counts gate] flop and [dict get $counts macro_gate] SRAM clock gates,\
+  [dict get $counts sram] SRAMs,\
   [dict get $counts gated] gated and [dict get $counts ungated] ungated registers,\
   [dict get $counts port] port register pins"
 puts "clock_insertion: wrote $pins_file"

@@ -9,6 +9,8 @@ set power_def      [flow_env POWER_DEF $flow_dir/6_final.def]
 set power_spef     [flow_env POWER_SPEF $flow_dir/5_route.spef]
 set power_saif     [flow_env POWER_SAIF build/power/6_final/workload.saif]
 set power_workload [flow_env POWER_WORKLOAD build/power/6_final/workload.txt]
+set power_window   [flow_env POWER_WINDOW build/power/6_final/window.txt]
+set power_limits   [flow_env POWER_LIMITS signoff/srspm.limits.toml]
 set power_report   [flow_env POWER_REPORT build/power/power_groups.txt]
 set saif_scope     [flow_env POWER_SCOPE srspm_tb/dut]
 
@@ -54,6 +56,21 @@ if {![regexp {\(DURATION\s+(\d+)\)} $saif_head -> duration] ||
 }
 set unit_ns [dict get {fs 1e-6 ps 1e-3 ns 1.0 us 1e3} $unit]
 set window_ns [expr {$duration * $scale * $unit_ns}]
+
+# Workload period against the constraints
+set handle [open $power_window]
+set window [read $handle]
+close $handle
+if {![regexp {first_accept_cycle\s+(\d+)} $window -> first_cycle] ||
+    ![regexp {start_ps\s+(\d+)} $window -> start_ps] ||
+    ![regexp {period_ps\s+([0-9.]+)} $window -> bench_period_ps]} {
+  error "power_groups: no first cycle, start or period in $power_window"
+}
+set period_ps [get_property [get_clocks clk_core] period]
+if {abs($bench_period_ps - $period_ps) > 0.05} {
+  error "power_groups: the workload ran at $bench_period_ps ps, but clk_core is [format %.1f $period_ps] ps"
+}
+set period_ns [expr {$period_ps / 1000.0}]
 
 set block [ord::get_db_block]
 
@@ -118,11 +135,19 @@ proc unit_of {name} {
   return [string range $name 0 [expr {$dot - 1}]]
 }
 
+set sram_sets {
+  u_ant_mem[0-3]  {antenna buffers}
+  u_bank_a[0-3]   {transform set A}
+  u_bank_b[0-3]   {transform set B}
+  u_pow_mem       {power profile}
+}
+
 # Macros, clock cells and named cells are placed directly. Cells that
 # synthesis left without a hierarchical name wait for the cone pass.
 # Fillers, taps and end caps have no power view and are left out.
 set sinks [dict create]
 set pending [dict create]
+set sram_set_of [dict create]
 foreach inst [$block getInsts] {
   set name   [$inst getName]
   set master [$inst getMaster]
@@ -131,6 +156,12 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     dict set group_of $name {SRAMs 1.0}
     dict lappend sinks [unit_of $name] $inst
+    foreach {pattern sram_set} $sram_sets {
+      if {[string match $pattern [unit_of $name]]} { dict set sram_set_of $name $sram_set }
+    }
+    if {![dict exists $sram_set_of $name]} {
+      error "power_groups: SRAM $name is in no set"
+    }
     continue
   }
   if {[regexp {^ICG} [$master getName]]} {
@@ -216,6 +247,10 @@ foreach group $group_names {
   dict set totals $group {0.0 0.0 0.0 0.0}
   dict set cells $group 0.0
 }
+foreach {pattern sram_set} $sram_sets {
+  dict set set_totals $sram_set {0.0 0.0 0.0 0.0}
+  dict set set_macros $sram_set {}
+}
 set scene [sta::cmd_scene]
 foreach inst [get_cells *] {
   set name [[sta::sta_to_db_inst $inst] getName]
@@ -229,6 +264,12 @@ foreach inst [get_cells *] {
     dict set totals $group $sums
     dict set cells $group [expr {[dict get $cells $group] + $share}]
   }
+  if {[dict exists $sram_set_of $name]} {
+    set sram_set [dict get $sram_set_of $name]
+    set sums [lmap sum [dict get $set_totals $sram_set] value $power { expr {$sum + $value} }]
+    dict set set_totals $sram_set $sums
+    dict lappend set_macros $sram_set [[[sta::sta_to_db_inst $inst] getMaster] getName]
+  }
 }
 set total 0.0
 foreach group $group_names {
@@ -236,6 +277,89 @@ foreach group $group_names {
 }
 if {$total <= 0.0} {
   error "power_groups: no power found"
+}
+
+# ----------------------------------------------------------------------------
+# SRAM power at full activity
+# ----------------------------------------------------------------------------
+
+# The limits' figure for each macro, which stands apart from the Liberty sum
+set macro_mw [dict create]
+set table {}
+set handle [open $power_limits]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^\s*\[(.*)\]\s*$} $line -> table]} continue
+  if {$table eq "power.macro_mw" && [regexp {^\s*(\w+)\s*=\s*([0-9.]+)} $line -> master value]} {
+    dict set macro_mw $master $value
+  }
+}
+close $handle
+
+foreach {pattern sram_set} $sram_sets {
+  set assumed 0.0
+  foreach master [dict get $set_macros $sram_set] {
+    if {![dict exists $macro_mw $master]} {
+      error "power_groups: $power_limits gives no full-activity power for $master"
+    }
+    set assumed [expr {$assumed + [dict get $macro_mw $master]}]
+  }
+  dict set set_assumed $sram_set $assumed
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock gates
+# ----------------------------------------------------------------------------
+
+# The net at each macro's clock pin, and the cell that drives it
+set gate_rows {}
+foreach {pattern sram_set} $sram_sets {
+  foreach name [lsort [dict keys [dict filter $sram_set_of value $sram_set]]] {
+    set net [[[$block findInst $name] findITerm clk] getNet]
+    if {$net eq "NULL"} {
+      error "power_groups: the clock pin of $name is unconnected"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+    }
+    lappend gate_rows [list $sram_set [unit_of $name] $driver [$net getName] $name]
+  }
+}
+
+# Toggles and unknown time of those nets and of clk_core, read from the nets
+# at the top of the activity scope. Escapes are dropped on both sides,
+# because the file and the database quote the hierarchy divider differently.
+set wanted [dict create clk_core "the free clock"]
+foreach row $gate_rows {
+  dict set wanted [string map {\\ {}} [lindex $row 3]] "the clock of [lindex $row 4]"
+}
+set scope_name [lindex [split $saif_scope /] end]
+set toggles [dict create]
+set inside 0
+set handle [open $power_saif]
+while {[gets $handle line] >= 0} {
+  if {!$inside} {
+    set inside [regexp "^\\s*\\(INSTANCE\\s+$scope_name\\s*\$" $line]
+    continue
+  }
+  if {[regexp {^\s*\(INSTANCE\s} $line]} break
+  if {![regexp {^\s*\((\S+)\s+\(T0\s.*\(TX\s+(\d+)\).*\(TC\s+(\d+)\)} $line -> net unknown count]} continue
+  set net [string map {\\ {}} $net]
+  if {[dict exists $wanted $net]} { dict set toggles $net [list $count $unknown] }
+}
+close $handle
+dict for {net role} $wanted {
+  if {![dict exists $toggles $net]} {
+    error "power_groups: net $net, $role, is not in scope $saif_scope of $power_saif"
+  }
+}
+
+# The window opens at a falling edge of clk_core, and a change at that
+# instant is not counted, so every clock starts low and its rising edges
+# are the first half of its toggles, rounded up.
+set free_edges [expr {([lindex [dict get $toggles clk_core] 0] + 1) / 2}]
+if {$free_edges == 0} {
+  error "power_groups: clk_core has no toggles in $power_saif"
 }
 
 # ----------------------------------------------------------------------------
@@ -252,9 +376,11 @@ if {[file exists $power_workload]} {
 set out [open $power_report w]
 puts $out "Power by group of $power_def at the TT corner, sustained workload"
 puts $out ""
-set period_ns [expr {[get_property [get_clocks clk_core] period] / 1000.0}]
-puts $out "Activity   $power_saif, [format %.1f $window_ns] ns ([format %.0f [expr {$window_ns / $period_ns}]] clk_core cycles)"
+puts $out "Activity   $power_saif"
+puts $out "Window     cycle $first_cycle ($start_ps ps) to [expr {$start_ps + round($window_ns * 1000)}] ps,\
+  [format %.1f $window_ns] ns ([format %.0f [expr {$window_ns / $period_ns}]] clk_core cycles of [format %.1f $period_ps] ps)"
 puts $out "Parasitics $power_spef"
+puts $out "Limits     $power_limits"
 puts $out ""
 puts $out [format "%-14s %9s %10s %10s %10s %10s %7s" group cells "internal" switching leakage total share]
 puts $out [format "%-14s %9s %10s %10s %10s %10s %7s" "" "" mW mW mW mW %]
@@ -274,9 +400,46 @@ lassign $sums internal switching leakage
 puts $out [format "%-14s %9s %10.3f %10.3f %10.3f %10.3f %6.1f%%" total "" \
   [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}] [expr {$total * 1e3}] 100.0]
 puts $out ""
+puts $out "SRAMs by set"
+puts $out ""
+puts $out [format "%-16s %6s %10s %10s %10s %10s %8s" set macros internal switching leakage total assumed]
+puts $out [format "%-16s %6s %10s %10s %10s %10s %8s" "" "" mW mW mW mW mW]
+puts $out [string repeat - 78]
+set sums {0.0 0.0 0.0 0.0}
+set assumed_total 0.0
+foreach {pattern sram_set} $sram_sets {
+  set values [dict get $set_totals $sram_set]
+  set sums [lmap sum $sums value $values { expr {$sum + $value} }]
+  set assumed_total [expr {$assumed_total + [dict get $set_assumed $sram_set]}]
+  puts $out [format "%-16s %6d %10.3f %10.3f %10.3f %10.3f %8.1f" $sram_set \
+    [llength [dict get $set_macros $sram_set]] {*}[lmap value $values { expr {$value * 1e3} }] \
+    [dict get $set_assumed $sram_set]]
+}
+puts $out [string repeat - 78]
+puts $out [format "%-16s %6d %10.3f %10.3f %10.3f %10.3f %8.1f" total [dict size $sram_set_of] \
+  {*}[lmap value $sums { expr {$value * 1e3} }] $assumed_total]
+puts $out ""
 puts $out "The SRAM figures rest on the typical-only Liberty views of the macros and are"
-puts $out "an estimate. The specification's assumed SRAM power at full activity (2 mW"
-puts $out "for each 256x128 and 1 mW for each 256x32) is not added."
+puts $out "an estimate. Assumed is the SRAM power at full activity that the limits give"
+puts $out "for each macro, summed by set. It is kept out of every total."
+puts $out ""
+puts $out "SRAM clock gates"
+puts $out ""
+puts $out [format "%-16s %-11s %-26s %9s %9s %7s %8s" set wrapper driver enabled free share unknown]
+puts $out [format "%-16s %-11s %-26s %9s %9s %7s %8s" "" "" "" edges edges % %]
+puts $out [string repeat - 92]
+foreach row $gate_rows {
+  lassign $row sram_set wrapper driver net
+  lassign [dict get $toggles [string map {\\ {}} $net]] count unknown
+  set edges [expr {($count + 1) / 2}]
+  puts $out [format "%-16s %-11s %-26s %9d %9d %6.1f%% %7.1f%%" $sram_set $wrapper $driver $edges $free_edges \
+    [expr {100.0 * $edges / $free_edges}] [expr {100.0 * $unknown / $duration}]]
+}
+puts $out ""
+puts $out "Enabled edges are the rising edges of the net at the macro's clock pin, and"
+puts $out "free edges those of clk_core, both counted from the toggles of the activity"
+puts $out "file in the window above. The driver is the cell on that net. Unknown is the"
+puts $out "share of the window in which the net was unknown, which counts no edges."
 puts $out ""
 puts $out "Groups: SRAMs are the macro instances. Clock holds the clock gates and the"
 puts $out "buffers and inverters that drive clock nets. Lanes are u_zctrl, transform is"

@@ -3,9 +3,11 @@
 # clock_insertion.py  Clock arrival tables by sink group
 # ============================================================================
 """Tables of clock arrival by sink group, from the pin list that
-flow/clock_insertion.tcl writes."""
+flow/clock_insertion.tcl writes, or a check of every port register
+against the mean arrival of its own clock's flops."""
 
 import argparse
+import re
 import sys
 from collections import defaultdict
 
@@ -78,6 +80,10 @@ def report(header, sinks):
     flops = [s for s in core if s["kind"] in ("gated", "ungated")]
     srams = [s for s in core if s["kind"] == "sram"]
     gates = {s["group"]: s["time"] for s in core if s["kind"] == "gate"}
+    macro_gates = {s["group"].split(".")[0]: s["time"] for s in core if s["kind"] == "macro_gate"}
+    strays = sorted(set(macro_gates) - set(s["group"] for s in srams))
+    if strays:
+        raise PinListError("macro clock gate of %s without its SRAM" % ", ".join(strays))
     if not flops or not srams or not gates:
         raise PinListError("%d %s flops, %d SRAM pins and %d gates: a list without each is no tree"
                            % (len(flops), MAIN_CLOCK, len(srams), len(gates)))
@@ -106,8 +112,10 @@ def report(header, sinks):
              "Each figure is midway between early and late, in ps. To mean is against the mean of the flops.",
              ""]
 
-    groups = [
-        ("SRAM clock pins", [s["time"] for s in srams], None, True),
+    groups = [("SRAM clock pins", [s["time"] for s in srams], None, True)]
+    if macro_gates:
+        groups.append(("SRAM clock gate clock pins", list(macro_gates.values()), None, True))
+    groups += [
         ("Clock gate clock pins", list(gates.values()), None, True),
         ("Gated flops", [t for times in by_gate.values() for t in times], None, True),
         ("Ungated flops", [t for times in by_unit.values() for t in times], None, True),
@@ -117,7 +125,9 @@ def report(header, sinks):
     ]
     lines += table("Sink groups of %s" % MAIN_CLOCK, groups, mean)
 
-    sram_rows = [(s["group"], [s["time"]], None, True) for s in sorted(srams, key=lambda s: s["time"])]
+    # Gate is the arrival at the SRAM's macro clock gate, where it has one
+    sram_rows = [(s["group"], [s["time"]], macro_gates.get(s["group"]), True)
+                 for s in sorted(srams, key=lambda s: s["time"])]
     lines += table("SRAM clock pins", sram_rows, mean)
 
     gate_rows = [(short_gate(name), by_gate[name], gates[name], True)
@@ -136,13 +146,69 @@ def report(header, sinks):
     return "\n".join(lines)
 
 
+# ----------------------------------------------------------------------------
+# Port register offset
+# ----------------------------------------------------------------------------
+
+def port_offsets(header, sinks, limit):
+    """Lines of the port offset check and whether every register is within
+    the limit of its own clock's flop mean."""
+    flops = defaultdict(list)
+    ports = defaultdict(list)
+    for sink in sinks:
+        if sink["kind"] in ("gated", "ungated"):
+            flops[sink["clock"]].append(sink["time"])
+        elif sink["kind"] == "port":
+            ports[(sink["group"], sink["clock"])].append(sink)
+    if not ports:
+        raise PinListError("no port registers")
+    means = {clock: sum(times) / len(times) for clock, times in flops.items()}
+    missing = sorted(set(clock for _, clock in ports) - set(means))
+    if missing:
+        raise PinListError("no flops of %s to take the mean of" % ", ".join(missing))
+
+    corner = re.search(r"corner (\S+),", header)
+    lines = ["Port registers against the mean of their clock's flops at %s, limit %.1f ps"
+             % (corner.group(1) if corner else "an unnamed corner", limit),
+             "Each arrival is midway between early and late, as in the tables.", ""]
+    worst_of = defaultdict(float)
+    failed_clocks = set()
+    for (interface, clock), registers in sorted(ports.items(), key=lambda item: (item[0][1], item[0][0])):
+        offsets = [(register["time"] - means[clock], register["pin"]) for register in registers]
+        worst, pin = max(offsets, key=lambda item: abs(item[0]))
+        values = [value for value, _ in offsets]
+        passed = abs(worst) <= limit
+        if not passed:
+            failed_clocks.add(clock)
+        worst_of[clock] = max(worst_of[clock], abs(worst))
+        lines.append("%-4s  %-7s %-9s %4d registers %+6.1f to %+6.1f ps, worst %+6.1f ps at %s"
+                     % ("PASS" if passed else "FAIL", interface, clock, len(registers),
+                        min(values), max(values), worst, pin))
+
+    lines.append("")
+    for clock in sorted(worst_of):
+        lines.append("%-4s  %-17s mean of %d flops %.1f ps, port registers within %.1f ps of it"
+                     % ("FAIL" if clock in failed_clocks else "PASS", clock, len(flops[clock]),
+                        means[clock], worst_of[clock]))
+    return lines, not failed_clocks
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("pins", help="pin list written by flow/clock_insertion.tcl")
-    parser.add_argument("-o", "--output", help="also write the tables to this file")
+    parser.add_argument("-o", "--output", help="also write the printed text to this file")
+    parser.add_argument("--max-port-offset", type=float, metavar="PS",
+                        help="check every port register against its clock's flop mean instead of "
+                             "printing the tables, and fail beyond this many ps")
     args = parser.parse_args()
+    passed = True
     try:
-        text = report(*read_pins(args.pins))
+        header, sinks = read_pins(args.pins)
+        if args.max_port_offset is None:
+            text = report(header, sinks)
+        else:
+            lines, passed = port_offsets(header, sinks, args.max_port_offset)
+            text = "\n".join(lines + ["", "clock_insertion: port offset " + ("PASS" if passed else "FAIL")])
     except (OSError, ValueError, PinListError) as error:
         print("clock_insertion: %s" % error, file=sys.stderr)
         return 1
@@ -150,7 +216,7 @@ def main():
     if args.output:
         with open(args.output, "w") as output:
             output.write(text + "\n")
-    return 0
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":

@@ -2,8 +2,9 @@
 # ============================================================================
 # layout_faults.py  Faulty layout and report copies for the layout checks
 # ============================================================================
-"""Write a copy of a DEF, a routed timing summary, a stage log or the
-abstract with one known fault, which the matching check must reject:
+"""Write a copy of a DEF, the parasitics, a routed timing summary, a stage
+log or the abstract with one known fault, which the matching check must
+reject:
 
   pin_side    s_axis_tvalid moves from the north edge to the south edge
               (check_floorplan.py, pin sides)
@@ -24,6 +25,9 @@ abstract with one known fault, which the matching check must reject:
               of the layout's (check_views.tcl, pins)
   spare       the first spare group's NAND2 cells are taken out, as a repair
               step that removed them would (spare_cells.py)
+  clock_via   the clock wire into pass-through output register
+              u_pt_east.data_q[0] gets 200 kOhm in the SPEF, as a via left
+              nearly open would (clock_insertion.py, port offset)
 
 The input and the output may be the same file."""
 
@@ -163,9 +167,29 @@ def spare(text):
     return text[:start] + body + text[end:]
 
 
+def clock_via(text):
+    """One register is made late alone, so the mean of its interface hardly
+    moves and only a check of each register finds it."""
+    name = re.search(r"^\*(\d+) u_pt_east\\\.data_q\\\[0\\\]\S*$", text, re.M)
+    if not name:
+        raise SystemExit("layout_faults: no u_pt_east.data_q[0] in the SPEF's name map")
+    pin = re.escape("*%s:CLK" % name.group(1))
+    pattern = re.compile(r"^(\d+ (?:\S+ %s|%s \S+) )(\S+)$" % (pin, pin), re.M)
+    match = None
+    for found in pattern.finditer(text):
+        # A coupling capacitor has the same four fields as a resistor.
+        if text.rfind("\n*RES", 0, found.start()) > text.rfind("\n*CAP", 0, found.start()):
+            match = found
+            break
+    if not match:
+        raise SystemExit("layout_faults: no wire into u_pt_east.data_q[0]/CLK")
+    print(f"layout_faults: u_pt_east.data_q[0]/CLK wire from {match.group(2)} to 200000 ohm")
+    return text[:match.start(2)] + "200000" + text[match.end(2):]
+
+
 FAULTS = {"pin_side": pin_side, "slvt": slvt, "crowd": crowd, "corridor": corridor,
           "supply": supply, "slack": slack, "constraint": constraint,
-          "lef_pin": lef_pin, "spare": spare}
+          "lef_pin": lef_pin, "spare": spare, "clock_via": clock_via}
 
 
 def main():

@@ -146,3 +146,10 @@ needs   = ["build/flow/6_final.def"]
 build   = "python3 scripts/layout_faults.py spare build/flow/6_final.def -o build/flow/6_final.def"
 command = "python3 scripts/spare_cells.py --max-distance 30 build/flow/6_final.def"
 says    = "FAIL  group"
+
+[[fault]]
+name    = "port_register_clock_late"
+needs   = ["build/flow/6_final.odb", "build/flow/5_route.spef"]
+build   = "python3 scripts/layout_faults.py clock_via build/flow/5_route.spef -o build/flow/5_route.spef"
+command = "make --no-print-directory port-offset"
+says    = "FAIL  pt_out"

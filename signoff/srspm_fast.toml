@@ -51,3 +51,17 @@ built     = "build/fast/views/srspm.lef"
 [[rebuilt]]
 committed = "views/fast/srspm_*.lib"
 built     = "build/fast/views/srspm_*.lib"
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# The grade's port offset check, shown to fail on a copy whose parasitics
+# make one pass-through output register late (scripts/layout_faults.py).
+# Its other own checks are the base's, whose faults cover them.
+[[fault]]
+name    = "port_register_clock_late"
+needs   = ["build/fast/6_final.odb", "build/fast/5_route.spef"]
+build   = "python3 scripts/layout_faults.py clock_via build/fast/5_route.spef -o build/fast/5_route.spef"
+command = "make --no-print-directory fast-port-offset"
+says    = "FAIL  pt_out"
