@@ -15,7 +15,15 @@ POWER_SEED    ?= 1
 POWER_CELLS := $(POWER_DIR)/asap7_cells.v
 POWER_LIBS   = $(foreach vt,LVT RVT SLVT,$(call kit_libs,$(vt),SS))
 POWER_LEFS   = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-POWER_ARGS  := +test=workload +period_ns=$(BENCH_PERIOD)
+
+# A speed grade's bench runs at its own clk_core period, which grade.mk
+# gives in ps for its constraints.
+POWER_PERIOD := $(BENCH_PERIOD)
+ifneq ($(GRADE),)
+POWER_PERIOD := $(shell awk 'BEGIN { print $(CORE_PERIOD_PS) / 1000 }')
+endif
+POWER_ARGS   := +test=workload +period_ns=$(POWER_PERIOD)
+POWER_LIMITS := signoff/srspm$(if $(GRADE),_$(GRADE)).limits.toml
 
 .PHONY: power-workload power-groups
 
@@ -45,9 +53,9 @@ $(POWER_RUN)/window.txt: $(POWER_RUN)/rtl/files.f $(BENCH_RTL) $(BENCH_MODELS) t
 	  $(POWER_ARGS) > $(POWER_RUN)/rtl/workload.log 2>&1
 	@test "$$(tail -n 1 $(POWER_RUN)/rtl/workload.log)" = "BENCH PASS" \
 	  || { echo "power: RTL workload run failed (log $(POWER_RUN)/rtl/workload.log)"; exit 1; }
-	@awk -v period=$(BENCH_PERIOD) '/^report 1 at cycle/ { \
+	@awk -v period=$(POWER_PERIOD) '/^report 1 at cycle/ { \
 	    cycle = $$5 - $$7; \
-	    printf "first_accept_cycle %d\nstart_ps %d\n", cycle, int(cycle * period * 1000) }' \
+	    printf "first_accept_cycle %d\nstart_ps %d\nperiod_ps %.1f\n", cycle, int(cycle * period * 1000), period * 1000 }' \
 	  $(POWER_RUN)/rtl/workload.log > $@
 	@test -s $@ || { echo "power: no first report in the RTL workload run"; exit 1; }
 	@cat $@
@@ -102,10 +110,12 @@ power-workload: $(POWER_RUN)/workload.txt
 # Power by group
 # ----------------------------------------------------------------------------
 
-power-groups: $(POWER_RUN)/workload.saif $(DEF) $(SPEF) flow/power_groups.tcl flow/settings.tcl
+power-groups: $(POWER_RUN)/workload.saif $(POWER_RUN)/window.txt $(DEF) $(SPEF) $(POWER_LIMITS) \
+    flow/power_groups.tcl flow/settings.tcl
 	@mkdir -p $(POWER_DIR)/log
 	POWER_DEF=$(DEF) POWER_SPEF=$(SPEF) POWER_SAIF=$(POWER_RUN)/workload.saif \
-	  POWER_WORKLOAD=$(POWER_RUN)/workload.txt POWER_REPORT=$(POWER_DIR)/power_groups.txt \
+	  POWER_WORKLOAD=$(POWER_RUN)/workload.txt POWER_WINDOW=$(POWER_RUN)/window.txt \
+	  POWER_LIMITS=$(POWER_LIMITS) POWER_REPORT=$(POWER_DIR)/power_groups.txt \
 	  $(POWER_PNR) -threads $(POWER_THREADS) -exit flow/power_groups.tcl > $(POWER_DIR)/log/power_groups.log 2>&1 \
 	  || { tail -n 20 $(POWER_DIR)/log/power_groups.log; exit 1; }
 	@cat $(POWER_DIR)/power_groups.txt
