@@ -508,11 +508,25 @@ wire follows the macro in the same cycle. A write (ce and we high) writes
 the whole word. The macro's read data is defined only in the cycle after an
 access.
 
-Each unit drives its SRAM inputs to zero while idle, and ``srspm`` combines
-them with an OR. At most one unit issues an access to one SRAM in one cycle,
-and ``srspm`` asserts this for every SRAM that has more than one user.
-scan_en forces ce and we of every SRAM low, so scan shift never reads or
-writes an array.
+Each unit drives its SRAM inputs to zero while idle and in reset, and
+``srspm`` combines them with an OR. At most one unit issues an access to
+one SRAM in one cycle, and ``srspm`` asserts this for every SRAM that has
+more than one user. scan_en forces ce and we of every SRAM low, so scan
+shift never reads or writes an array.
+
+Each wrapper clocks its macro through a clock gate of its own
+(``u_mem_cg``, the ``clock_gate`` module) whose enable is ce_in, that is ce
+with scan_en low, in the same cycle. The macro therefore sees a rising
+clock edge in the cycles that read or write it and in no other. The gate's
+force and test inputs are tied low. It needs no reset override, because the
+macro has no reset. ce_in is low throughout scan shift, and the macro is
+therefore never clocked in shift. In scan capture the gate follows ce as in
+function. The gate's latch is transparent while the clock is low and holds
+the enable through the high phase. An access in the first cycle after a
+reset therefore gets its edge, and a glitch on ce_in while the clock is
+high cannot cut the macro's clock pulse. The read register's own gate
+(section 8) is unchanged and loads the read data in the cycle after every
+access.
 
 6.1 Bank Mapping
 ----------------
@@ -683,11 +697,13 @@ stitches the chains after the first global placement. In shift mode both
 clocks run at 100 MHz, both reset ports are held high and scan_en is high.
 
 Clock gates (``clock_gate``, an ICG cell with its enable ORed with a force
-input) serve every unit with idle time, as given in the following table.
-Each gate's test input is scan_en, so every gate is open during shift.
+input) serve every unit with idle time and every SRAM macro, as given in
+the following table. Each flop gate's test input is scan_en, so every gate
+in front of flops is open during shift. The SRAM macro gates have their
+test input tied low and stay closed in shift (section 6).
 
 ==========================  ========================================  ========
-Gated flops                 Enable                                    Forced
+Gated sinks                 Enable                                    Forced
 ==========================  ========================================  ========
 Sequence generator          element valid or any stage valid          ``rst``
 Correlator                  reference valid, any stage valid, write   ``rst``
@@ -698,11 +714,12 @@ Detector                    start, busy, done or flush                ``rst``
 Each zoom lane              element valid, lane busy or flush         ``rst``
 CORDIC                      start, busy, done or flush                ``rst``
 SRAM wrapper read register  access issued in the previous cycle       ``rst``
+SRAM macro, each            access in the same cycle (ce_in)          never
 Pass-through data, each     input valid of the stage                  never
 ==========================  ========================================  ========
 
-The gates of a domain are forced open while its ``rst`` is high, so gated
-flops see the reset even when their unit is idle. A gate whose enable
+The flop gates of a domain are forced open while its ``rst`` is high, so
+gated flops see the reset even when their unit is idle. A gate whose enable
 comes from a reset flop comes out of reset closed. The pass-through valid
 flops are never gated and have no reset.
 
@@ -714,14 +731,16 @@ every cycle, so a gate would be open nearly always. These are the
 measurement control, the ingest framing with its skid buffer, the report
 register, the configuration and result handshakes and the zoom control's
 own sequencing flops (815 of its 3,587). The ring node and ring registers
-run at 100 MHz on a small tree of their own, where a gate would save
-little clock power. The reset synchronizers (``u_rst_core``, ``u_rst_ring``)
-are not gated, because a synchronizer must see every edge to pass its
-reset. Each SRAM wrapper keeps its access flop on the free clock, because
-that flop drives the enable of the wrapper's read register gate and must
-sample ce in every cycle. In run r13, 10,114 of the 12,662 flops (79.9%)
-were behind a clock gate, as ``make clock-gating`` reports by unit on the
-routed netlist.
+run at 100 MHz on a small tree of their own, where a gate would save little
+clock power. The reset synchronizers (``u_rst_core``, ``u_rst_ring``) are
+not gated, because a synchronizer must see every edge to pass its reset.
+Each SRAM wrapper keeps its access flop on the free clock, because that
+flop drives the enable of the wrapper's read register gate and must sample
+ce in every cycle. The macro beside it is gated by its own access in the
+same cycle and is clocked only in the cycles that read or write it
+(section 11.1). In run r13, 10,114 of the 12,662 flops (79.9%) were behind
+a clock gate, as ``make clock-gating`` reports by unit on the routed
+netlist.
 
 9 Floorplan
 ===========
@@ -895,14 +914,14 @@ is therefore the LVT flavour of its cell, which the ECO stage puts in
 without moving a wire. In run r13 the port registers lay within 27.9 ps
 of the mean at SS and 24.2 ps at FF, the latest being the stream ingest's
 tready register, and in run r20, with the spare cells, within 21.7 ps at
-SS and 22.2 ps at FF. The SRAM clock pins are taken off the same tree, and
-section 10.3 gives where they arrive.
+SS and 22.2 ps at FF. Each SRAM's macro clock gate is taken off the same
+tree beside its SRAM, and section 10.3 gives where the SRAM clock arrives.
 
 clk_ring serves only the ring node, the ring registers and the ring side of
 the crossings, all in the east region of the south band next to their pins,
 so its tree is small. In shift mode both clocks run through the same trees
-at 100 MHz. scan_en gets its own buffer tree to every scan flop, every
-clock gate's test input and every SRAM wrapper.
+at 100 MHz. scan_en gets its own buffer tree to every scan flop, the test
+input of every flop gate and every SRAM wrapper.
 
 9.6 Spare Cells
 ---------------
@@ -1058,22 +1077,114 @@ pt_out, whose receivers are distant).
 The SRAM views are typical only, so every SRAM figure here is an estimate.
 The macro's clock to output is 218 ps, or 240 ps with a 10% derate, into a
 register beside the macro. That path needs about 270 ps and leaves about
-400 ps.
+400 ps when the SRAM clock arrives with its read register. The lead is the
+time by which the SRAM clock arrives ahead of that register. A lead adds to
+the time of the read path and takes from that of the input paths.
 
 Every SRAM input needs 50 ps of setup and 50 ps of hold at every corner, on
-1,026 input pins (8 x 42 and 5 x 138). With the SRAM clock arriving with its
-registers, hold would cost about five buffers on each pin. The SRAM clock
-pins therefore hang on the register tree and are planned to arrive 50 to
-150 ps early. The read path gives up that time from its spare 400 ps, and
-the input paths keep about 480 ps from their register clock to the pin.
+1,026 input pins (8 x 42 and 5 x 138). A lead eases that hold, and
+release 3.0 planned 50 to 150 ps of it. As built, the SRAM clock pins
+arrived less early. In run r20 at SS they lay 37 to 43 ps ahead of their
+read registers at banks a0 to a2, 9 to 12 ps ahead at bank a3, banks b0 to
+b3 and antenna buffer 2, and within 2.5 ps of them at the other four SRAMs
+(``make clock-insertion``).
 
-As built, the SRAM clock pins arrive less early than planned. In run r20
-at SS they lay 37 to 43 ps ahead of their read registers at banks a0 to
-a2, 9 to 12 ps ahead at bank a3, banks b0 to b3 and antenna buffer 2, and
-within 2.5 ps of them at the other four SRAMs (``make clock-insertion``).
-The input pins' hold is therefore met by hold buffers, which the routing
-ECO stage adds where the extracted parasitics leave less than 14 ps at
-FF.
+From release 4.0 each SRAM is clocked through its wrapper's macro clock
+gate (section 6). In both grades the clock tree stage swaps the
+synthesized ICGx1 for ICGx8DC_ASAP7_75t_L and places it 2.5 um outside the
+SRAM's pin-side keep-out beside the clock pin. The gate's clock comes
+through a BUFx12f tap buffer from the net one level above the leaf of the
+wrapper's read register gate, as the SRAM clock did before, and the gate
+takes the place of the former BUFx8 pin buffer. The two cells are compared
+in the following table, in ps and for the input pin in fF, from the kit's
+tables at the SRAM pin's load (25 fF and a short wire, 25.5 fF in all) and
+an input slew of 40 to 80 ps.
+
+========================  ========  ========  ========  ========  ==========
+Cell                      Delay SS  Delay FF  Slew SS   Slew TT   Input pin
+========================  ========  ========  ========  ========  ==========
+BUFx8, LVT (release 3.0)  50 to 58  29 to 33  46 to 48  32 to 33  0.8
+ICGx8DC, LVT              37 to 40  19 to 21  42 to 43  27 to 28  5.7
+========================  ========  ========  ========  ========  ==========
+
+The first layout of this release used an ICGx2 in the flavour of the other
+clock gates (RVT, and SLVT in the 1.6 GHz grade), whose delay at SS is 110
+to 117 ps in RVT and 70 to 73 ps in SLVT. Its gate clock pins arrived at
+229 to 291 ps at SS and the SRAM clock pins at 337 to 407 ps, 17 to 87 ps
+after the flop mean of 320.1 ps (``make clock-insertion``), so it was
+replaced in both grades.
+
+The gate's clock pin stands where the pin buffer's input stood. In run r15
+that buffer took 55.6 to 65.2 ps at SS, and at the input slews that give
+those delays in the kit's tables the gate takes 39 to 43 ps. The tap buffer
+loses about 2.5 ps to the gate's larger input pin. The SRAM clock
+therefore arrives about 15 to 20 ps earlier at SS than in run r20, and
+about 10 ps earlier at FF. Added to the leads of run r20, this gives an
+estimated lead of about 12 to 63 ps at SS in both grades. The input pins'
+hold is met by the LVT hold buffers that the repairs after the clock tree
+and the routing ECO add (section 10.5). The gate's output slew at the SRAM
+pin is 42 to 43 ps at SS, within the macro's own limit of 227 ps. The
+built arrivals of both grades are given by ``make clock-insertion`` in the
+run records.
+
+10.4 SRAM Clock Enable
+----------------------
+
+The ce_in path now ends at the enable of the macro clock gate as well as at
+the SRAM's ce_in pin. The gate's clock arrives ahead of the SRAM clock by
+the gate's own delay. The enable setup of ICGx8DC_ASAP7_75t_L is 80 to
+92 ps at SS and 36 to 48 ps at FF at enable and clock slews of 10 to
+40 ps, where the SRAM pin needs 50 ps. The gate's clock pin arrives where
+the former pin buffer's input did, that is ahead of the registers by the
+r20 lead (up to 43 ps) and that buffer's delay (55.6 to 65.2 ps, run r15),
+less about 2.5 ps that the tap buffer loses to the gate's input pin. The
+budget of the path is derived in the following table for both grades.
+
+=======================================  ===============  ===============
+Item (ps)                                709.2 ps         625 ps
+=======================================  ===============  ===============
+Period                                   709.2            625.0
+Setup uncertainty (3%)                   21.3             18.8
+Enable setup of ICGx8DC, LVT, at SS      80 to 92         80 to 92
+Gate clock ahead of the registers        about 50 to 105  about 50 to 105
+Left for the ce_in path                  about 490        about 410
+Release 3.0, ce_in path to the SRAM pin  595              513
+=======================================  ===============  ===============
+
+The path loses about 105 ps in both grades. In the sign-off timing of run
+r28, at 625 ps, ce_in had at least +140 ps of setup slack at SS at the
+SRAM pins (u_bank_b0, from u_pacc), which leaves about +35 ps at the gate.
+The same cycle's ce therefore still fits, and a registered enable one cycle
+ahead was not needed. The SRAM's own ce_in pin is checked against the SRAM
+clock, which follows the gate's clock by the gate's delay, and is the
+easier of the two ends. The routed slack of these paths is given for both
+grades in the run records.
+
+10.5 Hold
+---------
+
+Hold is checked at FF with 8 ps of uncertainty. From release 4.0 the
+repairs after the clock tree and at routing may not add RVT buffers (BUF
+and HB cells), and the routing ECO's hold buffer is BUFx2_ASAP7_75t_L, as
+in the 1.6 GHz grade (section 13.8), because an RVT hold buffer costs about
+2.7 times at SS what it adds at FF. The margins are given in the following
+table.
+
+======================  =============================  =========  ===========
+Stage                   Parasitics                     Registers  SRAM inputs
+======================  =============================  =========  ===========
+Clock tree and routing  placement and route estimates  10 ps      10 ps
+Routing ECO             extracted, routed layout       8 ps       14 ps
+======================  =============================  =========  ===========
+
+The ECO adds no buffer where setup at SS has less than 60 ps of room. Its
+register margin rises from 5 to 8 ps, because the margin of 5 ps with RVT
+buffers left 94 hold endpoints under 5 ps at FF in run r20, where the
+1.6 GHz grade with LVT buffers left 2 (run r28). The aim is a count of the
+same order in both grades, and the number of hold endpoints under 5 ps at
+FF is reported for both in the run records. The earlier SRAM clock of
+section 10.3 eases hold at the SRAM inputs, and the run records also give
+the number of hold buffers there.
 
 11 Power and IR Drop
 ====================
@@ -1110,6 +1221,97 @@ the SRAMs and 5.2 mW in the clock, and the static drop was 1.94% (13.6 mV)
 on VDD and 1.26% on VSS. In run r20 they were 95.8 mW and 1.32% (9.2 mV)
 on VDD and 1.21% on VSS. Both figures are estimates, because the SRAM
 views are typical only.
+
+The power goals are 72 mW at 1.41 GHz and 80 mW at 1.6 GHz, both for the
+sign-off command's power at the workload at TT with the SRAM power at full
+activity included. Release 3.0 drew 95.8 mW (run r20) and 107.2 mW
+(run r28). At 1.41 GHz 69.2 mW of that was in the SRAMs: 18 mW that the
+sign-off limits add at full activity (2 mW per 256x128 and 1 mW per
+256x32 instance) and 51.2 mW from the SRAM views, of which about 49 mW
+was clock pin energy. Release 4.0 gates the SRAM clocks to meet the
+goals.
+
+11.1 SRAM Clock Gating
+----------------------
+
+The kit's views of ``fakeram_256x128`` and ``fakeram7_256x32`` charge
+1.345 pJ on every rise and every fall of the clock pin, whatever ce_in is,
+or 2.69 pJ a cycle. A macro clocked in every cycle draws 3.79 mW at its
+clock pin at 1.41 GHz and 4.30 mW at 1.6 GHz, and all 13 draw 49.3 and
+56.0 mW. With the macro clock gates of section 6 a macro is charged only in
+the cycles that access it.
+
+The accesses were measured on the RTL run of the testbench's workload
+(seed 1) by counting the rising edges of each macro's gated clock. The
+window runs from the first accepted element (cycle 527) to the end of the
+run, 120,034 cycles that hold three measurements, and the counts were the
+same in each SRAM of a set. They are given in the following table, per
+instance.
+
+================  =================  ============  ===============  ======
+Set               Instances          In window     Per measurement  Edges
+================  =================  ============  ===============  ======
+Antenna buffers   ``u_ant_mem0..3``  6,732         2,244            5.61%
+Transform set A   ``u_bank_a0..3``   30,720        10,240           25.59%
+Transform set B   ``u_bank_b0..3``   30,720        10,240           25.59%
+Power profile     ``u_pow_mem``      5,680         1,893 (mean)     4.73%
+================  =================  ============  ===============  ======
+
+The last column is the share of the clock's rising edges that reach the
+macro. An antenna buffer is written once (204 words) and read ten times
+per measurement (the IFFT's first pass, eight zoom rounds and the final
+pass). A transform bank takes 256 accesses in each of the ten passes of
+each antenna. The power profile is written 1,024 times per measurement and
+read by power accumulation and the detector, whose reads vary with the
+symbol. Over all 13 macros the gated clocks carry 278,368 edges in the
+window, 2.32 macros' worth, or 17.8% of the edges of an ungated clock.
+
+The clock pin power of each set is given in the following table.
+
+================  ===============  =============  ===============  =============
+Set (mW)          1.41 GHz, every  1.41 GHz,      1.6 GHz, every   1.6 GHz,
+                  cycle            gated          cycle            gated
+================  ===============  =============  ===============  =============
+Antenna buffers   15.17            0.85           17.22            0.97
+Transform set A   15.17            3.88           17.22            4.41
+Transform set B   15.17            3.88           17.22            4.41
+Power profile     3.79             0.18           4.30             0.20
+All 13            49.31            8.80           55.95            9.98
+================  ===============  =============  ===============  =============
+
+The 13 macro gates draw less than the 13 pin buffers that they replace
+(about 0.2 mW with the charge of their input pins, against about 0.3 mW,
+at 1.41 GHz in the kit's TT views), and that difference is left out of the
+estimate below.
+
+11.2 Power Estimate
+-------------------
+
+The power at the workload is estimated in the following table from the
+release 3.0 figures, with only the SRAM clock pin energy changed.
+
+==========================================  =============  =============
+Item (mW, TT, workload)                     1.41 GHz       1.6 GHz
+==========================================  =============  =============
+Release 3.0, signed off                     95.8 (r20)     107.2 (r28)
+SRAM clock pins, every cycle                49.3           56.0
+SRAM clock pins, gated                      8.8            10.0
+Release 4.0, estimate                       55.3           61.2
+Goal                                        72             80
+Margin                                      16.7           18.8
+==========================================  =============  =============
+
+The saving rests on the kit's SRAM model, which charges its clock energy on
+every edge. A compiled SRAM's idle edge costs less than an access, and on a
+production memory the saving is smaller. The figures are estimates, because
+the SRAM views are typical only. The 18 mW that the sign-off limits add for
+the SRAMs at full activity is constant and does not fall with gating.
+
+The logic's own power is left as it is in this release. In run r15
+(``make power-groups``) the lanes drew about 14.3 mW and the clock tree
+5.3 mW. No other power change is planned, because with gating the
+estimate meets both goals with more than 16 mW to spare. The built
+figures of both grades are given in the run records.
 
 12 Detector Limitation
 ======================
@@ -1206,6 +1408,7 @@ Item                        1.41 GHz grade   1.6 GHz grade
 ==========================  ===============  ===============
 clk_core period             709.2 ps         625 ps
 Setup uncertainty (3%)      21.3 ps          18.8 ps
+Power at the workload, TT   72 mW            80 mW
 ==========================  ===============  ===============
 
 The constraints derive the setup uncertainty as 3% of the period rounded
@@ -1267,22 +1470,26 @@ are estimates. The lead is the time by which an SRAM clock pin arrives
 ahead of the registers that it shares data with, and an input path runs
 from the register's clock pin, with its clock to output, to the SRAM pin.
 
-=====================================  ==========  ==========
-Item (ps)                              709.2 ps    625 ps
-=====================================  ==========  ==========
-Period less setup uncertainty          687.9       606.2
-Read, clock to output at 10% derate    240         240
-Read, wire and register setup          about 30    about 30
-Read, left                             about 418   about 336
-Input pin setup                        50          50
-Input path at a lead of 150 ps         488         406
-Input path at a lead of 50 ps          588         506
-Input path at a lead of 43 ps (r20)    595         513
-=====================================  ==========  ==========
+=====================================  ============  ============
+Item (ps)                              709.2 ps      625 ps
+=====================================  ============  ============
+Period less setup uncertainty          687.9         606.2
+Read, clock to output at 10% derate    240           240
+Read, wire and register setup          about 30      about 30
+Read, left at a lead of zero           about 418     about 336
+Lead through the macro gate, estimate  +12 to +63    +12 to +63
+Read, left at the least lead           about 430     about 348
+Input pin setup                        50            50
+Input path at the largest lead         575           493
+ce_in to the macro gate (10.4)         about 490     about 410
+=====================================  ============  ============
 
 A lead adds to the time of the read path and takes from that of the input
 paths, whose 50 ps of hold it eases. In run r20 the leads were 43 ps at
-most, and the input pins' hold was met by hold buffers (section 13.8).
+most. The macro clock gate that replaces the pin buffer in release 4.0 is
+the LVT ICGx8DC in both grades, and it clocks the SRAM about 15 to 20 ps
+earlier at SS than the buffer did (section 10.3), so the leads rise by
+that much. The input pins' hold is met by LVT hold buffers (section 13.8).
 The select that feeds the lanes from the four antenna buffers starts at
 the wrappers' read registers and is timed as a register-to-register path
 (section 13.2).
@@ -1442,7 +1649,10 @@ Flops                 LVT, SLVT       as synthesis maps them (11,511 LVT and
 Logic repaired        LVT, SLVT, RVT  SLVT is allowed, and cells with slack can
                                       return to RVT to save leakage
 Clock tree buffers    LVT             as in the 1.41 GHz grade
-Clock gates           SLVT            same footprint as the RTL's cell
+Clock gates           SLVT            same footprint as the RTL's cell, except
+                                      the west stage's gate (section 13.7)
+SRAM macro gates      LVT             ICGx8DC, as in the 1.41 GHz grade
+                                      (section 10.3)
 Hold buffers          LVT             the routing ECO's BUFx2; the repairs after
                                       the clock tree add no RVT buffer
                                       (section 13.8)
@@ -1511,32 +1721,36 @@ correlator. At 625 ps the same loss is 1.9% of the period. The grade
 takes it from the room that synthesis with LVT and SLVT gives that group,
 and ``make clock-insertion`` gives the branch's figure for each layout.
 
-The SRAM clock pins hang on the register tree as in section 10.3, with
-the lead planned at 50 to 150 ps. The input paths keep at least 406 ps at
-the plan's largest lead (section 13.3).
+Each SRAM is clocked through the LVT ICGx8DC macro clock gate of section
+10.3, as in the 1.41 GHz grade. The gate clocks the SRAM about 15 to 20 ps
+earlier at SS than the former pin buffer did, the lead is estimated at
+about 12 to 63 ps at SS, and the input paths keep at least 493 ps (section
+13.3). ``make clock-insertion`` gives the built arrivals in the run
+records.
 
 13.8 Hold Plan
 --------------
 
 Hold is checked at FF with 8 ps of uncertainty, as in the 1.41 GHz grade,
 whose hold at FF was +3.4 ps in run r20. The grade repairs hold to the
-margins of the following table from its first layout.
+margins of the following table from its first layout. The routing ECO's
+register margin was 5 ps up to run r28 and is 8 ps from release 4.0, as in
+the 1.41 GHz grade (section 10.5).
 
 ====================  ===========================  ==========  ===========
 Stage                 Parasitics                   Registers   SRAM inputs
 ====================  ===========================  ==========  ===========
 Clock tree            placement estimate           10 ps       10 ps
-Routing ECO           extracted, routed layout     5 ps        14 ps
+Routing ECO           extracted, routed layout     8 ps        14 ps
 ====================  ===========================  ==========  ===========
 
-Sign-off read hold about 2 ps below the flow at the pass-through inputs
-and about 10 ps below it at the SRAM inputs (section 10.3, runs r15 and
-r20), and the margins of the routing ECO cover that gap. A hold buffer
-(BUFx2, RVT) adds about 17 ps at FF and costs about 32 ps at SS at a
-20 ps slew and 1.44 fF. Hold buffering is therefore held back at any
-endpoint whose setup at SS has less than 60 ps of room, to avoid trading
-a hold miss for a setup miss at the pass-through inputs and clock gate
-enables.
+Sign-off read hold about 2 ps below the flow at the pass-through inputs and
+about 10 ps below it at the SRAM inputs (runs r15 and r20), and the margins
+of the routing ECO cover that gap. A hold buffer (BUFx2, RVT) adds about
+17 ps at FF and costs about 32 ps at SS at a 20 ps slew and 1.44 fF. Hold
+buffering is therefore held back at any endpoint whose setup at SS has less
+than 60 ps of room, to avoid trading a hold miss for a setup miss at the
+pass-through inputs and clock gate enables.
 
 As built, an RVT hold buffer cost about 2.7 times at SS what it added at
 FF, and at the pass-through inputs that cost came out of the 216 ps port
@@ -1544,10 +1758,12 @@ budget. The grade's repairs after the clock tree therefore add no RVT
 buffer, and the routing ECO's hold buffer is the LVT BUFx2, which costs
 less at SS for each ps that it adds at FF. With it the room rule was
 lowered to 30 ps (run r26), so that the ECO could still reach the
-pass-through inputs.
+pass-through inputs. From release 4.0 the 1.41 GHz grade repairs with the
+same cells (section 10.5), and the grades differ only in the room rule,
+30 ps here and 60 ps there.
 
 The number of hold endpoints under 5 ps at FF after sign-off is given for
-both grades in section 13.9.
+both grades in section 13.9 and in the run records.
 
 13.9 Results
 ------------
