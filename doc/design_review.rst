@@ -252,3 +252,163 @@ the following table. None changes the design's function.
 |        |                                      |          | Positioning Measurement Unit,        |                            |       |
 |        |                                      |          | sections 9.2 and 13.9).              |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
+
+5 Review of Release 4.0
+=======================
+
+The SRAM macro clock gates of release 4.0 (srspm: SRS Positioning
+Measurement Unit, sections 6, 8, 10.4 and 11.1) were reviewed before their
+first layout. Each case was worked through the RTL, the specification and
+the rules of the sign-off command, and a simulation or a proof was run
+where one could decide it. The cases and their outcomes are listed in the
+following table. A severity of none marks a case that the design handles.
+No sign-off run has taken the gated RTL yet, so the Run column reads none.
+
+The review checks named in the table were run once on this RTL and are not
+kept in the repository. They are a four-state run of the twelve bench runs
+with a monitor on the 13 macro clocks, a testbench of each wrapper with the
+kit's clock gate model (resets, idle stretches, scan shift and capture, and
+glitches on ce), and the netlist of one wrapper in the timer and in the
+equivalence checker. The twelve bench runs also passed in two states.
+
++--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
+| ID     | Failing case                         | Severity | Fix, or reason for none              | Covered by                 | Run   |
++========+======================================+==========+======================================+============================+=======+
+| DR-27  | An SRAM access in the first cycle    | none     | Holds. The gate's enable is the same | Review check of each       | none  |
+|        | after a reset of the core, after a   |          | cycle's ce_in, which no reset        | wrapper (write and read at |       |
+|        | reset of the ring and after the      |          | touches, and its latch is open in    | the first edge after rst   |       |
+|        | power-up reset.                      |          | the low phase before the edge, so    | falls), test=core_reset    |       |
+|        |                                      |          | the first access after rst falls     | and test=ring_reset in     |       |
+|        |                                      |          | gets its edge and its read data two  | four states                |       |
+|        |                                      |          | cycles later. A ring reset does not  |                            |       |
+|        |                                      |          | reach the wrappers. At the top level |                            |       |
+|        |                                      |          | the first access came 18 cycles      |                            |       |
+|        |                                      |          | after E2 of a core reset, because no |                            |       |
+|        |                                      |          | unit requests an SRAM earlier.       |                            |       |
++--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
+| DR-28  | A read after a long idle stretch, as | none     | Holds. The read register takes       | test=backpressure (stall   | none  |
+|        | when a stalled report holds back the |          | rd_out only at the edge after the    | of 119,877 cycles), review |       |
+|        | final pass, so that the macro sees   |          | access that produced it, and the     | check of each wrapper      |       |
+|        | no clock edge for thousands of       |          | kit's Liberty gives the macro a      | (read after 5,000 idle     |       |
+|        | cycles.                              |          | minimum clock period (157 ps) but no | cycles)                    |       |
+|        |                                      |          | maximum, so the array keeps its      |                            |       |
+|        |                                      |          | words without edges. In              |                            |       |
+|        |                                      |          | test=backpressure the antenna        |                            |       |
+|        |                                      |          | buffers saw no edge for 41,034 to    |                            |       |
+|        |                                      |          | 43,482 cycles before the final pass  |                            |       |
+|        |                                      |          | read all four, and every report      |                            |       |
+|        |                                      |          | matched.                             |                            |       |
++--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
+| DR-29  | Scan shift with random state on      | none     | Holds. ce_in is ce and not scan_en,  | Review check of each       | none  |
+|        | every ce, then capture, with the     |          | so the latch takes 0 in every low    | wrapper (200 shift cycles  |       |
+|        | test input of the macro gate tied    |          | phase of shift and the macro sees no | without an edge, a capture |       |
+|        | low.                                 |          | edge. When scan_en falls, also       | write read back), the scan |       |
+|        |                                      |          | inside a high phase, the latch takes | windows of                 |       |
+|        |                                      |          | ce in the next low phase, so the     | tb/unit/sram_tb.sv. Not    |       |
+|        |                                      |          | capture edge is whole and reaches    | covered at the top level,  |       |
+|        |                                      |          | the macro only when ce is high.      | where a capture test that  |       |
+|        |                                      |          |                                      | counts macro edges would   |       |
+|        |                                      |          |                                      | cover it.                  |       |
++--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
+| DR-30  | Unknown ce before the first reset    | none     | Holds. The macro clock is unknown    | Review check: the twelve   | none  |
+|        | reaches the gate latch, which is     |          | only while ce is. Every ce comes     | bench runs in four states  |       |
+|        | itself unknown until the first low   |          | from a flop that rst clears, so ce   | with a monitor on the 13   |       |
+|        | phase after power-up.                |          | is 0 from the first edge with rst    | macro clocks (last unknown |       |
+|        |                                      |          | high and the macro clock is known    | value in cycle 4, rst high |       |
+|        |                                      |          | from the next low phase. An unknown  | from cycle 3). The netlist |       |
+|        |                                      |          | access before reset can spoil the    | xprop check does not watch |       |
+|        |                                      |          | array, which does no harm because no | the macro clock pins, and  |       |
+|        |                                      |          | word is read before it is written    | listing them there would   |       |
+|        |                                      |          | (DR-10).                             | cover the netlist.         |       |
++--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
+| DR-31  | Back-to-back symbols, and the final  | none     | Holds. Each buffer has a gate on its | test=workload (three       | none  |
+|        | pass reading all four antenna        |          | own ce, and the final pass raises    | symbols back to back, and  |       |
+|        | buffers in one cycle.                |          | all four ce together, so the four    | each report carries the    |       |
+|        |                                      |          | macros are clocked in the same       | three phases of its final  |       |
+|        |                                      |          | cycle. The read path beside each     | pass), the review check's  |       |
+|        |                                      |          | macro and the lane select after it   | edge counts                |       |
+|        |                                      |          | are unchanged. The edges per         |                            |       |
+|        |                                      |          | instance in the workload were 6,732, |                            |       |
+|        |                                      |          | 30,720, 30,720 and 5,680, as section |                            |       |
+|        |                                      |          | 11.1 gives.                          |                            |       |
++--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
+| DR-32  | Handover of set B from pass 9 of the | none     | Holds. The gate takes the OR of both | test=workload and          | none  |
+|        | IFFT to power accumulation, whose    |          | requests and adds no state that      | test=backpressure with the |       |
+|        | requests reach each bank through one |          | either unit sees. The assertions of  | assertions on, in two-     |       |
+|        | gate.                                |          | srspm and of the sequencer still     | state and four-state runs  |       |
+|        |                                      |          | hold one requester per bank and      |                            |       |
+|        |                                      |          | cycle and the lifetime of set B.     |                            |       |
++--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
+| DR-33  | The enable at 625 ps, where ce_in    | minor    | Holds by estimate. ce_in is one to   | Trial synthesis of this    | none  |
+|        | must meet the gate's enable setup at |          | three gates after the request flops, | RTL (logic depth), sign-   |       |
+|        | the gate's clock pin, which is ahead |          | and in run r28 it had at least       | off setup at SS on the 13  |       |
+|        | of the macro pin by the gate's       |          | +140.0 ps at the SRAM pins           | gate enables (not yet run) |       |
+|        | delay.                               |          | (u_bank_b0, from u_pacc). The gate's |                            |       |
+|        |                                      |          | clock pin stands where the former    |                            |       |
+|        |                                      |          | pin buffer's input stood, up to      |                            |       |
+|        |                                      |          | about 65 ps earlier, and its setup   |                            |       |
+|        |                                      |          | replaces the pin's 50 ps. The kit's  |                            |       |
+|        |                                      |          | tables give the planned              |                            |       |
+|        |                                      |          | ICGx8DC_ASAP7_75t_L 67 to 97 ps of   |                            |       |
+|        |                                      |          | enable setup at SS, which leaves     |                            |       |
+|        |                                      |          | about +28 to +58 ps, less than       |                            |       |
+|        |                                      |          | section 10.4 gives. That section is  |                            |       |
+|        |                                      |          | to be derived again for the cell     |                            |       |
+|        |                                      |          | that the layout places.              |                            |       |
++--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
+| DR-34  | A glitch on ce_in in the low phase,  | none     | Holds. The latch follows ce_in only  | Review check of each       | none  |
+|        | or in the high phase with the gate   |          | while the clock and therefore the    | wrapper (the three cases,  |       |
+|        | open or closed.                      |          | gate output are low, and holds it    | with every macro clock     |       |
+|        |                                      |          | through the high phase. A pulse that | pulse a whole high phase)  |       |
+|        |                                      |          | settles before the rising edge gives |                            |       |
+|        |                                      |          | no edge, and a pulse in the high     |                            |       |
+|        |                                      |          | phase neither adds nor cuts a clock  |                            |       |
+|        |                                      |          | pulse. The timer checks ce_in        |                            |       |
+|        |                                      |          | against the gate's setup and hold.   |                            |       |
++--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
+| DR-35  | The read register gate (access_q)    | minor    | Holds in the RTL, but no test can    | Not covered. An assertion  | none  |
+|        | loading in a cycle without an        |          | see it fail. access_q samples ce_in  | in each wrapper that the   |       |
+|        | access.                              |          | on the free clock, so the read       | read register's clock      |       |
+|        |                                      |          | register gate opens in the cycle     | rises only in the cycle    |       |
+|        |                                      |          | after every access. The SRAM models  | after an access would      |       |
+|        |                                      |          | corrupt rd_out only at an edge       | cover it.                  |       |
+|        |                                      |          | without ce_in, which the macro gate  |                            |       |
+|        |                                      |          | never gives, so a read register gate |                            |       |
+|        |                                      |          | tied open now passes                 |                            |       |
+|        |                                      |          | tb/unit/sram_tb.sv, which rejected   |                            |       |
+|        |                                      |          | it on the wrappers of release 3.0.   |                            |       |
+|        |                                      |          | Such a fault costs clock power only. |                            |       |
+|        |                                      |          | The models' comments and the bench's |                            |       |
+|        |                                      |          | note on DR-10 are out of date.       |                            |       |
++--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
+| DR-36  | Equivalence checking with a clock    | none     | Holds. The gate is an instance of    | make equiv on the trial    | none  |
+|        | gate between the clock and a macro   |          | the RTL, so both sides hold it, and  | synthesis (41 s), review   |       |
+|        | that is a black box.                 |          | the macro's clock is compared at its | check of one wrapper, the  |       |
+|        |                                      |          | pin. A trial synthesis of this RTL   | flow's equivalence in CI   |       |
+|        |                                      |          | was proved equal to it with the 13   |                            |       |
+|        |                                      |          | macros as boxes. A wrapper netlist   |                            |       |
+|        |                                      |          | with the gate cell swapped as the    |                            |       |
+|        |                                      |          | clock tree stage does was proved     |                            |       |
+|        |                                      |          | equal, and one whose gate took       |                            |       |
+|        |                                      |          | access_q as enable was rejected. The |                            |       |
+|        |                                      |          | proof holds scan_en at 0 and does    |                            |       |
+|        |                                      |          | not look for clock glitches, which   |                            |       |
+|        |                                      |          | DR-29 and DR-34 cover.               |                            |       |
++--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
+| DR-37  | The sign-off command's clock checks  | minor    | Shift mode holds. The timer carries  | Reading of the command's   | none  |
+|        | on a gated macro clock, that is its  |          | the 0 through the gate, so the       | clocks, electrical and     |       |
+|        | slew and its pin held at 0 by the    |          | macro's input pins are not timed in  | constrained checks, one    |       |
+|        | closed gate in shift mode.           |          | shift and the read registers' D pins | wrapper's netlist in the   |       |
+|        |                                      |          | have no launch clock there, which    | timer in both modes. The   |       |
+|        |                                      |          | the command accepts because the      | macro clock slew is not    |       |
+|        |                                      |          | functional mode times them. Slew is  | covered.                   |       |
+|        |                                      |          | not checked at the macro. The        |                            |       |
+|        |                                      |          | command's clock slew bar (60 ps at   |                            |       |
+|        |                                      |          | TT) leaves out macro pins, and the   |                            |       |
+|        |                                      |          | timer applies the macro's 227 ps     |                            |       |
+|        |                                      |          | only to its outputs, so only the     |                            |       |
+|        |                                      |          | gate's own 320 ps limit binds. The   |                            |       |
+|        |                                      |          | planned gate gives about 43 ps at    |                            |       |
+|        |                                      |          | SS, and the built figure is to be    |                            |       |
+|        |                                      |          | read at the 13 pins.                 |                            |       |
++--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
