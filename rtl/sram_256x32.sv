@@ -15,6 +15,7 @@ module sram_256x32 (
 
   logic              ce_in;
   logic              we_in;
+  logic              mclk;
   logic [31:0]       rd_out;
   logic              access_q;
   logic              gclk;
@@ -24,8 +25,22 @@ module sram_256x32 (
   assign ce_in = ce & ~scan_en;
   assign we_in = we & ~scan_en;
 
+  // macro clock gate
+  // The macro sees a clock edge only in a cycle that accesses it: the gate
+  // takes the same cycle's ce_in, which its latch holds through the high
+  // phase. It has no reset override and no scan override, since the macro
+  // has no reset and ce_in is low in scan shift, so the macro is never
+  // clocked in shift.
+  clock_gate u_mem_cg (
+    .clk      (clk),
+    .enable   (ce_in),
+    .force_on (1'b0),
+    .scan_en  (1'b0),
+    .gclk     (mclk)
+  );
+
   fakeram7_256x32 u_macro (
-    .clk     (clk),
+    .clk     (mclk),
     .ce_in   (ce_in),
     .we_in   (we_in),
     .addr_in (addr),

@@ -153,3 +153,8 @@ needs   = ["build/flow/6_final.odb", "build/flow/5_route.spef"]
 build   = "python3 scripts/layout_faults.py clock_via build/flow/5_route.spef -o build/flow/5_route.spef"
 command = "make --no-print-directory port-offset"
 says    = "FAIL  pt_out"
+
+[[fault]]
+name    = "rtl_sram_gate_early"
+patch   = "tests/faults/sram_gate_early.patch"
+fails   = "bench"

@@ -65,3 +65,8 @@ needs   = ["build/fast/6_final.odb", "build/fast/5_route.spef"]
 build   = "python3 scripts/layout_faults.py clock_via build/fast/5_route.spef -o build/fast/5_route.spef"
 command = "make --no-print-directory fast-port-offset"
 says    = "FAIL  pt_out"
+
+[[fault]]
+name    = "rtl_sram_gate_early"
+patch   = "tests/faults/sram_gate_early.patch"
+fails   = "bench"
