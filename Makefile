@@ -32,7 +32,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all model test synth floorplan place image corridor-image doc-image doc-pictures cts bus-report clock-insertion route final gds clock-gating early signoff release release-views clean FORCE
+.PHONY: all model test synth release3-pins floorplan place image corridor-image doc-image doc-pictures cts bus-report clock-insertion route final gds clock-gating early signoff release release-views clean FORCE
 all: place
 
 include $(wildcard tb/bench.mk)
@@ -79,7 +79,7 @@ $(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
 # Each stamp changes only with the content of its stage's inputs, and is
 # taken after the stage before has brought its output up to date.
 FLOORPLAN_TCL := flow/settings.tcl flow/setup.tcl flow/floorplan.tcl \
-                 flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
+                 flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl flow/release3_pins.def
 
 $(STAMP_DIR)/synth.sha: $(SYNTH_DEPS) FORCE
 	@$(PYTHON) scripts/stamp.py $@ --list $(SYNTH_FILELIST) $(SYNTH_FILELIST) \
@@ -121,6 +121,16 @@ $(FLOW_DIR)/synth/srspm.v: $(STAMP_DIR)/synth.sha $(ALL_LIBS) $(SYNTH_DEPS)
 
 CHECKS := scripts/layout_db.py scripts/check_floorplan.py scripts/slvt_share.py \
           scripts/region_density.py flow/settings.tcl
+
+# The base's pins are those of release 3.0's abstract, taken from its
+# commit, so that the file can be made again in a clone without tags.
+RELEASE3_COMMIT := e9a5298
+
+release3-pins:
+	@mkdir -p $(FLOW_DIR)
+	git show $(RELEASE3_COMMIT):views/srspm.lef > $(FLOW_DIR)/release3_srspm.lef
+	$(PYTHON) scripts/lef_pins.py $(FLOW_DIR)/release3_srspm.lef -o flow/release3_pins.def \
+	  --source "the abstract of release 3.0 (views/srspm.lef at tag v3.0, commit $(RELEASE3_COMMIT))"
 
 floorplan: $(FLOW_DIR)/reports/2_floorplan_checks.txt
 $(FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
@@ -328,8 +338,9 @@ signoff: gds views fast-views
 	echo "$$failed sign-off steps failed"; \
 	test $$failed -eq 0
 
+# A release also writes each configuration's figures to runs/signoff.csv.
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
 
 # The abstract and both timing models of the base's layout are committed in
 # views/ at a release, and those of the 1.6 GHz grade in views/fast/.

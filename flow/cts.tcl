@@ -22,50 +22,60 @@ set cells_before [llength [$block getInsts]]
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 
-# The SRAM clock pins leave the net before the tree is built, because the
-# tree builder would otherwise balance them on a macro tree of their own
+# Each SRAM is clocked through its wrapper's macro clock gate, whose
+# clock pin leaves the net before the tree is built, because the tree
+# builder would otherwise balance the SRAMs on a macro tree of their own
 # that arrives far from the flops and costs thousands of hold buffers at
-# the SRAM inputs. Each is hung on its wrapper's clock gate input after.
+# the SRAM inputs. Each macro gate is hung on the register tree after, near
+# its wrapper's read register gate.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [string map {\\ {}} [$inst getName]]
   regexp {^(.*)\.u_macro$} $name -> wrapper
   set gate [$block findInst "$wrapper.u_cg.u_icg"]
-  if {$gate eq "NULL"} {
-    error "cts: no clock gate for $name"
+  set macro_gate [$block findInst "$wrapper.u_mem_cg.u_icg"]
+  if {$gate eq "NULL" || $macro_gate eq "NULL"} {
+    error "cts: no read register gate or macro clock gate for $name"
   }
-  set clock_pin [$inst findITerm clk]
-  dict set sram_clocks $name [list $clock_pin $gate]
+  set macro_clock [[$inst findITerm clk] getNet]
+  if {$macro_clock eq "NULL" || [[$macro_gate findITerm GCLK] getNet] ne $macro_clock} {
+    error "cts: $name is not clocked by [$macro_gate getName]"
+  }
+  set clock_pin [$macro_gate findITerm CLK]
+  dict set sram_clocks $name [list $clock_pin $gate $macro_gate [$inst findITerm clk]]
   $clock_pin disconnect
 }
-puts "cts: [dict size $sram_clocks] SRAM clock pins off the clock net"
+puts "cts: [dict size $sram_clocks] SRAM macro clock gates off the clock net"
 
 # ----------------------------------------------------------------------------
-# West stage clock gate
+# Pass-through clock gates
 # ----------------------------------------------------------------------------
 
-# The west pass-through stage's clock gate stands alone in its strip, and
-# the tree builder can hang it on a distant leaf, whose long wire gave the
-# gate's clock pin a 97 ps slew and 53 ps of enable setup. A grade may give
-# the gate a buffer of its own beside it before the tree is built, which
-# the tree builder then balances like the gate.
-if {$west_gate_clock_buffer ne ""} {
-  set gate   [$block findInst "$pass_west_stage.u_cg.u_icg"]
-  set pin    [$gate findITerm CLK]
-  set net    [$pin getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $west_gate_clock_buffer] "${pass_west_stage}_gate_clkbuf"]
-  set gate_clock [odb::dbNet_create $block "${pass_west_stage}_gate_clk"]
-  $gate_clock setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  $pin disconnect
-  $pin connect $gate_clock
-  [$buffer findITerm Y] connect $gate_clock
-  lassign [$gate getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+# Each pass-through stage's clock gate stands alone in its strip, and the
+# tree builder can hang it on a distant leaf, whose long wire gave the west
+# gate's clock pin a 97 ps slew and 53 ps of enable setup (run r26) and
+# clocked the east stage's output registers 85 ps late (run r31). A grade
+# may give each gate a buffer of its own beside it before the tree is
+# built, which the tree builder then balances like the gate.
+if {$pass_gate_clock_buffer ne ""} {
+  foreach stage [list $pass_west_stage $pass_east_stage] {
+    set gate   [$block findInst "$stage.u_cg.u_icg"]
+    set pin    [$gate findITerm CLK]
+    set net    [$pin getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $pass_gate_clock_buffer] "${stage}_gate_clkbuf"]
+    set gate_clock [odb::dbNet_create $block "${stage}_gate_clk"]
+    $gate_clock setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    $pin disconnect
+    $pin connect $gate_clock
+    [$buffer findITerm Y] connect $gate_clock
+    lassign [$gate getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "cts: [$gate getName] clocked through [$buffer getName] from [$net getName]"
+  }
   detailed_placement
-  puts "cts: [$gate getName] clocked through [$buffer getName] from [$net getName]"
 }
 
 # ----------------------------------------------------------------------------
@@ -215,17 +225,18 @@ puts "cts: $emptied emptied leaf buffers removed"
 # SRAM clocks on the register tree
 # ----------------------------------------------------------------------------
 
-# Each SRAM clock is taken from the net one level above its wrapper's
-# clock gate through two buffers of its own. The first stands beside the
-# cell that already loads that net, so the shared net gains one input pin
-# and no wire, and the second stands at the SRAM pin (25 fF). The SRAM is
-# then clocked ahead of its read register by about the gate and one leaf
-# level, so its read path gains that time and its input paths give it up,
-# which lifts hold at the SRAM inputs.
+# Each SRAM's macro clock gate takes its clock from the net one level above
+# its wrapper's read register gate through a buffer of its own. The buffer
+# stands beside the cell that already loads that net, so the shared net
+# gains one input pin and no wire, and drives the wire to the macro clock
+# gate, which stands at the SRAM pin (25 fF) as sram_gate_cell. The SRAM
+# is then clocked ahead of its read register by about the read register
+# gate and one leaf level, less the macro gate's own delay, so its read
+# path gains that time and its input paths give it up, which lifts hold at
+# the SRAM inputs.
 set tap_master [[ord::get_db] findMaster $sram_tap_buffer]
-set pin_master [[ord::get_db] findMaster $sram_pin_buffer]
 dict for {name entry} $sram_clocks {
-  lassign $entry clock_pin gate
+  lassign $entry clock_pin gate macro_gate macro_pin
   set leaf_net [[$gate findITerm CLK] getNet]
   set leaf_driver [lindex [lmap iterm [$leaf_net getITerms] {
     if {[$iterm isOutputSignal]} { $iterm getInst } else { continue }
@@ -241,22 +252,20 @@ dict for {name entry} $sram_clocks {
   $tap setLocation $x $y
   $tap setPlacementStatus PLACED
 
-  set driver [odb::dbInst_create $block $pin_master "${name}_clkbuf"]
-  set net [odb::dbNet_create $block "${name}_clk"]
-  $net setSigType CLOCK
-  [$driver findITerm A] connect $tap_net
-  [$driver findITerm Y] connect $net
-  $clock_pin connect $net
-  set pin_box [$clock_pin getBBox]
+  set gate_master [[ord::get_db] findMaster $sram_gate_cell]
+  $macro_gate swapMaster $gate_master
+  [$macro_pin getNet] setSigType CLOCK
+  $clock_pin connect $tap_net
+  set pin_box [$macro_pin getBBox]
   set step [expr {round($sram_buffer_offset * $dbu)}]
-  if {[[$clock_pin getInst] getOrient] eq "MY"} {
+  if {[[$macro_pin getInst] getOrient] eq "MY"} {
     set x [expr {[$pin_box xMax] + $step}]
   } else {
-    set x [expr {[$pin_box xMin] - $step - [$pin_master getWidth]}]
+    set x [expr {[$pin_box xMin] - $step - [$gate_master getWidth]}]
   }
-  $driver setLocation $x [$pin_box yMin]
-  $driver setPlacementStatus PLACED
-  puts "cts: $name clock from [$parent_net getName] through [$tap getName] and [$driver getName]"
+  $macro_gate setLocation $x [$pin_box yMin]
+  $macro_gate setPlacementStatus PLACED
+  puts "cts: $name clock from [$parent_net getName] through [$tap getName] and [$macro_gate getName] ([$gate_master getName])"
 }
 detailed_placement
 
@@ -275,6 +284,19 @@ foreach net [$block getNets] {
   }
 }
 puts "cts: $clock_cells clock tree cells kept through repair"
+
+# The clock gates are kept too. Repair resized them after the tree was
+# built (every gate is an ICGx1 at placement, and 36 of 38 had another size
+# after this stage in run r31), which moved whole gated branches against
+# the balanced tree.
+set gate_cells 0
+foreach inst [$block getInsts] {
+  if {[string match ICGx* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr gate_cells
+  }
+}
+puts "cts: $gate_cells clock gates kept through repair"
 
 # ----------------------------------------------------------------------------
 # Constraints on the built tree

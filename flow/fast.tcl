@@ -24,11 +24,6 @@ set fixed_die_height 135.54
 # own local tree, which leaves little of the port's budget.
 set clock_gate_flavour SL
 
-# The strips hold the pass-through stages alone. Without a blockage the
-# placer filled them with IFFT and CORDIC logic, whose nets then detoured
-# round the SRAM columns (-139.9 ps at SS, run r24).
-set strip_soft_blockage 1
-
 # The west stage's clock gate stands alone in its strip. Split into four
 # copies of 128 flops (run r26), the copies' shallow trees clocked
 # u_pt_west.valid_q 44.8 ps after the mean at SS, over the 31.25 ps port
@@ -36,8 +31,10 @@ set strip_soft_blockage 1
 # own beside it before the tree is built, which the tree builder balances
 # like the gate, so that the valid flop and the data flops stay on one
 # balanced tree (+12.4 ps setup and +6.2 ps hold in the flow, run r26).
+# The east stage's gate gets one too, since a distant leaf clocked its
+# output registers 85 ps late (run r31).
 set pass_gate_flops        0
-set west_gate_clock_buffer BUFx4_ASAP7_75t_L
+set pass_gate_clock_buffer BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -49,18 +46,7 @@ set setup_margin 15
 # Routing
 # ----------------------------------------------------------------------------
 
-# The routed wires leave some lane multipliers and power accumulation
-# paths short (-22.8 ps at SS, run r24), so the routing ECO repairs setup
-# on the extracted parasitics, first by threshold swaps, which keep the
-# wires, then by sizing, whose nets are routed again.
-set eco_setup_moves  {vt_swap size}
-set eco_setup_margin 5
-
-# An RVT hold buffer costs about 2.7 times at SS what it adds at FF, and at
-# the pass-through inputs that cost is taken from a 216 ps port budget. The
-# repairs after the clock tree therefore add no RVT buffer, and the routing
-# ECO's hold buffer is LVT, held back where setup has less than 30 ps of
-# room (run r26).
-set repair_dont_use     {BUF*_ASAP7_75t_R HB*_ASAP7_75t_R}
-set eco_hold_buffer     BUFx2_ASAP7_75t_L
+# The routing ECO's LVT hold buffer (flow/settings.tcl) is held back where
+# setup has less than 30 ps of room, since the pass-through inputs' hold
+# buffers are paid from a 216 ps port budget (run r26).
 set eco_hold_setup_room 30

@@ -63,9 +63,10 @@ foreach {prefix edge_x} [list pt_in $die_left pt_out $die_right] {
 # Other interfaces
 # ----------------------------------------------------------------------------
 
-# A grade takes every other pin from the base's floorplan, shape and place,
-# so that it can replace the base in the SoC. The base's pins follow its own
-# netlist, which a grade's differs from.
+# Every other pin is copied, shape and place, from the pins of an earlier
+# release (the base) or from the base's floorplan (a grade), so that the
+# layout can replace the earlier one in the SoC. The pin placer below laid
+# out the first release from its netlist.
 if {$pin_source ne ""} {
   set handle [open $pin_source]
   set text [read $handle]

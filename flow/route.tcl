@@ -52,8 +52,12 @@ foreach net [$block getNets] {
     set sum_y 0
     foreach member $members {
       lassign $member iterm x y
+      set inst [$iterm getInst]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $iterm disconnect
       $iterm connect $group
+      $inst setDoNotTouch $kept
       incr sum_x $x
       incr sum_y $y
     }

@@ -61,9 +61,11 @@ set dont_use_cells {
   DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL*
 }
 
-# Cells that the repairs after the clock tree may not add, such as a slow
-# flavour of hold buffer
-set repair_dont_use {}
+# Cells that the repairs after the clock tree may not add. An RVT hold
+# buffer costs about 2.7 times at SS what it adds at FF, so hold is
+# repaired with LVT buffers alone, which the 1.6 GHz grade showed to leave
+# 2 endpoints under 5 ps at FF where the RVT plan left 94 (runs r20, r28).
+set repair_dont_use {BUF*_ASAP7_75t_R HB*_ASAP7_75t_R}
 
 # SLVT stays out of repair until the capped swap at the end of placement,
 # unless a speed grade lets repair use it.
@@ -143,8 +145,11 @@ set macro_pattern      {^(u_bank_[ab][0-3]|u_pow_mem|u_ant_mem[0-3])[./]u_macro$
 set pass_west_stage    u_pt_west
 set pass_east_stage    u_pt_east
 
-# Soft placement blockages over both strips, for the other logic
-set strip_soft_blockage 0
+# The strips hold the pass-through stages alone. Without a blockage the
+# placer filled them with IFFT and CORDIC logic, whose nets then detoured
+# round the SRAM columns: -139.9 ps at SS in the 1.6 GHz grade (run r24)
+# and -274.0 ps in the base on the pins of release 3.0 (run r31).
+set strip_soft_blockage 1
 
 # Each stage's clock gate stands at the middle of the corridor, or this
 # many um below its south end where it is above 0
@@ -168,8 +173,10 @@ set pass_pitch_tracks  2
 set edge_hor_layer     M4
 set edge_ver_layer     M5
 
-# Floorplan DEF whose pins, other than the pass-through's, a grade copies
-set pin_source         [flow_env PIN_SOURCE ""]
+# Pins, other than the pass-through's, copied from a DEF. The base takes
+# those of release 3.0's abstract, so that it stays a drop-in for it, and a
+# grade takes the base's floorplan.
+set pin_source         [flow_env PIN_SOURCE flow/release3_pins.def]
 
 # ----------------------------------------------------------------------------
 # Grid
@@ -267,19 +274,22 @@ set cts_cluster_size     20
 set cts_cluster_diameter 30
 set cts_max_slew         50
 
-# Buffer of the west pass-through stage's clock gate alone, empty for none
-set west_gate_clock_buffer {}
+# Buffer of each pass-through stage's clock gate alone, empty for none
+set pass_gate_clock_buffer {}
 
 # Longest clock wire between two tree cells in um, empty for the tree
 # builder's own, and whether it may copy clock gates
 set cts_buffer_distance {}
 set cts_clone_gates     0
 
-# SRAM clock buffers: one at the tap on the register tree, which drives the
-# wire, and one at the SRAM pin, placed this far out past the pin-side
-# keep-out
+# SRAM clocks: a buffer at the tap on the register tree, which drives the
+# wire, and the wrapper's macro clock gate at the SRAM pin, placed this far
+# out past the pin-side keep-out. The gate drives the 25 fF pin in 35 ps at
+# SS as this cell, where the synthesized ICGx1 RVT took 171 ps and ICGx2
+# RVT clocked the SRAMs 17 to 87 ps after their registers (first layout of
+# this release).
 set sram_tap_buffer    BUFx12f_ASAP7_75t_L
-set sram_pin_buffer    BUFx8_ASAP7_75t_L
+set sram_gate_cell     ICGx8DC_ASAP7_75t_L
 set sram_buffer_offset 2.5
 
 # Hold is repaired at FF to 10 ps over zero. Extracted parasitics moved
@@ -329,18 +339,21 @@ set eco_cap_margin     10
 # Hold at FF is mended on the extracted parasitics by one buffer ahead of
 # each endpoint under the margin whose setup at SS has room for it. Sign-off
 # read the pass-through inputs about 2 ps and the SRAM inputs about 10 ps
-# below the flow, so the margins cover that. A second round runs where a
-# slew, load or hold miss remains.
-set eco_hold_margin       5
+# below the flow, so the margins cover that, and 3 ps more, since a margin
+# of 5 ps left 94 endpoints under 5 ps at FF in the base (run r20). A
+# second round runs where a slew, load or hold miss remains.
+set eco_hold_margin       8
 set eco_macro_hold_margin 14
 set eco_hold_setup_room   60
-set eco_hold_buffer       BUFx2_ASAP7_75t_R
+set eco_hold_buffer       BUFx2_ASAP7_75t_L
 set eco_rounds            2
 
-# Setup is not repaired on the extracted parasitics unless a grade names
-# the moves.
-set eco_setup_moves       {}
-set eco_setup_margin      0
+# Setup is repaired on the extracted parasitics too, first by threshold
+# swaps, which keep the footprint and the wires, then by sizing. The
+# routed wires left power accumulation paths 26 ps short at SS in the first
+# layout of release 4.0, against +12 ps at the clock tree stage.
+set eco_setup_moves       {vt_swap size}
+set eco_setup_margin      5
 
 # ----------------------------------------------------------------------------
 # Finishing
