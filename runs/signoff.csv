@@ -13,20 +13,6 @@ srspm,setup_slack_ns,0.012369
 srspm,synth_cells,71126
 srspm,timed_endpoints,54121
 srspm,wire_length_um,707640
-srspm_eco,bench_measurement_cycles,39975
-srspm_eco,cell_area_um2,12146.5
-srspm_eco,core_area_um2,35004.2
-srspm_eco,die_area_um2,36742.2
-srspm_eco,excepted_endpoints,3886
-srspm_eco,exceptions,21
-srspm_eco,hold_slack_ns,0.003565
-srspm_eco,max_delays_ns,10.7092
-srspm_eco,period_ns,0.7092
-srspm_eco,power_mw,95.8373
-srspm_eco,setup_slack_ns,0.012369
-srspm_eco,synth_cells,71368
-srspm_eco,timed_endpoints,54123
-srspm_eco,wire_length_um,707954
 srspm_fast,bench_measurement_cycles,39975
 srspm_fast,cell_area_um2,11977.4
 srspm_fast,core_area_um2,35004.2
