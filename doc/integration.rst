@@ -23,16 +23,14 @@ Unit) and the interface specification (srspm: Interface).
 2.1 Files
 ---------
 
-From release 2.0 the views are those of the ECO's layout: the base layout
-with its spare cells and the metal-only change of CFG_STATUS[1] (section
-10). ``make eco-views`` builds them from that layout into
-``build/eco/views/``, and ``make views`` builds the base's into
-``build/views/``. At a release the abstract and both timing models of the
-ECO are also committed in ``views/`` (``make release-views``), and the
-ECO's sign-off run holds them equal to the ones just built. The abstract
-is the base's, since a metal-only change keeps the outline, the pins and
-their order. The netlist, SPEF and
-GDS are not committed and are rebuilt by make. The views of the 1.6 GHz
+From release 4.0 the views of the 1.41 GHz grade are those of the base's
+own layout, which carries CFG_STATUS[1] in its logic (section 12).
+``make views`` builds them into ``build/views/``. At a release the
+abstract and both timing models are also committed in ``views/`` (``make
+release-views``), and the base's sign-off run holds them equal to the ones
+just built. Releases 2.0 and 3.0 committed the views of the metal-only ECO
+(section 10), whose abstract was the base's. The netlist, SPEF and GDS are
+not committed and are rebuilt by make. The views of the 1.6 GHz
 grade have the same files, built by ``make fast-views`` into
 ``build/fast/views/`` and committed in ``views/fast/`` (section 11). The
 files are listed in the following table.
@@ -202,7 +200,7 @@ clk_ring    86.9 to 96.3    52.9 to 58.9
 
 The SRAM clock pins lie within these ranges (271.7 to 327.2 ps at SS,
 169.3 to 205.8 ps at FF). The figures are those of the ECO's layout of run
-r21, from ``build/eco/views/reports/clock_insertion.txt``.
+r21 (release 3.0), from the clock insertion table of its views.
 
 5.2 Port Budgets
 ----------------
@@ -232,8 +230,8 @@ reset synchronizer.
 
 The models time every port against its clock pin, with the macro's clock
 tree inside the arc. The arcs in the following table are those of the
-release 2.0 models (run r21) as the read-back check of ``make eco-views``
-reports them at the pins, with the loads of the constraints. They are the
+release 2.0 and 3.0 models (run r21) as the read-back check of the ECO's
+views reported them at the pins, with the loads of the constraints. They are the
 worst bit of each bus. A negative setup time means that data may arrive
 after the edge at the clock pin.
 
@@ -418,3 +416,73 @@ and 1.40% (9.8 mV) on VSS, fed at its M9 supply pins, so the SoC grid may
 drop at most 1.87% on VDD and 1.60% on VSS up to those pins for this
 grade. The SoC's supply plan must take the larger of the two grades'
 figures where both may be fitted.
+
+12 Release 4.0
+==============
+
+12.1 Drop-in
+------------
+
+Release 4.0 replaces release 3.0 in both grades without a change at the
+SoC. The base's signal pins are copied, shape and place, from release
+3.0's abstract (``views/srspm.lef`` at tag v3.0, commit e9a5298), and the
+grade copies the base's pins as before, so the outline, the pins, their
+order and the supply pins of sections 3, 4.1 and 6 hold for both grades.
+Sections 7 and 8 are unchanged. The interface, the register map and
+every cycle count are those of release 3.0, and a measurement still takes
+39,975 cycles on the sustained workload.
+
+CFG_STATUS[1] behaves as in section 10, but it is now part of the RTL of
+both grades and is no longer made on spare cells. The base still carries
+its spare cells for later changes.
+
+12.2 Views
+----------
+
+Each grade's views are written from its own final layout, the base's by
+``make views`` and committed in ``views/``, the grade's by ``make
+fast-views`` and committed in ``views/fast/``. These are new layouts,
+with clock trees of their own, so the insertion delays, port arcs and
+static drop of release 4.0 differ from the release 3.0 figures of
+sections 4.2, 5.1, 5.3, 11.3 and 11.4. The SoC balances its registers
+against the clock insertion table of the views of the grade that it
+fits. Release 4.0 is not signed off yet (runs r30 to r33), so the views
+in ``views/`` and ``views/fast/`` are still those of release 3.0.
+
+The 1.6 GHz grade is not signed off at release 4.0. Its east
+pass-through output registers are clocked up to 39.2 ps after the flop
+mean at SS, and pt_out_data misses setup by 18.3 ps at SS in the layout's
+own timing.
+The grade's timing model carries that lateness in its clock to
+pt_out_data arc.
+
+12.3 SRAM Clock Gating
+----------------------
+
+Each SRAM wrapper clocks its macro through a clock gate of its own,
+enabled by the same cycle's access, so a macro sees a rising edge only in
+a cycle that reads or writes it. The read latency of two cycles and the
+read data are unchanged (srspm: SRS Positioning Measurement Unit,
+section 6). The gates are closed throughout scan shift, so the SRAMs are
+never clocked in shift, and in capture they follow the access as in
+function.
+
+The power at the workload, estimated on the routed layouts of run r30 at
+TT with the SRAMs' Liberty power alone, is given in the following table
+against release 3.0 by the same method.
+
+=====================================  ==========  ==========
+Item (mW, TT, workload)                srspm       srspm_fast
+=====================================  ==========  ==========
+Release 4.0, all groups                37.2        42.4
+Release 4.0, SRAMs                     10.6        11.87
+Release 3.0, all groups                78.0        89.4
+=====================================  ==========  ==========
+
+The sign-off command adds 18 mW to these for the SRAMs at full activity,
+and measured release 3.0 at 95.8 mW (1.41 GHz) and 107.2 mW (1.6 GHz).
+The sign-off command's power check on the layouts of run r32 gave 56.0 mW
+at 1.41 GHz and 60.5 mW at 1.6 GHz, against goals of 72 and 80 mW. The saving rests on the kit's SRAM model, which
+charges its clock energy on every edge. A compiled SRAM's idle edge costs
+less than an access, so the SoC must expect a smaller saving with
+production memories. The figures are estimates, as in section 4.2.

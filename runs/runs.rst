@@ -48,12 +48,20 @@ r26    446bb55 +   route      +5.3    0      +5.2    0         n/a    n/a       
 r27    446bb55 +   sign-off   +9.5    0      +2.7    0         0      11,872     `r27 <r27_fast_signoff.rst>`_
 r28    446bb55 +   sign-off   +15.3   0      +4.9    0         0      11,977     `r28 <r28_fast_signed_off.rst>`_
 r29    446bb55 +   sign-off   +12.4   0      +3.4    0         0      12,147     `r29 <r29_release.rst>`_
+r30    1cc4add     route      +9.4    0      +8.0    n/a       0      n/a        `r30 <r30_gated_first_layouts.rst>`_
+r31    1cc4add     route      -274.0  n/a    +7.4    n/a       0      n/a        `r31 <r31_release3_pins.rst>`_
+r32    1cc4add     route      -38.6   n/a    -16.0   n/a       0      n/a        `r32 <r32_strip_blockage_gate_keep.rst>`_
+r33    1cc4add     route      -157.7  n/a    -7.5    n/a       0      n/a        `r33 <r33_gates_resized_trial.rst>`_
 =====  ==========  =========  ======  =====  ======  ========  =====  =========  ===============================
 
 r23 to r28 are layouts of the 1.6 GHz grade at 625 ps, on release 2.0's
 function, and r29, the release 3.0 run, judged the base, the ECO and the
 grade, and its row gives the worst of the three, the base's; the others are at 709.2 ps. Fields given as n/a were not
-recorded for those runs. The TNS of r01 is in ns. Its slack is the synthesis estimate before any
+recorded for those runs. r30 to r33 are layouts of release 4.0, whose RTL
+gates the SRAM clocks (1cc4add), timed by the flow's own routed report,
+and their rows give the base's figures: r30's is the second round on
+pins placed from the netlist, and r31 to r33 are on release 3.0's pins.
+The grade's are in each record. The TNS of r01 is in ns. Its slack is the synthesis estimate before any
 repair, with wires by fan-out alone, and is not comparable with a placed
 figure. The slack and hold of r05 and r07 are the flow's, extracted, because
 only the power and IR checks of the sign-off command ran on the r05 layout,
