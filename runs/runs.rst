@@ -52,6 +52,7 @@ r30    1cc4add     route      +9.4    0      +8.0    n/a       0      n/a       
 r31    1cc4add     route      -274.0  n/a    +7.4    n/a       0      n/a        `r31 <r31_release3_pins.rst>`_
 r32    1cc4add     route      -38.6   n/a    -16.0   n/a       0      n/a        `r32 <r32_strip_blockage_gate_keep.rst>`_
 r33    1cc4add     route      -157.7  n/a    -7.5    n/a       0      n/a        `r33 <r33_gates_resized_trial.rst>`_
+r34    b50e828     CI         n/a     n/a    n/a     n/a       n/a    n/a        `r34 <r34_ci_side_by_side.rst>`_
 =====  ==========  =========  ======  =====  ======  ========  =====  =========  ===============================
 
 r23 to r28 are layouts of the 1.6 GHz grade at 625 ps, on release 2.0's
