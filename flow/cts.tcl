@@ -285,18 +285,10 @@ foreach net [$block getNets] {
 }
 puts "cts: $clock_cells clock tree cells kept through repair"
 
-# The clock gates are kept too. Repair resized them after the tree was
-# built (every gate is an ICGx1 at placement, and 36 of 38 had another size
-# after this stage in run r31), which moved whole gated branches against
-# the balanced tree.
-set gate_cells 0
-foreach inst [$block getInsts] {
-  if {[string match ICGx* [[$inst getMaster] getName]]} {
-    $inst setDoNotTouch 1
-    incr gate_cells
-  }
-}
-puts "cts: $gate_cells clock gates kept through repair"
+# The clock gates are left to the repairs, which size them for their
+# enables and loads. Kept at the synthesized ICGx1 (run r32), the sequence
+# generator's gate made its gated branch late and missed setup by 38.6 ps;
+# left free (run r33), the routed layout met setup before the routing ECO.
 
 # ----------------------------------------------------------------------------
 # Constraints on the built tree
@@ -311,6 +303,180 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_clock_reports $report_dir/4_cts_tree_before_repair.txt
+
+# ----------------------------------------------------------------------------
+# Clock wires across the SRAM band above port registers
+# ----------------------------------------------------------------------------
+
+# The tree builder estimates each wire by its length alone, but a clock
+# wire between two points at the corridor's heights with an SRAM between
+# can't cross on the corridor's M6, which is kept for the pass-through,
+# and detours round the SRAMs. Placement parasitics don't show it: in run
+# r32 the grade's east gate buffer took 88.6 ps from a leaf at x = 185 um
+# across two SRAMs and clocked the east output registers up to 39.2 ps
+# after the flop mean at SS (16.5 ps on placement parasitics), and in run
+# r33 with the routing ECO of this flow the base's u_pt_east.valid_q came
+# 55.9 ps and u_ingest.closed_q 37.1 ps after it.
+#
+# Each clock buffer whose input wire so crosses the SRAM band, and below
+# which port registers or a pass-through gate lie, is tried beside where
+# it stands and just below and above the corridor's heights, where a wire
+# from across the SRAMs crosses them on free M6 with no detour. At each
+# place it is hung on the nearest clk_core tree nets with no SRAM between
+# whose arrival is within pass_gate_arrival_window of its own driver's,
+# and it is kept where the port registers below it lie nearest the mean of
+# all clk_core registers at SS. Placement parasitics hold for these wires,
+# since none detours.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+# Register clock pins below a clock buffer, through buffers and gates
+proc sinks_below {inst} {
+  set pins {}
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set cell  [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set out [expr {[string match ICG* [[$cell getMaster] getName]] ? "GCLK" : "Y"}]
+    set net [[$cell findITerm $out] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set sink [$iterm getInst]
+      if {[[$sink getMaster] isSequential] && ![string match ICG* [[$sink getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} { lappend pins "[string map {\\ {}} [$sink getName]]/CLK" }
+      } elseif {[string match {BUF*} [[$sink getMaster] getName]] || [string match ICG* [[$sink getMaster] getName]]} {
+        lappend queue $sink
+      }
+    }
+  }
+  return $pins
+}
+# Clock buffers and gates below a clock buffer, by name
+proc cells_below {inst} {
+  set cells [dict create]
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set cell  [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set out [expr {[string match ICG* [[$cell getMaster] getName]] ? "GCLK" : "Y"}]
+    set net [[$cell findITerm $out] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set sink [$iterm getInst]
+      if {[string match {BUF*} [[$sink getMaster] getName]] || [string match ICG* [[$sink getMaster] getName]]} {
+        dict set cells [$sink getName] 1
+        lappend queue $sink
+      }
+    }
+  }
+  return $cells
+}
+proc worst_offset {names} {
+  estimate_parasitics -placement
+  set arrivals [dict get [::clock_arrival::sinks clk_core] ss]
+  set mean [::clock_arrival::mean $arrivals]
+  set worst 0.0
+  set found 0
+  dict for {pin time} $arrivals {
+    if {![dict exists $names [get_full_name $pin]]} continue
+    incr found
+    if {abs($time - $mean) > abs($worst)} { set worst [expr {$time - $mean}] }
+  }
+  if {$found != [dict size $names]} {
+    error "cts: arrivals found for $found of [dict size $names] port registers"
+  }
+  return $worst
+}
+proc move_input {buffer net} {
+  set input [$buffer findITerm A]
+  set old [$input getNet]
+  foreach object [list $buffer $old $net] { $object setDoNotTouch 0 }
+  $input disconnect
+  $input connect $net
+  foreach object [list $buffer $old $net] { $object setDoNotTouch 1 }
+}
+if {$clock_detour_repair} {
+  estimate_parasitics -placement
+  set port_pins [dict create]
+  foreach name [port_registers] { dict set port_pins "$name/CLK" 1 }
+  set tree_drivers {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && [leaf_root $inst] eq "clk_core"} {
+      lappend tree_drivers [list $inst [get_property [get_pins "[$inst getName]/Y"] arrival_max_rise]]
+    }
+  }
+  # Buffers of the free clk_core tree and the pass-through gates' own
+  # buffers, deepest first, whose input wire crosses the SRAM band
+  set targets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] && ![string match *_gate_clkbuf $name]} continue
+    if {[string match clkbuf_* $name] && [leaf_root $inst] ne "clk_core"} continue
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    if {$driver eq "" || ![across_macro [inst_centre $driver] [inst_centre $inst]]} continue
+    set measured [dict create]
+    foreach pin [sinks_below $inst] {
+      if {[dict exists $port_pins $pin] || [string match *_gate_clkbuf $name]} { dict set measured $pin 1 }
+    }
+    if {[dict size $measured] == 0} continue
+    lappend targets [list $inst $driver $measured]
+  }
+  puts "cts: [llength $targets] clock buffers above port registers take their clock across the SRAM band"
+  set row [expr {round($row_height * $dbu)}]
+  set low  [expr {(int($corridor_low) / $row - 2) * $row}]
+  set high [expr {(int($corridor_high) / $row + 2) * $row}]
+  foreach target $targets {
+    lassign $target buffer home_driver measured
+    set home [[$buffer findITerm A] getNet]
+    lassign [$buffer getLocation] home_x home_y
+    set home_arrival [get_property [get_pins "[$home_driver getName]/Y"] arrival_max_rise]
+    set before [worst_offset $measured]
+    set subtree [cells_below $buffer]
+    set best ""
+    foreach {label y} [list beside $home_y below $low above $high] {
+      $buffer setLocation $home_x $y
+      set at [inst_centre $buffer]
+      set candidates {}
+      foreach entry $tree_drivers {
+        lassign $entry driver arrival
+        if {$driver eq $buffer || abs($arrival - $home_arrival) > $pass_gate_arrival_window} continue
+        if {[dict exists $subtree [$driver getName]]} continue
+        set from [inst_centre $driver]
+        if {[across_macro $from $at]} continue
+        set distance [expr {abs([lindex $from 0] - [lindex $at 0]) + abs([lindex $from 1] - [lindex $at 1])}]
+        lappend candidates [list $distance $driver]
+      }
+      foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$pass_gate_candidates - 1}]] {
+        lassign $candidate distance driver
+        set net [[$driver findITerm Y] getNet]
+        move_input $buffer $net
+        set offset [worst_offset $measured]
+        puts [format "cts: %s %s, on %s %.1f um away: %d port registers up to %+.1f ps off the mean at SS" \
+          [$buffer getName] $label [$net getName] [expr {$distance / double($dbu)}] [dict size $measured] $offset]
+        if {$best eq "" || abs($offset) < abs([lindex $best 0])} {
+          set best [list $offset $net $y $label]
+        }
+      }
+    }
+    if {$best eq ""} {
+      $buffer setLocation $home_x $home_y
+      move_input $buffer $home
+      puts "cts: [$buffer getName] stays on [$home getName]: no net without an SRAM between"
+      continue
+    }
+    lassign $best offset net y label
+    $buffer setLocation $home_x $y
+    move_input $buffer $net
+    puts [format "cts: %s moved %s, from %s (across an SRAM, %+.1f ps on placement parasitics) to %s (%+.1f ps)" \
+      [$buffer getName] $label [$home getName] $before [$net getName] $offset]
+  }
+  detailed_placement
+}
 
 # ----------------------------------------------------------------------------
 # Port buffers

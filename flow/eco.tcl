@@ -11,6 +11,7 @@ if {![info exists ::env(STAGE_INPUT)]} {
 }
 source $flow_lib/setup.tcl
 source $flow_lib/corridor.tcl
+source $flow_lib/clock_reports.tcl
 set_propagated_clock [all_clocks]
 
 set report_dir $flow_dir/reports
@@ -49,6 +50,75 @@ replace_cell [$gate getName] $flavour
 puts "eco: [$gate getName] is now $flavour"
 
 # ----------------------------------------------------------------------------
+# Late port registers
+# ----------------------------------------------------------------------------
+
+# Clock wires that detour round the SRAM band can clock a group of port
+# registers later on the extracted parasitics than the tree stage saw, and
+# the registers' offset from the flop mean at SS is held within
+# cts_port_window. In the first layout with the clock tree stage's detour
+# repair, the base's u_ingest registers came 27.6 to 32.3 ps after the
+# mean at SS, behind a BUFx4, a BUFx6f and BUFx8 leaves below a net that
+# detoured. Each clock buffer between a port register more than
+# eco_port_late ps after the mean and the first strongest buffer above it
+# takes the strongest size, which clocks its branch earlier; the resized
+# cells are legalized and their nets routed again with the repairs below.
+proc clock_buffer_path {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set weak {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {![string match BUF* $master] || $master eq $::cts_root_buffer} break
+    lappend weak $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $weak
+}
+proc port_offsets {} {
+  set arrivals [dict get [::clock_arrival::sinks clk_core] ss]
+  set mean [::clock_arrival::mean $arrivals]
+  set names [dict create]
+  foreach name [port_registers] { dict set names "$name/CLK" 1 }
+  set offsets {}
+  dict for {pin time} $arrivals {
+    if {[dict exists $names [get_full_name $pin]]} { lappend offsets [list $pin [expr {$time - $mean}]] }
+  }
+  if {[llength $offsets] == 0} { error "eco: no port register arrivals" }
+  return $offsets
+}
+set late_buffers [dict create]
+set late_count 0
+set worst_late 0.0
+foreach entry [port_offsets] {
+  lassign $entry pin offset
+  set worst_late [expr {max($worst_late, $offset)}]
+  if {$offset <= $eco_port_late} continue
+  incr late_count
+  foreach buffer [clock_buffer_path $pin] { dict set late_buffers [$buffer getName] $buffer }
+}
+dict for {name buffer} $late_buffers {
+  set master [[$buffer getMaster] getName]
+  foreach object [list $buffer [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]] {
+    $object setDoNotTouch 0
+  }
+  replace_cell $name $cts_root_buffer
+  foreach object [list $buffer [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]] {
+    $object setDoNotTouch 1
+  }
+  puts "eco: clock buffer $name from $master to $cts_root_buffer"
+}
+set worst_after 0.0
+foreach entry [port_offsets] { set worst_after [expr {max($worst_after, [lindex $entry 1])}] }
+puts [format "eco: %d port registers over %.1f ps after the flop mean at SS (latest %+.1f ps), %d clock buffers upsized; latest now %+.1f ps" \
+  $late_count $eco_port_late $worst_late [dict size $late_buffers] $worst_after]
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -84,6 +154,21 @@ proc hold_targets {} {
     lappend targets $pin
   }
   return $targets
+}
+
+# The number of buffers ahead of a hold endpoint: enough at the delay that
+# one buffer adds at FF (eco_hold_buffer_delay) to cover the miss, up to
+# eco_hold_chain, so that one round mends a deep miss. One buffer a round
+# left u_pt_east.valid_q's scan input 7.5 ps short in run r33, with four
+# buffers ahead of it. The delay cells would add more in one cell, but
+# their xp67 drives are barred with the other smallest cells.
+proc hold_buffers {pin} {
+  set margin $::eco_hold_margin
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[[$inst getMaster] isBlock]} { set margin $::eco_macro_hold_margin }
+  set need [expr {$margin - [get_property $pin slack_min]}]
+  set count [expr {int(ceil($need / double($::eco_hold_buffer_delay)))}]
+  return [expr {max(1, min($count, $::eco_hold_chain))}]
 }
 
 # ----------------------------------------------------------------------------
@@ -131,10 +216,13 @@ proc upsize_drivers {report} {
 # Repair rounds
 # ----------------------------------------------------------------------------
 
-# Each round repairs slew, load and hold on the extracted parasitics, routes
-# the touched nets again around the corridor and extracts once more. A
-# second round, which upsizes the drivers of what is left, runs only where
-# a miss remains.
+# Each round repairs slew, load, setup and hold on the extracted
+# parasitics, routes the touched nets again around the corridor and
+# extracts once more. A further round, which upsizes the drivers of the
+# slew and load misses left, runs only where a miss remains, setup too: in
+# the base's first layout with the port register step, a slew repair
+# buffer of round 1 drove a wire that detoured round an SRAM and left setup
+# at -59.0 ps after round 2, which repaired no setup.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -155,9 +243,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   set_case_analysis 0 [get_ports scan_en]
 
-  # A grade may repair setup on the extracted parasitics as well, with the
-  # moves it names. Threshold swaps keep the footprint and the wires.
-  if {$round == 1 && $eco_setup_moves ne ""} {
+  # Setup is repaired on the extracted parasitics as well, with the moves
+  # that eco_setup_moves names. Threshold swaps keep the footprint and the
+  # wires.
+  if {$eco_setup_moves ne ""} {
     repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
   }
 
@@ -171,8 +260,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set held  [list [$net isDoNotTouch] [$inst isDoNotTouch]]
     $net setDoNotTouch 0
     $inst setDoNotTouch 0
-    insert_buffer -buffer_cell $eco_hold_buffer -load_pins $pin \
-      -buffer_name eco_hold -net_name eco_hold
+    for {set n [hold_buffers $pin]} {$n > 0} {incr n -1} {
+      insert_buffer -buffer_cell $eco_hold_buffer -load_pins $pin \
+        -buffer_name eco_hold -net_name eco_hold
+    }
     $net setDoNotTouch [lindex $held 0]
     $inst setDoNotTouch [lindex $held 1]
   }
@@ -214,7 +305,31 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set shut [corridor_global_obstruction]
   global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt -verbose
   odb::dbObstruction_destroy $shut
+
+  # Every other net keeps its wires: it is held as a special net while the
+  # changed nets are routed. Left free, the router's repair of the markers
+  # at the shut corridor tracks took up untouched nets that cross the
+  # corridor's heights and routed them again round it: in run r33, twelve
+  # nets whose cells the round had not changed grew by 50 to 307 um each,
+  # one from 128 to 435 um, and setup fell from +1.1 to -157.7 ps.
+  set held_nets {}
+  if {$eco_hold_unchanged_nets} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
+      if {[dict exists $changed [$net getName]] || [dict exists $bus_nets [$net getName]]} continue
+      if {[$net getWire] eq "NULL"} continue
+      $net setSpecial
+      lappend held_nets $net
+    }
+    puts "eco: round $round, [llength $held_nets] unchanged nets held"
+  }
   route_clear_of_corridor $bus_nets 5_route
+  foreach net $held_nets { $net clearSpecial }
+  if {[llength $held_nets]} {
+    # Markers left between a changed net and a held one are mended with
+    # every net free, which moves only wires beside them.
+    detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
+  }
 
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $flow_dir/5_route.spef
@@ -226,7 +341,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set_case_analysis 0 [get_ports scan_en]
   set left [llength [hold_targets]]
   puts "eco: round $round leaves $electrical slew and load misses and $left hold endpoints"
-  if {$electrical == 0 && $left == 0} break
+  set setup_slack [sta::worst_slack -max]
+  puts [format "eco: round %d leaves setup at %.1f ps" $round $setup_slack]
+  if {$electrical == 0 && $left == 0 && ($eco_setup_moves eq "" || $setup_slack >= 0)} break
 }
 
 dict for {name net} $bus_nets {

@@ -277,6 +277,15 @@ set cts_max_slew         50
 # Buffer of each pass-through stage's clock gate alone, empty for none
 set pass_gate_clock_buffer {}
 
+# A clock buffer above port registers, or a pass-through gate's buffer,
+# whose input wire crosses the SRAM band at the corridor's heights is tried
+# on the nearest tree nets without an SRAM between, of about the same
+# arrival (ps), and kept where its port registers lie nearest the flop mean
+# (flow/cts.tcl).
+set clock_detour_repair      1
+set pass_gate_candidates     6
+set pass_gate_arrival_window 30
+
 # Longest clock wire between two tree cells in um, empty for the tree
 # builder's own, and whether it may copy clock gates
 set cts_buffer_distance {}
@@ -341,12 +350,28 @@ set eco_cap_margin     10
 # read the pass-through inputs about 2 ps and the SRAM inputs about 10 ps
 # below the flow, so the margins cover that, and 3 ps more, since a margin
 # of 5 ps left 94 endpoints under 5 ps at FF in the base (run r20). A
-# second round runs where a slew, load or hold miss remains.
+# further round, up to eco_rounds, runs where a slew, load, hold or setup
+# miss remains.
 set eco_hold_margin       8
 set eco_macro_hold_margin 14
 set eco_hold_setup_room   60
 set eco_hold_buffer       BUFx2_ASAP7_75t_L
-set eco_rounds            2
+set eco_rounds            3
+
+# A deeper miss takes a chain of those buffers in one round, one for each
+# eco_hold_buffer_delay ps of the miss (a BUFx2 LVT adds about 10 ps at FF
+# into one pin), up to eco_hold_chain.
+set eco_hold_buffer_delay 9
+set eco_hold_chain        4
+
+# The routing of each round holds every net that it did not change, so that
+# the router's repairs leave their wires as they were.
+set eco_hold_unchanged_nets 1
+
+# Port registers clocked more than this many ps after the flop mean at SS
+# on the extracted parasitics get the strongest clock buffers on their own
+# branch (flow/eco.tcl), 5 ps inside the window.
+set eco_port_late [expr {$cts_port_window - 5}]
 
 # Setup is repaired on the extracted parasitics too, first by threshold
 # swaps, which keep the footprint and the wires, then by sizing. The
