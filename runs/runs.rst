@@ -53,6 +53,9 @@ r31    1cc4add     route      -274.0  n/a    +7.4    n/a       0      n/a       
 r32    1cc4add     route      -38.6   n/a    -16.0   n/a       0      n/a        `r32 <r32_strip_blockage_gate_keep.rst>`_
 r33    1cc4add     route      -157.7  n/a    -7.5    n/a       0      n/a        `r33 <r33_gates_resized_trial.rst>`_
 r34    b50e828     CI         n/a     n/a    n/a     n/a       n/a    n/a        `r34 <r34_ci_side_by_side.rst>`_
+r35    1cc4add     route      +8.3    0      +8.3    n/a       0      n/a        `r35 <r35_eco_held_nets.rst>`_
+r36    1cc4add     route      +5.6    0      +8.0    n/a       0      n/a        `r36 <r36_clock_detour_repair.rst>`_
+r37    1cc4add     route      +6.3    0      +8.2    n/a       0      n/a        `r37 <r37_eco_port_registers.rst>`_
 =====  ==========  =========  ======  =====  ======  ========  =====  =========  ===============================
 
 r23 to r28 are layouts of the 1.6 GHz grade at 625 ps, on release 2.0's
@@ -61,7 +64,9 @@ grade, and its row gives the worst of the three, the base's; the others are at 7
 recorded for those runs. r30 to r33 are layouts of release 4.0, whose RTL
 gates the SRAM clocks (1cc4add), timed by the flow's own routed report,
 and their rows give the base's figures: r30's is the second round on
-pins placed from the netlist, and r31 to r33 are on release 3.0's pins.
+pins placed from the netlist, and r31 to r33 are on release 3.0's pins,
+as are r35 to r37 (r35 on r33's detailed route); the grade's r37
+figures are +1.0 ps setup and +7.9 ps hold.
 The grade's are in each record. The TNS of r01 is in ns. Its slack is the synthesis estimate before any
 repair, with wires by fan-out alone, and is not comparable with a placed
 figure. The slack and hold of r05 and r07 are the flow's, extracted, because
