@@ -429,8 +429,8 @@ SoC. The base's signal pins are copied, shape and place, from release
 grade copies the base's pins as before, so the outline, the pins, their
 order and the supply pins of sections 3, 4.1 and 6 hold for both grades.
 Sections 7 and 8 are unchanged. The interface, the register map and
-every cycle count are those of release 3.0, and a measurement still takes
-39,975 cycles on the sustained workload.
+every cycle count are those of release 3.0, and the sustained workload
+gives 39,975 cycles between reports.
 
 CFG_STATUS[1] behaves as in section 10, but it is now part of the RTL of
 both grades and is no longer made on spare cells. The base still carries

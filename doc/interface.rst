@@ -83,8 +83,8 @@ in srspm: SRS Positioning Measurement Unit, section 4.
 s_axis_tready is low in the following cases:
 
 - from edge F2 of a core reset until E3;
-- after a core reset, until the first configuration set has arrived from
-  the ring (section 6.2);
+- after a core reset, until a configuration set has arrived from the ring
+  (section 6.2);
 - from the cycle after the last element of a symbol (element 3,263, the
   3,264th counted from its start element) until the antenna buffers are
   released by the final zoom pass or by the no-detection release;
@@ -99,11 +99,9 @@ s_axis_tready is low in the following cases:
 
 Within a well-formed symbol it is high in every cycle, so the 3,264
 elements enter in 3,264 consecutive cycles when they are offered back to
-back.
-Between symbols it can also be low for a single cycle while the unit's input
-registers drain, for example 3,264 elements after the start of a symbol
-that was aborted early. The testbench must therefore never require
-s_axis_tready to be high outside a symbol.
+back. Outside a symbol it is low only in the cases above, and for single
+cycles while the input registers drain (for example 3,264 elements after
+the start of a symbol that was aborted early).
 
 3 Report Output
 ===============
@@ -251,20 +249,23 @@ measurement in progress.
 
 CFG_STATUS[0] is cleared by a write to COMMIT and by a ring reset. It is set
 when a copy of the committed set taken after that commit (or reset) has been
-captured by the core. While the core is out of reset it is set within 32
-clk_ring cycles of the commit. A start element accepted after CFG_STATUS[0]
-reads 1 uses the committed set.
+captured by the core. It is set within 32 clk_ring cycles of the commit
+while the core is out of reset, or within 32 clk_ring cycles after E3 of a
+core reset during which the commit was made. A start element accepted after
+CFG_STATUS[0] reads 1 uses the committed set.
 
 4.5 Status Snapshot
 -------------------
 
 Each report has a status set, which crosses to the ring with its sequence
-number when the report is loaded. The ring side keeps the newest set. A
-read of RES_SEQ returns the sequence number of that set and, at the same
-edge, copies the whole set into holding registers. Registers 0x11 to 0x1D
-return the holding registers, so the values read between two reads of
-RES_SEQ always belong to one report, whatever lands meanwhile. The values
-of the status set for each kind of report are given in the following table.
+number when the report is loaded. The ring side keeps the newest set, which
+can be read within 32 clk_ring cycles of its report's load while both
+domains are out of reset. A read of RES_SEQ returns the sequence number of
+that set and, at the same edge, copies the whole set into holding registers.
+Registers 0x11 to 0x1D return the holding registers, so the values read
+between two reads of RES_SEQ always belong to one report, whatever lands
+meanwhile. The values of the status set for each kind of report are given in
+the following table.
 
 =============  ==============  =============  ==========  ===========  =========
 Report         RES_TOA         RES_BIN        RES_FLOOR   RES_POWER    RES_PHASE
@@ -354,15 +355,18 @@ and 5 state.
 -------------------------------
 
 After a core reset the core holds no configuration, and s_axis_tready stays
-low until the ring's committed set has arrived. At power-up both
-rst_core_n and rst_ring_n must be held low together until each clock has
-run at least five rising edges with both low, because the configuration
+low until a configuration set has arrived from the ring. A set committed
+during the core reset can arrive after the one that was crossing when the
+reset came (section 7), and CFG_STATUS[0] reads 1 once it has. At power-up
+both rst_core_n and rst_ring_n must be held low together until each clock
+has run at least five rising edges with both low, because the configuration
 crossing can otherwise deliver an undefined word to the core. The default
-set is then delivered as soon as both domains are out of reset. The ring keeps its committed
-set through a core reset, so no ring access is needed. After a ring reset
-the default set of section 4.3 is delivered to the core, which keeps taking
-input meanwhile with the set it held. CFG_STATUS[0] is set within 16 clk_ring
-cycles after E3 of the ring reset while the core is out of reset.
+set is then delivered as soon as both domains are out of reset. The ring
+keeps its committed set through a core reset, so no ring access is needed.
+After a ring reset the default set of section 4.3 is delivered to the core,
+which keeps taking input meanwhile with the set it held. CFG_STATUS[0] is
+set within 16 clk_ring cycles after E3 of the ring reset while the core is
+out of reset.
 
 6.3 Status After a Reset
 ------------------------

@@ -424,8 +424,8 @@ IFFT, and the ingest of antenna a + 1 overlaps the transform of antenna a.
 4. If a bin was found, the zoom rounds, then the wait for an idle CORDIC
    and an empty report register, then the final pass, which releases the
    antenna buffers. The CORDIC follows and loads the report.
-5. If no bin was found, the antenna buffers are released and a
-   no-detection report is loaded when the report register is empty.
+5. If no bin was found, the antenna buffers are released when the
+   no-detection report is loaded, once the report register is empty.
 
 The next symbol's ingest can start as soon as the antenna buffers are
 released, so the CORDIC and the report of one measurement overlap the ingest
@@ -435,8 +435,8 @@ of the next.
 ------------
 
 The phases take the cycles of the following table at the built
-``LANES`` = 4. The figures are printed by ``model/schedule.py`` from the
-planned phase lengths.
+``LANES`` = 4. The zoom figures are measured on the RTL. The others are
+estimates, printed by ``model/schedule.py`` from the planned phase lengths.
 
 ========================================================  ============
 Phase                                                     Cycles
@@ -445,9 +445,11 @@ Ingest of antenna 0 (antennas 1 to 3 overlap transforms)  816
 IFFT, 4 antennas x 10 passes x (256 + 10 of drain)        10,640
 Power accumulation not hidden behind the next transform   1,028
 Detector, one scan of the window and one of the profile   399
-Zoom rounds and final pass                                26,928
+Zoom rounds, 8 x 3,264                                    26,112
+Best-delay search, 95 + L                                 99
+Final pass and collection of its sums                     826
 CORDIC and report                                         100
-Total                                                     39,911
+Total                                                     40,020
 ========================================================  ============
 
 Power accumulation of antenna 0 writes 256 words, and that of antennas 1 to
@@ -455,35 +457,43 @@ Power accumulation of antenna 0 writes 256 words, and that of antennas 1 to
 but the last overlaps the first pass of the next transform, which takes
 266 cycles, and only its accesses beyond those 266 cycles are counted. The
 detector reads at most 129 words of window and 256 words of profile, with
-14 cycles of latency. The zoom phase takes ceil(32/L) x 3,264 +
-ceil(4/L) x 816 cycles, and the other phases do not depend on
-``LANES``. Every figure except the zoom phase is an estimate,
-because only the whole interval is measured on the RTL.
+14 cycles of latency. The zoom rounds take ceil(32/L) x 3,264 cycles and
+the final pass ceil(4/L) x 816. The search for the best delay between them
+takes 95 + L cycles, because the last round's powers are compared one a
+cycle, and no other phase depends on ``LANES``. With the collection of the
+final sums the zoom phase takes 27,037 cycles at 4 lanes when the final
+pass can start at once.
 
 The throughput figure ``measurement_cycles`` is the longest interval, in
 clk_core cycles, between the handshakes of consecutive reports in the
 sustained workload, with the symbols offered back to back and
-m_axis_tready held high. The first interval counts from the first accepted
-element, so it also holds the CORDIC and the report, and it is the longest.
-The limit is 47,000 cycles. The estimated first interval for each lane
-count is given in the following table.
+m_axis_tready held high. The workload has three symbols, each a single
+path, at delays of 37.4, 211.75 and 505.1 bins. The first interval counts
+from the first accepted element, so it also holds the CORDIC and the
+report, and it is the longest when the symbols are identical. The limit is
+47,000 cycles. The estimated first interval for each lane count is given in
+the following table.
 
 =====  ======  ============  ==============  ================  =========
 L      Rounds  Final passes  Zoom (cycles)   Interval (est.)   Margin
 =====  ======  ============  ==============  ================  =========
-2      16      2             53,856          66,839            -19,839
-3      11      2             37,536          50,519            -3,519
-4      8       1             26,928          39,911            7,089
-5      7       1             23,664          36,647            10,353
-6      6       1             20,400          33,383            13,617
-7      5       1             17,136          30,119            16,881
-8      4       1             13,872          26,855            20,145
+2      16      2             53,963          66,946            -19,946
+3      11      2             37,644          50,627            -3,627
+4      8       1             27,037          40,020            6,980
+5      7       1             23,774          36,757            10,243
+6      6       1             20,511          33,494            13,506
+7      5       1             17,248          30,231            16,769
+8      4       1             13,985          26,968            20,032
 =====  ======  ============  ==============  ================  =========
 
 Below 4 lanes the limit is missed, which is why 4 is the lowest legal value.
 The testbench's workload measured ``measurement_cycles`` of 39,975 at
 4 lanes in run r13, on the RTL and on the routed netlist alike, against the
-estimate of 39,911, and 33,447 at 6 lanes (run r01).
+estimate of 40,020, and 33,447 at 6 lanes (run r01). The interval depends
+on the data through the detector's scan, which ends four bins after the
+first bin above the threshold. It grows by about a quarter of a cycle per
+bin of that first bin, up to about 40,300 cycles at 4 lanes for the longest
+scan (a 512-bin window not aligned to a word, first bin above 1,000).
 
 6 Memories
 ==========
@@ -630,12 +640,12 @@ rst_core_n alone        The measurement in progress is aborted and gives no
                         report. A report waiting in the report register is
                         lost. s_axis_tready and m_axis_tvalid are low
                         after F2. After E3 the core takes no input until
-                        the first configuration set has arrived from the
-                        ring. The sequence number restarts, so the next
-                        report carries 1. A status set still crossing may
-                        or may not reach the ring. The ring keeps its
-                        configuration and its last status set, and keeps
-                        answering.
+                        a configuration set has arrived from the ring
+                        (srspm: Interface, section 6.2). The sequence
+                        number restarts, so the next report carries 1. A
+                        status set still crossing may or may not reach
+                        the ring. The ring keeps its configuration and its
+                        last status set, and keeps answering.
 rst_ring_n alone        The ring registers return to their reset values,
                         including the configuration and the status sets. A
                         measurement in progress runs on with the set it
@@ -675,7 +685,7 @@ settling time makes sure that such a late capture still sees a stable word.
 
 The ring side offers its committed configuration continuously, so after a
 reset of either domain the core holds the ring's committed set again within
-a bounded time (srspm: Interface, section 6.2). The core offers
+a bounded time (srspm: Interface, sections 4.4 and 6.2). The core offers
 one status set per report, when the report is loaded. If the previous set
 is still crossing, only the newest set waits, so a ring held in reset or
 stopped for longer than a measurement interval skips sets, and the gap

@@ -16,7 +16,7 @@ CORDIC_STEPS = 16
 POWER_MAX = (1 << 32) - 1
 
 Config = namedtuple("Config", "seq_cfg win_start win_len factor",
-                    defaults=(0, 640, 5, 64))
+                    defaults=(0, 640, 5, 128))
 Detection = namedtuple("Detection", "found first peak floor threshold")
 ZoomResult = namedtuple("ZoomResult",
                         "delays z power best_index best_delay best_power final_z")
