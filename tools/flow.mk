@@ -36,5 +36,8 @@ DETAIL_ROUTE_CMD = STAGE_INPUT=$(FLOW_DIR)/5_1_grt.odb PYTHON=$(PYTHON) \
 ECO_CMD = STAGE_INPUT=$(FLOW_DIR)/5_2_route.odb \
           $(PNR) -threads $(THREADS) -exit flow/eco.tcl
 
+ECO_SHIFT_CMD = STAGE_INPUT=$(FLOW_DIR)/5_route.odb \
+                $(PNR) -threads $(THREADS) -exit flow/eco_shift.tcl
+
 FINAL_CMD = STAGE_INPUT=$(FLOW_DIR)/5_route.odb \
             $(PNR) -threads $(THREADS) -exit flow/finish.tcl
