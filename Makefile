@@ -96,7 +96,7 @@ $(STAMP_DIR)/place.sha: $(FLOW_DIR)/2_floorplan.odb FORCE
 
 CTS_TCL   := flow/settings.tcl flow/setup.tcl flow/cts.tcl flow/cts_shift.tcl flow/clock_reports.tcl
 ROUTE_TCL := flow/settings.tcl flow/setup.tcl flow/route.tcl flow/detail_route.tcl flow/corridor.tcl \
-             flow/eco.tcl scripts/corridor_free_tracks.py
+             flow/eco.tcl flow/eco_route.tcl flow/eco_shift.tcl scripts/corridor_free_tracks.py
 FINAL_TCL := flow/settings.tcl flow/setup.tcl flow/finish.tcl
 
 $(STAMP_DIR)/cts.sha: $(FLOW_DIR)/3_place.odb FORCE
@@ -105,7 +105,7 @@ $(STAMP_DIR)/cts.sha: $(FLOW_DIR)/3_place.odb FORCE
 
 $(STAMP_DIR)/route.sha: $(FLOW_DIR)/4_cts.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FLOW_DIR)/4_cts.odb \
-	  constraints/srspm_func.sdc $(ROUTE_TCL) scripts/corridor_use.py tools/flow.mk $(GRADE_FILES)
+	  constraints/srspm_func.sdc constraints/srspm_shift.sdc $(ROUTE_TCL) scripts/corridor_use.py tools/flow.mk $(GRADE_FILES)
 
 $(STAMP_DIR)/final.sha: $(FLOW_DIR)/5_route.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FLOW_DIR)/5_route.odb $(FINAL_TCL) tools/flow.mk $(GRADE_FILES)
@@ -160,23 +160,32 @@ $(FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
 	$(CTS_CMD) > $(FLOW_DIR)/log/4_1_cts.log 2>&1
 	$(CTS_SHIFT_CMD) > $(FLOW_DIR)/log/4_2_cts_shift.log 2>&1
 
-route: $(FLOW_DIR)/reports/5_route_corridor.txt $(FLOW_DIR)/reports/5_route_timing.txt
+route: $(FLOW_DIR)/reports/5_route_corridor.txt $(FLOW_DIR)/reports/5_route_timing.txt \
+       $(FLOW_DIR)/reports/5_route_timing_shift.txt
 $(FLOW_DIR)/5_route.odb: $(STAMP_DIR)/route.sha
 	$(ROUTE_CMD) > $(FLOW_DIR)/log/5_1_grt.log 2>&1
 	$(DETAIL_ROUTE_CMD) > $(FLOW_DIR)/log/5_2_route.log 2>&1
 	$(ECO_CMD) > $(FLOW_DIR)/log/5_3_eco.log 2>&1
+	$(ECO_SHIFT_CMD) > $(FLOW_DIR)/log/5_3_eco_shift.log 2>&1
 
 $(FLOW_DIR)/reports/5_route_corridor.txt: $(FLOW_DIR)/5_route.odb scripts/corridor_use.py
 	$(PYTHON) scripts/corridor_use.py $(FLOW_DIR)/5_route.def | tee $@
 
-# Routed slack at SS and FF, one corner a session as at sign-off
+# Routed slack of each mode at SS and FF, one corner a session as at
+# sign-off
 $(STAMP_DIR)/route_timing.sha: $(FLOW_DIR)/5_route.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef \
-	  constraints/srspm_func.sdc flow/settings.tcl flow/route_timing.tcl tools/reports.mk $(GRADE_FILES)
+	  constraints/srspm_func.sdc constraints/srspm_shift.sdc flow/settings.tcl flow/route_timing.tcl \
+	  tools/reports.mk $(GRADE_FILES)
 
 $(FLOW_DIR)/reports/5_route_timing.txt: $(STAMP_DIR)/route_timing.sha
 	TIMING_CORNER=SS $(ROUTE_TIMING_CMD) > $(FLOW_DIR)/log/5_4_timing_ss.log 2>&1
 	TIMING_CORNER=FF $(ROUTE_TIMING_CMD) > $(FLOW_DIR)/log/5_4_timing_ff.log 2>&1
+	cat $@
+
+$(FLOW_DIR)/reports/5_route_timing_shift.txt: $(STAMP_DIR)/route_timing.sha
+	TIMING_MODE=shift TIMING_CORNER=SS $(ROUTE_TIMING_CMD) > $(FLOW_DIR)/log/5_4_timing_shift_ss.log 2>&1
+	TIMING_MODE=shift TIMING_CORNER=FF $(ROUTE_TIMING_CMD) > $(FLOW_DIR)/log/5_4_timing_shift_ff.log 2>&1
 	cat $@
 
 # Pass-through stage 1 to stage 2 figures at each corner, one corner a
@@ -236,7 +245,8 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
         $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-gds: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png $(FLOW_DIR)/reports/5_route_timing.txt
+gds: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png $(FLOW_DIR)/reports/5_route_timing.txt \
+     $(FLOW_DIR)/reports/5_route_timing_shift.txt
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb scripts/gds_merge.py
 	$(PYTHON) scripts/gds_merge.py $(FLOW_DIR)/6_final.def $@ \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(LEFS)) \

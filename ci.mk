@@ -129,7 +129,7 @@ ci-stages:
 
 ci-route:
 	$(PYTHON) scripts/check_route.py --def $(CI_FINAL).def --drc $(FLOW_DIR)/reports/5_route_drc.rpt \
-	  --summary $(FLOW_DIR)/reports/5_route_timing.txt
+	  --summary $(FLOW_DIR)/reports/5_route_timing.txt --shift-summary $(FLOW_DIR)/reports/5_route_timing_shift.txt
 
 ci-early:
 	signoff run $(CI_CONFIG) -j $(CI_THREADS) --early $(CI_LAYOUT).def --out $(CI_DIR)/early
@@ -152,5 +152,6 @@ ci-fast-route:
 	$(PYTHON) scripts/check_stage_reports.py --def $(FAST_DIR)/6_final.def --lef $(CI_LEFS) \
 	  --log $(wildcard $(FAST_DIR)/log/[2-9]_*.log)
 	$(PYTHON) scripts/check_route.py --name srspm_fast --def $(FAST_DIR)/6_final.def \
-	  --drc $(FAST_DIR)/reports/5_route_drc.rpt --summary $(FAST_DIR)/reports/5_route_timing.txt
+	  --drc $(FAST_DIR)/reports/5_route_drc.rpt --summary $(FAST_DIR)/reports/5_route_timing.txt \
+	  --shift-summary $(FAST_DIR)/reports/5_route_timing_shift.txt
 	$(PYTHON) scripts/check_floorplan.py --stage place $(FAST_DIR)/3_place.def $(FAST_FLOORPLAN)

@@ -3,7 +3,8 @@
 # check_route.py  Router markers, unrouted nets and routed slack
 # ============================================================================
 """Fail a routed layout with a router marker, an unrouted signal net or a
-negative slack, unless signoff/pending lists that check."""
+negative slack in the functional or the scan shift mode, unless
+signoff/pending lists that item."""
 
 import argparse
 import re
@@ -133,7 +134,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--drc", required=True)
-    parser.add_argument("--summary", required=True)
+    parser.add_argument("--summary", required=True, help="functional mode")
+    parser.add_argument("--shift-summary", required=True, help="scan shift mode")
     parser.add_argument("--heading", default="routed and extracted, one corner a session")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--name", default="srspm")
@@ -152,13 +154,14 @@ def main():
     if unrouted:
         faults.append(f"{len(unrouted)} unrouted nets, first {unrouted[0]}")
 
-    setup, hold = routed_slack(args.summary, args.heading)
-    for kind, table in (("setup", setup), ("hold", hold)):
-        for group, slack in table.items():
-            print(f"{kind:<6} {group:<14} {slack:10.1f} ps")
-            if slack < 0 and not listed(keys, "slack", f"{kind}/func/SS") \
-                    and not listed(keys, "slack", f"{kind}/func/FF"):
-                faults.append(f"{kind} slack {slack} ps in {group}")
+    # Setup is judged at SS and hold at FF, as the summaries give them.
+    for mode, summary in (("func", args.summary), ("shift", args.shift_summary)):
+        setup, hold = routed_slack(summary, args.heading)
+        for kind, corner, table in (("setup", "SS", setup), ("hold", "FF", hold)):
+            for group, slack in table.items():
+                print(f"{mode:<6} {kind:<6} {group:<14} {slack:10.1f} ps")
+                if slack < 0 and not listed(keys, "slack", f"{kind}/{mode}/{corner}"):
+                    faults.append(f"{mode} {kind} slack {slack} ps in {group}")
 
     for fault in faults:
         print(f"FAIL  {fault}")

@@ -107,10 +107,17 @@ says    = "FAIL  constraints matched"
 
 [[fault]]
 name    = "routed_hold_negative"
-needs   = ["build/flow/6_final.def", "build/flow/reports/5_route_timing.txt", "build/flow/reports/5_route_drc.rpt"]
+needs   = ["build/flow/6_final.def", "build/flow/reports/5_route_timing.txt", "build/flow/reports/5_route_timing_shift.txt", "build/flow/reports/5_route_drc.rpt"]
 build   = "python3 scripts/layout_faults.py slack build/flow/reports/5_route_timing.txt -o build/flow/reports/5_route_timing.txt"
 command = "make --no-print-directory ci-route"
-says    = "FAIL  hold slack"
+says    = "FAIL  func hold slack"
+
+[[fault]]
+name    = "routed_shift_hold_negative"
+needs   = ["build/flow/6_final.def", "build/flow/reports/5_route_timing.txt", "build/flow/reports/5_route_timing_shift.txt", "build/flow/reports/5_route_drc.rpt"]
+build   = "python3 scripts/layout_faults.py slack build/flow/reports/5_route_timing_shift.txt -o build/flow/reports/5_route_timing_shift.txt"
+command = "make --no-print-directory ci-route"
+says    = "FAIL  shift hold slack"
 
 [[fault]]
 name    = "scan_chain_skips_flop"

@@ -57,8 +57,10 @@ built     = "build/fast/views/srspm_*.lib"
 # ---------------------------------------------------------------------------
 
 # The grade's port offset check, shown to fail on a copy whose parasitics
-# make one pass-through output register late (scripts/layout_faults.py).
-# Its other own checks are the base's, whose faults cover them.
+# make one pass-through output register late, and its routed slack check
+# in each mode, which reads the grade's own rows of signoff/pending, on a
+# copy with a negative hold slack (scripts/layout_faults.py). Its other own
+# checks are the base's, whose faults cover them.
 [[fault]]
 name    = "port_register_clock_late"
 needs   = ["build/fast/6_final.odb", "build/fast/5_route.spef"]
@@ -70,3 +72,17 @@ says    = "FAIL  pt_out"
 name    = "rtl_sram_gate_early"
 patch   = "tests/faults/sram_gate_early.patch"
 fails   = "bench"
+
+[[fault]]
+name    = "routed_hold_negative"
+needs   = ["build/fast/6_final.def", "build/fast/reports/5_route_timing.txt", "build/fast/reports/5_route_timing_shift.txt", "build/fast/reports/5_route_drc.rpt"]
+build   = "python3 scripts/layout_faults.py slack build/fast/reports/5_route_timing.txt -o build/fast/reports/5_route_timing.txt"
+command = "python3 scripts/check_route.py --name srspm_fast --def build/fast/6_final.def --drc build/fast/reports/5_route_drc.rpt --summary build/fast/reports/5_route_timing.txt --shift-summary build/fast/reports/5_route_timing_shift.txt"
+says    = "FAIL  func hold slack"
+
+[[fault]]
+name    = "routed_shift_hold_negative"
+needs   = ["build/fast/6_final.def", "build/fast/reports/5_route_timing.txt", "build/fast/reports/5_route_timing_shift.txt", "build/fast/reports/5_route_drc.rpt"]
+build   = "python3 scripts/layout_faults.py slack build/fast/reports/5_route_timing_shift.txt -o build/fast/reports/5_route_timing_shift.txt"
+command = "python3 scripts/check_route.py --name srspm_fast --def build/fast/6_final.def --drc build/fast/reports/5_route_drc.rpt --summary build/fast/reports/5_route_timing.txt --shift-summary build/fast/reports/5_route_timing_shift.txt"
+says    = "FAIL  shift hold slack"
