@@ -1013,7 +1013,7 @@ The signal wire of the routed layout on M2 to M7 is shown as a heat map in
 ``doc/images/srspm_routing.png``, as the wire length in each 2 um square
 against the track length that those layers offer there. The gcells that
 the global route left over capacity after repair are marked green. In run
-r20 the mean share was 15.2% and no bin passed 59%. The densest bins lie
+r38 the mean share was 15.7% and no bin passed 58.3%. The densest bins lie
 along the south edge of the macro band, where the channels meet the south
 band.
 
@@ -1187,7 +1187,10 @@ Clock tree and routing  placement and route estimates  10 ps      10 ps
 Routing ECO             extracted, routed layout       8 ps       14 ps
 ======================  =============================  =========  ===========
 
-The ECO adds no buffer where setup at SS has less than 60 ps of room. Its
+The ECO adds no buffer where setup at SS has less than 60 ps of room.
+Scan shift hold is repaired after it to the same margins on the extracted
+layout, in a session with the shift constraints alone, by buffers ahead of
+the flops' scan inputs only. Its
 register margin rises from 5 to 8 ps, because the margin of 5 ps with RVT
 buffers left 94 hold endpoints under 5 ps at FF in run r20, where the
 1.6 GHz grade with LVT buffers left 2 (run r28). The aim is a count of the
