@@ -131,6 +131,11 @@ check, which found no base DEF because the base was being laid out at
 the time; ``--only frozen`` passed once it was. The second run, with
 ``--record``, is the one given above.
 
+Continuous integration (``.ci/run``) in a fresh clone of commit 4301210
+with an empty home folder passed 12 of 12 steps in 1,141 s, both routed
+slack steps reading both modes. Its routed DEFs of both grades have the
+same SHA-256 as those of the layouts above.
+
 5 Open
 ======
 
