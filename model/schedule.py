@@ -19,6 +19,8 @@ WINDOW_WORDS_MAX = 129
 DETECTOR_LATENCY = 12
 CORDIC_AND_REPORT = 100
 DELAYS = 32
+SEARCH_BASE = 95
+FINAL_COLLECT = 10            # collection of the final pass's sums
 LIMIT = 47000
 
 
@@ -49,12 +51,23 @@ def refinement_cycles(lanes):
     return math.ceil(DELAYS / lanes) * SYMBOL + math.ceil(ANTENNAS / lanes) * ELEMENTS
 
 
+def search_cycles(lanes):
+    # The last round's 32 powers are compared one a cycle.
+    return SEARCH_BASE + lanes
+
+
+def zoom_cycles(lanes):
+    return refinement_cycles(lanes) + search_cycles(lanes) + FINAL_COLLECT
+
+
 def phases(lanes):
     return {"ingest": ELEMENTS,
             "ifft": ifft_cycles(),
             "power": power_cycles(),
             "detector": detector_cycles(),
             "refinement": refinement_cycles(lanes),
+            "search": search_cycles(lanes),
+            "collect": FINAL_COLLECT,
             "cordic": CORDIC_AND_REPORT}
 
 
@@ -68,7 +81,7 @@ def measurement_cycles(lanes):
 
 def table(lane_counts):
     header = (f"{'LANES':>5} {'ingest':>7} {'IFFT':>7} {'power':>6} {'detect':>6} "
-              f"{'refine':>7} {'CORDIC':>6} {'total':>7} {'margin':>7}")
+              f"{'zoom':>7} {'CORDIC':>6} {'total':>7} {'margin':>7}")
     lines = ["Estimated cycles per measurement (clk_core), from the planned phases.",
              "This is an estimate. The figure measured on the RTL is the one that counts.",
              "",
@@ -77,7 +90,7 @@ def table(lane_counts):
         p = phases(lanes)
         total = measurement_cycles(lanes)
         lines.append(f"{lanes:>5} {p['ingest']:>7} {p['ifft']:>7} {p['power']:>6} "
-                     f"{p['detector']:>6} {p['refinement']:>7} {p['cordic']:>6} "
+                     f"{p['detector']:>6} {zoom_cycles(lanes):>7} {p['cordic']:>6} "
                      f"{total:>7} {LIMIT - total:>7}")
     return "\n".join(lines)
 
