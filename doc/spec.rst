@@ -436,7 +436,8 @@ of the next.
 
 The phases take the cycles of the following table at the built
 ``LANES`` = 4. The zoom figures are measured on the RTL. The others are
-estimates, printed by ``model/schedule.py`` from the planned phase lengths.
+estimates from the planned phase lengths. ``model/schedule.py`` prints the
+figures of this table and of the table of first intervals below.
 
 ========================================================  ============
 Phase                                                     Cycles
