@@ -57,6 +57,7 @@ r35    1cc4add     route      +8.3    0      +8.3    n/a       0      n/a       
 r36    1cc4add     route      +5.6    0      +8.0    n/a       0      n/a        `r36 <r36_clock_detour_repair.rst>`_
 r37    1cc4add     route      +6.3    0      +8.2    n/a       0      n/a        `r37 <r37_eco_port_registers.rst>`_
 r38    1cc4add     sign-off   +8.0    0      +6.5    n/a       0      12,276     `r38 <r38_both_modes_signoff.rst>`_
+r39    8526ac9     model      n/a     n/a    n/a     n/a       n/a    n/a        `r39 <r39_detector_range_ends.rst>`_
 =====  ==========  =========  ======  =====  ======  ========  =====  =========  ===============================
 
 r23 to r28 are layouts of the 1.6 GHz grade at 625 ps, on release 2.0's
@@ -69,7 +70,8 @@ pins placed from the netlist, and r31 to r33 are on release 3.0's pins,
 as are r35 to r37 (r35 on r33's detailed route); the grade's r37
 figures are +1.0 ps setup and +7.9 ps hold. r38 is the whole sign-off run
 of release 4.0's base, and the grade's run gave +11.5 ps setup and
-+5.6 ps hold.
++5.6 ps hold. r39 is a run of the bit-exact model alone, on detector
+channels at factor 8.0, and no layout was made.
 The grade's are in each record. The TNS of r01 is in ns. Its slack is the synthesis estimate before any
 repair, with wires by fan-out alone, and is not comparable with a placed
 figure. The slack and hold of r05 and r07 are the flow's, extracted, because
