@@ -1337,7 +1337,8 @@ threshold can be a sidelobe ahead of the true peak, and the reported delay
 is then early by up to tens of bins. The model has the same behaviour, so
 bit-exact checks cannot find it. The detector is kept as the statement of
 work defines it, and the range in which the reported delay is within one bin
-of the true delay is measured with the model.
+of the true delay, with the share of channels that still miss at its ends,
+is measured with the model.
 
 The sweep (``model/detector_sweep.py``) draws 40 channels at each
 signal-to-noise ratio from -20 dB to +12 dB per element, in steps of 2 dB.
@@ -1385,11 +1386,19 @@ Factor  One path                Two paths (earlier path)
 ======  ======================  ===============================
 
 The stated range is therefore a factor of 8.0 (``FACTOR`` = 0x80) with the
-default window and a signal-to-noise ratio from -16 dB to -4 dB per element,
-in which the reported delay is within one bin of the true delay. The
-testbench checks the reported delay against the true synthetic delay only
-inside this range. The reset value of ``FACTOR`` is 8.0 for this reason,
-because at 4.0 only one point of the sweep had every channel within one bin.
+default window and a signal-to-noise ratio from -16 dB to -4 dB per element.
+In it the reported delay is within one bin of the true delay in all but
+about 1 in 4,400 channels at -16 dB and 1 in 8,000 at -4 dB, and in every
+one of 4,000 channels at each point from -14 to -6 dB (run r39, 48,000
+channels at each end, drawn as the sweep draws them). At -16 dB noise can
+keep every bin below the threshold, so no path is detected. Each path so
+missed lay near the midpoint between two bins, where its power is split
+between them. At -4 dB a path about 1 to 3.2 bins before bin 0 can be
+reported late, at the lobe that wraps into bins 0 to 2, because the scan
+starts at bin 0. The testbench checks the reported delay against the true
+synthetic delay only inside this range. The reset value of ``FACTOR`` is
+8.0 for this reason, because at 4.0 only one point of the sweep had every
+channel within one bin.
 
 The round half up of every sum branch of the IFFT adds a small positive
 bias that collects near bin 0. In a model run on noise alone with a standard
