@@ -110,9 +110,8 @@ that decided the fix, unless the cell says that the run last made a report.
 |        | signal-to-noise ratio the earliest   |          | specification states, from model     | test=nodetect, test=edges  |       |
 |        | crossing can be a sidelobe (about    |          | sweeps, the range in which the delay |                            |       |
 |        | -28 dB, 10 bins away) ahead of the   |          | is within one bin, and the share of  |                            |       |
-|        | peak. The model shares the fault, so |          | channels that still miss at its      |                            |       |
-|        | bit-exact checks cannot see it.      |          | ends: about 1 in 4,400 at -16 dB and |                            |       |
-|        |                                      |          | 1 in 8,000 at -4 dB (section 12).    |                            |       |
+|        | peak. The model shares the fault, so |          | channels that still miss at its ends |                            |       |
+|        | bit-exact checks cannot see it.      |          | (section 12).                        |                            |       |
 +--------+--------------------------------------+----------+--------------------------------------+----------------------------+-------+
 
 The minor findings are listed in the following table.
